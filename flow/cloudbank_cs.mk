@@ -62,7 +62,7 @@ top-timing:
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=runs/cloudbank_cs_place.png \
-		$(OPENROAD) -no_splash -exit flow/cloudbank_cs/save_layout.tcl
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/save_layout.tcl
 
 top-early:
 	$(SIGNOFF) run signoff/cloudbank_cs.toml --early $(TOP_RESULTS)/3_place.odb
@@ -80,10 +80,10 @@ top-tile-abstract:
 	@test -n "$(TILE_ABSTRACT_ODB)" || { echo "top-tile-abstract: no placed tile database in $(TILE_RESULTS)"; exit 1; }
 	$(TOP_ABSTRACT) TILE_CORNER=SS TILE_WRITE_LEF=1 \
 		TILE_LIB_FILES="$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*)" \
-		$(OPENROAD) -no_splash -exit flow/cloudbank_cs/tile_abstract.tcl
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/tile_abstract.tcl
 	$(TOP_ABSTRACT) TILE_CORNER=FF TILE_WRITE_LEF=0 \
 		TILE_LIB_FILES="$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*)" \
-		$(OPENROAD) -no_splash -exit flow/cloudbank_cs/tile_abstract.tcl
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/tile_abstract.tcl
 	$(TOP_ABSTRACT) TILE_CORNER=TT TILE_WRITE_LEF=0 \
 		TILE_LIB_FILES="$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*VT_TT_nldm_2[12]*.lib*)" \
-		$(OPENROAD) -no_splash -exit flow/cloudbank_cs/tile_abstract.tcl
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/tile_abstract.tcl

@@ -27,4 +27,4 @@ Notes:
 * The total is 13% over the planned 15,000, which still leaves out the scan, hold and repair cells of the last planned line. Without the ABC buffers it is 11,480 cells, well under the ceiling of twice the plan in the specification's limits.
 * ``cs_event_ctrl``, which judges each event across the four links and keeps the slot records, has no line of its own in the plan. The row controllers are about 50% over their line, mostly in their 2,136 flops (the per-tile port registers, the slot records and the spine stages).
 * The top holds 4,571 flops. Stitched after the first placement into 11 chains of ``clk`` flops and one of 75 ``hclk`` flops, the longest chain held 407, under the limit of 500.
-* With the adder map left out (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``), which the flow now uses for timing, the same RTL gave 17,548 cells. The RTL has changed since the first count, so later runs report their own counts in ``cells_synth.rpt``.
+* With the adder map left out (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``), which the flow now uses for timing, the same RTL gave 17,548 cells. The RTL has changed since; the last placed run ("Top through placement at 888 ps", run 9) synthesized 18,047 cells with 4,677 flops, and each run reports its own counts in ``cells_synth.rpt`` and ``cells_place.rpt``.

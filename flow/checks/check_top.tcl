@@ -110,11 +110,16 @@ foreach tile $tiles {
 set spine_west [tcl::mathfunc::max {*}[lmap entry $west {lindex $entry 3}]]
 set spine_east [tcl::mathfunc::min {*}[lmap entry $east {lindex $entry 2}]]
 set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
+set row_spans {}
+foreach tile $tiles {
+  lassign [box_um [$tile getBBox]] x0 y0 x1 y1
+  dict set row_spans [expr {[unit_index $tile u_tile] / 2}] [list $y0 $y1]
+}
 foreach {master prefix} {fakeram_256x64 u_ibuf fakeram_256x64 u_obuf fakeram7_64x21 u_grid} {
   foreach inst [instances_of $master] {
     if {![regexp "${prefix}(\[0-9\]+)" [$inst getName] -> row]} continue
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    lassign [lindex $west $row] row_y0 row_y1
+    lassign [dict get $row_spans $row] row_y0 row_y1
     set inside [expr {$x0 >= $spine_west && $x1 <= $spine_east && $y0 >= $row_y0 && $y1 <= $row_y1}]
     verdict $inside "spine row [$inst getName]" \
       [format "(%.2f %.2f) to (%.2f %.2f), row %d from %.2f to %.2f um" $x0 $y0 $x1 $y1 $row $row_y0 $row_y1]

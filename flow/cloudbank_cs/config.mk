@@ -25,6 +25,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SDC_FILE = constraints/cloudbank_cs_func.sdc
 export CORNER = WC
+# No SLVT: the top's paths are set by logic depth and wires, and leaving it
+# out keeps the top clear of the specification's 25% cap.
 export ASAP7_USE_VT = LVT RVT
 # The stock adder map builds ripple chains of FAx1 and HAxp5 cells, too slow
 # for the median unit's product and the 32-bit counters at 888 ps.
@@ -39,7 +41,7 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_FAST_LIB)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
-# The flow times scan_en as an ordinary input; sign-off holds it per mode.
+# The flow times scan_en and test_mode as ordinary inputs; sign-off holds them per mode.
 export TEST_PINS_FREE = 1
 
 # FLOORPLAN
@@ -47,22 +49,22 @@ export TEST_PINS_FREE = 1
 export TOP_TILE_CHANNEL = 5.4
 export TOP_PORT_STRIP = 8.1
 # The rows on either side of a grid SRAM must be wider than an M5 strap pair
-# and its pitch (4.63 um), or some miss the VSS straps: at 16.2 um they were
-# 3.19 um wide and failed the grid check.
+# and its pitch (4.63 um), or some miss the VSS straps: a middle of 16.2 um
+# left them 3.19 um wide, and the grid check failed.
 export TOP_SPINE_MIDDLE = 19.44
 export TOP_SOUTH_STRIP = 29.7
 export TOP_NORTH_STRIP = 16.2
 export TOP_MARGIN = 1.08
 export TOP_UTILIZATION_MAX = 60
-export PRE_FLOORPLAN_TCL = flow/cloudbank_cs/floorplan.tcl
-export FOOTPRINT_TCL = flow/cloudbank_cs/pins.tcl
-export MACRO_PLACEMENT_TCL = flow/cloudbank_cs/macros.tcl
-export POST_MACRO_PLACE_TCL = flow/cloudbank_cs/regions.tcl
 export TOP_PORT_BAND = 2.16
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export PDN_TCL = flow/cloudbank_cs/pdn.tcl
+export PRE_FLOORPLAN_TCL = flow/cloudbank_cs/floorplan.tcl
+export FOOTPRINT_TCL = flow/cloudbank_cs/pins.tcl
 export POST_FLOORPLAN_TCL = flow/cloudbank_cs/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/cloudbank_cs/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/cloudbank_cs/regions.tcl
+export PDN_TCL = flow/cloudbank_cs/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

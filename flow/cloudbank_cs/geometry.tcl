@@ -25,7 +25,7 @@ proc compare_names {a b} {
   return [string compare [$a getName] [$b getName]]
 }
 
-# Index in an instance name such as u_tile5 or u_ibuf2.u_ram
+# Index in an instance name such as u_tile5 or u_ibuf2/u_macro
 proc unit_index {inst prefix} {
   if {![regexp "${prefix}(\[0-9\]+)" [$inst getName] -> index]} {
     utl::error FLW 910 "[$inst getName] has no index after $prefix"
