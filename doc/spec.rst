@@ -130,7 +130,7 @@ An iteration takes six cycles. The masked minimum over G x 16 entries takes four
 Event rate
 ~~~~~~~~~~
 
-An event opens every 337 cycles. At the specified occupancy for G = 12 the east tile of a row finishes 268 cycles after the first beat of the event (21 + 4 + 9 + 234, from the latency table below). The row is then idle 69 cycles before the next event opens, and 109 cycles at the worst-case occupancy of 194. Events do not queue at the nominal rate, and the ghost reads of an event start at its first beat. The workload run of the top testbench at G = 12 gives an event interval of 337 cycles and no dropped events.
+An event opens every 337 cycles. At the specified occupancy for G = 12 the east tile of a row finishes 280 cycles after the first beat of the event (21 + 16 + 9 + 234, from the latency table below). The row is then idle 57 cycles before the next event opens, and 97 cycles at the worst-case occupancy of 194. Events do not queue at the nominal rate, and the ghost reads of an event start at its first beat. The workload run of the top testbench at G = 12 gives an event interval of 337 cycles and no dropped events.
 
 After an output has been held off, the row works through the waiting events. The tile then waits for ghost words that start only when it goes idle, which adds up to about 15 cycles to an event (planned). At about 290 cycles an event the backlog still drains against the 337-cycle rate.
 
@@ -143,14 +143,16 @@ Latency runs from the first input beat of an event on any link to its last outpu
 Step                                                                         Cycles
 ===========================================================================  ======
 16 beats with 4 cycles of link skew, south-edge register                     21
-spine pipeline to row r and input buffer write                               4
+median unit, then the event record to row r                                  16
 8 reads for the west tile, then the first read for the east tile             9
 east tile occupancy, specified at G = 16                                     274
 output buffer write and read, spine pipeline, 16 output beats                22
-total                                                                        330
+total                                                                        342
 ===========================================================================  ======
 
-The limit is 360 cycles. At the specified occupancy this leaves 30 cycles for G = 16 (274) and 70 for G = 12 (234). The workload run of the top testbench, with worst-case tiles and skewed links at G = 12, measures a latency of at most 260 cycles, 100 below the limit.
+A row starts the candidate reads of an event only once its nominal ghost pT is known. The median unit has it 15 cycles after the last beat of the event is registered at the south edge: the sums are loaded in the second cycle, then come nine selection steps, the last product step, two rounding cycles and the result register. The event record reaches rows 0 and 1 a cycle later and rows 2 and 3 two cycles later. The input buffer writes end within this time.
+
+The limit is 360 cycles. At the specified occupancy this leaves 18 cycles for G = 16 (274) and 58 for G = 12 (234). The workload run of the top testbench, with worst-case tiles and skewed links at G = 12, measures a latency of at most 264 cycles, 96 below the limit.
 
 Summary
 ~~~~~~~
@@ -160,14 +162,14 @@ Budget                                          Figure  Limit  Margin  Source
 ==============================================  ======  =====  ======  ========
 tile occupancy, G = 12                          194     234    40      measured
 tile occupancy, G = 16                          222     274    52      measured
-event latency, G = 12                           260     360    100     measured
-event latency at specified occupancy, G = 16    330     360    30      derived
-row busy per event, G = 12                      228     337    109     derived
+event latency, G = 12                           264     360    96      measured
+event latency at specified occupancy, G = 16    342     360    18      derived
+row busy per event, G = 12                      240     337    97      derived
 event interval, G = 12                          337     337    0       measured
 buffer accesses per event                       32      337    305     planned
 ==============================================  ======  =====  ======  ========
 
-The measured top figures come from ``signoff run signoff/cloudbank_cs.toml --only lock,design,bench`` at the commit "Add the cloudbank_cs RTL, its testbench and the write-correct SRAM models".
+The measured top figures come from ``signoff run signoff/cloudbank_cs.toml --only lock,design,bench`` on the RTL with the registered median result.
 
 Event configuration and ghost reads
 -----------------------------------

@@ -55,7 +55,7 @@ module cs_event_ctrl (
   logic       any_error;
   logic       window_error;
   logic       drop;
-  logic       all_done;
+  logic [3:0] link_ended;
   logic       close;
   logic       commit;
   logic       overflow;
@@ -65,8 +65,13 @@ module cs_event_ctrl (
   assign any_error = take && (frame_error != 4'd0);
   assign window_error = open_q && window_q == 3'd4 && !(&(started | first_beat));
   assign drop = any_error || window_error;
-  assign all_done = &(finished | last_beat);
-  assign close = take && all_done && !drop;
+
+  // The close is formed from the per-link end terms alone, beside the drop rather than behind it,
+  // to keep the accept and clear paths short. It equals take, all links done and no drop: a link
+  // that ends cleanly has no framing error, the window check is over long before the 16th beat,
+  // and no link can end outside an open event.
+  assign link_ended = (finished & ~beat) | last_beat;
+  assign close = open_q && (&link_ended);
   assign commit = close && accepted_q;
   assign overflow = close && !accepted_q;
   assign clear = !armed_q || close || drop;
@@ -107,17 +112,20 @@ module cs_event_ctrl (
 
   // SLOT POINTERS
   // One write pointer for all four buffers and one read pointer for each row, with a wrap bit.
+  // The space is found for both outcomes of the commit, which then only selects.
   logic [4:0]      write_pointer_q;
-  logic [4:0]      write_pointer_next;
+  logic [4:0]      write_pointer_after;
   logic [3:0][4:0] read_pointer_q;
   logic [3:0][4:0] read_pointer_next;
-  logic [3:0]      row_space;
+  logic [3:0]      row_space_hold;
+  logic [3:0]      row_space_commit;
 
-  assign write_pointer_next = write_pointer_q + 5'(commit);
+  assign write_pointer_after = write_pointer_q + 5'd1;
 
   for (genvar r = 0; r < 4; r++) begin : g_space
     assign read_pointer_next[r] = read_pointer_q[r] + 5'(slot_freed[r]);
-    assign row_space[r] = 5'(write_pointer_next - read_pointer_next[r]) < 5'd16;
+    assign row_space_hold[r] = 5'(write_pointer_q - read_pointer_next[r]) < 5'd16;
+    assign row_space_commit[r] = 5'(write_pointer_after - read_pointer_next[r]) < 5'd16;
   end
 
   always_ff @(posedge clk) begin
@@ -126,9 +134,11 @@ module cs_event_ctrl (
       read_pointer_q <= '0;
       space_q <= 1'b1;
     end else begin
-      write_pointer_q <= write_pointer_next;
+      if (commit) begin
+        write_pointer_q <= write_pointer_after;
+      end
       read_pointer_q <= read_pointer_next;
-      space_q <= &row_space;
+      space_q <= commit ? &row_space_commit : &row_space_hold;
     end
   end
 

@@ -13,13 +13,18 @@ module cs_median (
 
   // The median is found two bits a step from the top, by counting the sums that still match
   // the bits found so far, and each pair of bits is multiplied into a carry-save product a step
-  // later (Horner). The product is then rounded in one more cycle. Counts come from bit-sorting
-  // networks, so that a step is a few gate levels deep.
+  // later (Horner). The product is then rounded over two cycles and registered. Counts come from
+  // bit-sorting networks, so that a step is a few gate levels deep.
+
+  // The start cycle only loads the sums, and the result is registered before it leaves. This
+  // keeps the wide start fanout and the rounding adder each in a cycle of its own.
 
   // STEP CONTROL
-  logic       select_q;                      // selection steps after the first
+  logic       select_q;                      // selection steps
   logic       multiply_q;                    // product steps
-  logic       round_q;                       // rounding cycle, with the result
+  logic       round_q;                       // halves added
+  logic       saturate_q;                    // carry added and saturated
+  logic       done_q;                        // result registered
   logic [3:0] step_q;
 
   always_ff @(posedge clk) begin
@@ -27,6 +32,8 @@ module cs_median (
       select_q <= 1'b0;
       multiply_q <= 1'b0;
       round_q <= 1'b0;
+      saturate_q <= 1'b0;
+      done_q <= 1'b0;
       step_q <= 4'd0;
     end else begin
       if (start) begin
@@ -34,16 +41,18 @@ module cs_median (
         step_q <= 4'd1;
       end else if (select_q) begin
         step_q <= step_q + 4'd1;
-        if (step_q == 4'd8) begin
+        if (step_q == 4'd9) begin
           select_q <= 1'b0;
         end
       end
-      multiply_q <= start || select_q;
+      multiply_q <= select_q;
       round_q <= multiply_q && !select_q;
+      saturate_q <= round_q;
+      done_q <= saturate_q;
     end
   end
 
-  assign done = round_q;
+  assign done = done_q;
 
   // COUNTING
   // at_least[k] is set when more than k of the eight bits are set
@@ -84,9 +93,6 @@ module cs_median (
   logic [7:0][17:0] value_q;                 // shifted up two bits a step
   logic [7:0]       active_q;
   logic [2:0]       rank_q;                  // rank of the median among the active sums
-  logic [7:0][17:0] value;
-  logic [7:0]       active;
-  logic [2:0]       rank;
   logic [7:0]       digit_zero;
   logic [7:0]       digit_one_most;
   logic [7:0]       digit_two_most;
@@ -100,19 +106,15 @@ module cs_median (
 
   cs_clock_gate u_gate_work (
     .clk         (clk),
-    .enable      (scale_load || start || select_q || multiply_q || !rst_n),
+    .enable      (scale_load || start || select_q || multiply_q || round_q || saturate_q || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (work_clk)
   );
 
-  assign value = start ? sums : value_q;
-  assign active = start ? 8'hff : active_q;
-  assign rank = start ? 3'd3 : rank_q;
-
   for (genvar i = 0; i < 8; i++) begin : g_digit
-    assign digit_zero[i] = active[i] && value[i][17:16] == 2'd0;
-    assign digit_one_most[i] = active[i] && !value[i][17];
-    assign digit_two_most[i] = active[i] && value[i][17:16] != 2'd3;
+    assign digit_zero[i] = active_q[i] && value_q[i][17:16] == 2'd0;
+    assign digit_one_most[i] = active_q[i] && !value_q[i][17];
+    assign digit_two_most[i] = active_q[i] && value_q[i][17:16] != 2'd3;
   end
 
   assign below_one = at_least(digit_zero);
@@ -125,24 +127,24 @@ module cs_median (
   logic [2:0] rank_after_two;
   logic [2:0] rank_after_three;
 
-  assign rank_after_one = rank - count_of(below_one);
-  assign rank_after_two = rank - count_of(below_two);
-  assign rank_after_three = rank - count_of(below_three);
+  assign rank_after_one = rank_q - count_of(below_one);
+  assign rank_after_two = rank_q - count_of(below_two);
+  assign rank_after_three = rank_q - count_of(below_three);
 
   always_comb begin
-    digit[1] = !below_two[rank];
-    digit[0] = digit[1] ? !below_three[rank] : !below_one[rank];
+    digit[1] = !below_two[rank_q];
+    digit[0] = digit[1] ? !below_three[rank_q] : !below_one[rank_q];
     case (digit)
       2'd1: rank_next = rank_after_one;
       2'd2: rank_next = rank_after_two;
       2'd3: rank_next = rank_after_three;
-      default: rank_next = rank;
+      default: rank_next = rank_q;
     endcase
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_match
-    assign match[i] = active[i] && value[i][17:16] == digit;
-    assign value_shifted[i] = {value[i][15:0], 2'd0};
+    assign match[i] = active_q[i] && value_q[i][17:16] == digit;
+    assign value_shifted[i] = {value_q[i][15:0], 2'd0};
   end
 
   // CARRY-SAVE PRODUCT
@@ -169,10 +171,16 @@ module cs_median (
                      | ({carry_q[30:0], 2'd0} & addend[32:0])), 1'b0};
 
   always_ff @(posedge work_clk) begin
-    if (start || select_q) begin
+    if (start) begin
+      value_q <= sums;
+      active_q <= 8'hff;
+      rank_q <= 3'd3;
+    end else if (select_q) begin
       value_q <= value_shifted;
       active_q <= match;
       rank_q <= rank_next;
+    end
+    if (select_q) begin
       digit_q <= digit;
     end
     if (scale_load) begin
@@ -189,14 +197,29 @@ module cs_median (
   end
 
   // ROUNDING AND SATURATION
-  // The low halves of the two vectors and the rounding bit can carry up to 2 into bit 16.
+  // The low halves of the two vectors and the rounding bit can carry up to 2 into bit 16. The
+  // halves are added in the first cycle and the carry in the second.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] low_round;                    // only its carry into bit 16 is kept
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0] high_sum_q;
+  logic [1:0]  low_carry_q;
   logic [17:0] rounded;
+  logic [13:0] nominal_q;
 
   assign low_round = 18'(sum_q[15:0]) + 18'(carry_q[15:0]) + 18'h08000;
-  assign rounded = sum_q[33:16] + carry_q[33:16] + 18'(low_round[17:16]);
-  assign nominal = rounded[17:14] != 4'd0 ? 14'h3fff : rounded[13:0];
+  assign rounded = high_sum_q + 18'(low_carry_q);
+
+  always_ff @(posedge work_clk) begin
+    if (round_q) begin
+      high_sum_q <= sum_q[33:16] + carry_q[33:16];
+      low_carry_q <= low_round[17:16];
+    end
+    if (saturate_q) begin
+      nominal_q <= rounded[17:14] != 4'd0 ? 14'h3fff : rounded[13:0];
+    end
+  end
+
+  assign nominal = nominal_q;
 
 endmodule
