@@ -89,7 +89,7 @@ The plan was reviewed twice before design work by working concrete cases through
 Known weaknesses
 ----------------
 
-These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it. They are listed here rather than hidden.
+These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -100,20 +100,22 @@ These were found by the mutants check of sign-off (``signoff run signoff/cloudba
      - Why no port-level test sees it
    * - 6
      - The test enable of the control clock gate in tile 6 stuck at 1.
-     - Power only. While the gate would be closed, the sequencer registers behind it load their own values again.
+     - Power only. The gate closes only while the sequencer is idle, and there every register behind it loads its own value again.
    * - 14
      - In ``cs_cdc_bridge``, the write flag of a pending core access reloads while it should hold.
-     - It matters only if ``hresetn`` abandons a grid read and a new write is taken before the row serves that read. The earliest new address phase comes about 35 ns later (20 ns minimum reset and two ``hclk`` edges), and the read waits at most the 21 ns of the row's ghost reads, so it is always served first.
+     - It matters only if ``hresetn`` abandons a grid read and a new write is taken before the row serves that read. The earliest new address phase comes about 35 ns later (20 ns minimum reset and two ``hclk`` edges), and the read waits at most the 21 ns of the row's ghost reads, so it is always served first. A dropped event ends its ghost reads early, and the read is served before the next event can start new ones.
    * - 22
      - In ``cs_row_ctrl`` of row 1, the choice of which tile's result word is taken first inverted.
      - Buffer addresses come from each side's own count, so contents and burst order are unchanged. Only the cycle in which the burst starts moves, within the latency limit. Found by reading the logic, not proved.
    * - 94
-     - The wake term of row 1's clock gate stuck at 1.
-     - Expected to be power only (the row's gated registers hold while idle). Not checked in full.
+     - The wake term of row 1's clock gates stuck at 1, so the row and its tile port registers are clocked in every cycle.
+     - Power only. While the row is idle its registers hold their own values, and the tile port registers already hold what the idle tiles and the empty record give them. Found by reading the logic, not proved.
    * - 96
-     - The reset value of the record refresh phase in ``cs_event_ctrl`` inverted.
-     - The refresh after reset still covers all four rows, only a few cycles later, within the latency limit.
+     - The reset value of the phase that shares the record refresh among the four rows, in ``cs_event_ctrl``, inverted (1 instead of 0).
+     - The rotation runs one cycle ahead from reset on, so each row's record is loaded in another cycle of every round of four. Only the cycle in which a row starts an event moves, by less than four cycles and within the latency limit.
 
-Outside the sign-off draw, a bench engineer's own draw (seed 2) on the tile left a carry-save bit in a distance unit that errs only at shifts of 7 and above for a few percent of offsets. It was not caught by the directed events either, and stays as a weakness of the tile bench.
+An earlier draw with seed 2 on the tile left a carry-save bit in a distance unit that errs only at shifts of 7 and above for a few percent of offsets. The seed-2 draw on the current RTL no longer contains it and catches 30 of 30 and 20 of 20. The directed tile vectors now also put every candidate exactly on the lower edge of one code, for every code that such an offset reaches at shifts 1 to 15, so a sum that comes out low takes a ghost from candidate 0 or, on the edge of code 63, starts the loop. Of the 422 faults that hold one carry-save bit of distance unit 5 at 0 or at 1 and change a code, the directed run alone then misses 10, where all five runs missed 21 before. The unit of candidate 0 gains nothing, since candidate 0 wins every tie in these cases, so this stays a weakness of the tile bench.
 
-The same draw left a mutant that lets the tile take ghost words outside the window from ``evt_open`` to the start of the loop. The interface now states that such words are ignored, but the tile bench has no test of it yet.
+The rule that the tile ignores ghost words outside the window from ``evt_open`` to the start of the loop is tested by the tile testbench run ``protocol``. After its events, it sends random ghost words in the loop, the unload and the idle time of 40 events and in the cycle of ``evt_start``, and then runs each event again on ``evt_start`` alone, which must give the same results. A tile that takes ghost words outside the window, or whose window stays open after the loop starts, fails that run.
+
+The interface said that ghost words after an ``evt_start`` with no ``evt_open`` before it are ignored, while the tile takes them until its loop starts. The tile run ``reset`` relies on the tile's behaviour when it starts an event on ``evt_start`` alone after a reset, and the top always sends ``evt_open`` first, so the interface now states what the tile does: the window opens in the cycle after an accepted ``evt_open`` or ``evt_start`` and closes when the loop starts.

@@ -221,7 +221,7 @@ The tile registers ``rst_n`` before fanning it out, so it stays in reset until t
 
 A tile event runs as follows:
 
-1. While ``evt_idle`` is high, ``evt_open`` clears the ghost flags. Ghost words may then arrive in any cycle after it, in any order, until the loop starts, each setting its ghost's flag. A word for a ghost at or above ``NUM_GHOSTS`` is ignored, and so is every ghost word before the first ``evt_open`` after a reset or after the loop has started.
+1. While ``evt_idle`` is high, ``evt_open`` clears the ghost flags. Ghost words may then arrive in any cycle after it, in any order, until the loop starts, each setting its ghost's flag. A word for a ghost at or above ``NUM_GHOSTS`` is ignored. Ghost words are taken from the cycle after an accepted ``evt_open`` or ``evt_start`` until the loop starts, and ignored at all other times: after a reset, and from the start of the loop until the next accepted ``evt_open`` or ``evt_start``. An ``evt_start`` with no ``evt_open`` before it keeps the flags that the reset or the last event left; the top always sends ``evt_open`` first.
 2. ``evt_start`` (only while ``evt_idle`` is high) takes ``nom_pt`` and ``cfg_shift`` and lowers ``evt_idle``. Eight candidate words follow on ``cand_valid`` from the next cycle on, one a cycle at most, word w holding candidates 2w and 2w+1.
 3. The tile fills distance row g once all candidates are in and ghost g's flag is set, in ghost order, then runs the loop.
 4. The tile offers its eight result words in order on ``res_valid`` and ``res_data`` and moves on when ``res_ready`` is high. ``evt_idle`` rises in the cycle after the eighth word is taken.

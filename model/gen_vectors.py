@@ -453,6 +453,55 @@ def dense_case(rng, ghosts, pitch):
     return TileCase(f"shift 0, lattice of pitch {pitch}", rng.randint(5, 60), 0, candidate_words, ghost_words)
 
 
+@lru_cache(maxsize=None)
+def squares_to_255():
+    table = {}
+    for deta in range(256):
+        for dphi in range(256):
+            table.setdefault(deta * deta + dphi * dphi, []).append((deta, dphi))
+    return table
+
+
+def edge_offsets(shift, code):
+    # offsets whose squared length and rounding term add up to exactly code << shift, so a sum that
+    # comes out low gives a lower code
+    return squares_to_255().get((code << shift) - ((1 << shift) >> 1), [])
+
+
+def edge_codes(shift):
+    return [code for code in range(1, model.CODE_MAX + 1) if edge_offsets(shift, code)]
+
+
+def code_edge_case(rng, ghosts, shift, code):
+    # Every ghost at a corner and every candidate on the lower edge of one code, each at its own
+    # offset of up to 255 on both axes. Candidate 0 takes every ghost, so any other candidate whose
+    # sum comes out low takes one instead. On the edge of code 63 no pair is in range, and a sum
+    # that comes out low on any candidate starts the loop.
+    signs = (rng.choice((1, -1)), rng.choice((1, -1)))
+    corner = [-128 if sign > 0 else 127 for sign in signs]
+    nom = rng.randint(1, 400)
+    ghost_words = point_ghosts(rng, ghosts, corner[0], corner[1], [16] * ghosts)
+    candidate_words = []
+    for c in range(CANDIDATES):
+        deta, dphi = rng.choice(edge_offsets(shift, code))
+        pt = rng.randint(ghosts * nom + 1, min(PT_MAX, 2 * ghosts * nom + 100))
+        candidate_words.append(model.pack_candidate(pt, corner[0] + signs[0] * deta, corner[1] + signs[1] * dphi, rng.randrange(4)))
+    case = TileCase(f"shift {shift}, lower edge of code {code} on every candidate", nom, shift, candidate_words, ghost_words)
+    result = model.tile_event(case.nom_pt, case.shift, case.candidates, case.ghosts, ghosts)
+    expected = set() if code == model.CODE_MAX else {(0, code)}
+    if {(step.candidate, step.code) for step in result.steps} != expected:
+        raise RuntimeError(f"{case.name}: candidate 0 does not take every ghost")
+    return case
+
+
+def code_edge_cases(rng, ghosts):
+    cases = []
+    for shift in range(1, 16):
+        for code in edge_codes(shift):
+            cases.append(code_edge_case(rng, ghosts, shift, code))
+    return cases
+
+
 def tile_directed(ghosts):
     rng = random.Random(TILE_DIRECTED_SEED)
     cases = []
@@ -546,6 +595,7 @@ def tile_directed(ghosts):
         cases.append(dense_case(rng, ghosts, pitch))
     for shift in range(1, 16):
         cases.append(equal_code_case(rng, ghosts, shift))
+    cases.extend(code_edge_cases(rng, ghosts))
 
     return cases
 

@@ -793,10 +793,90 @@ module cs_tile_tb;
     $display("%0d resets, one in each cycle of the probe event", trials);
   endtask
 
+  // WINDOW
+  // Random ghost words outside the window from evt_open to the start of the loop.
+  // Each event then runs again on evt_start alone, without evt_open, so it must
+  // use the ghost words of its own window and give the same results.
+  int strays = 0;
+
+  task automatic send_stray(int percent);
+    if ($urandom_range(99, 0) < percent) begin
+      ghost_valid = 1'b1;
+      ghost_index = ($urandom_range(3, 0) == 0) ? 4'($urandom) : 4'($urandom_range(ghost_count - 1, 0));
+      ghost_data = 21'($urandom);
+      strays++;
+    end
+  endtask
+
+  // The window takes its last ghost word G + 3 cycles after the last candidate word, so the
+  // strays start five cycles after it has closed.
+  task automatic strays_after_loop_start(int percent);
+    idle_cycles(ghost_count + 8);
+    while (!res_valid) begin
+      send_stray(percent);
+      tick();
+    end
+    while (!evt_idle) begin
+      send_stray(percent);
+      tick();
+    end
+  endtask
+
+  task automatic repeat_with_strays();
+    int checked_before;
+    int checked_start;
+    int repeats;
+    int e;
+    reset_long(0);
+    garbage = 1'b1;
+    junk_high_ghosts = 1'b0;
+    checked_start = events_checked;
+
+    // strays after a reset, before the first evt_open
+    for (int i = 0; i < 3 * GHOSTS_MAX; i++) begin
+      send_stray(60);
+      tick();
+    end
+    repeats = 0;
+    for (int n = 0; n < 40; n++) begin
+      e = (n == 0) ? 0 : $urandom_range(event_count - 1, 0);
+      checked_before = events_checked;
+      wait_idle();
+      measuring = 1'b0;
+      ready_percent = $urandom_range(1, 0) ? 100 : 40;
+
+      // the event in its own window, strays in its loop, unload and idle time
+      open_event();
+      load_ghosts(e);
+      start_event(e, 1);
+      send_candidates(e);
+      strays_after_loop_start($urandom_range(90, 20));
+      for (int i = $urandom_range(20, 1); i > 0; i--) begin
+        send_stray(70);
+        tick();
+      end
+
+      // the same event again on evt_start alone, with a stray beside evt_start
+      ready_percent = 100;
+      measuring = 1'b1;
+      send_stray(100);
+      start_event(e, 1);
+      send_candidates(e);
+      strays_after_loop_start($urandom_range(60, 10));
+      repeats++;
+      wait_checked(checked_before + 2);
+    end
+    measuring = 1'b0;
+    $display("%0d events repeated on evt_start alone, %0d stray ghost words", repeats, strays);
+    if (events_checked - checked_start != 2 * repeats) begin
+      fail($sformatf("%0d of %0d repeated events completed", events_checked - checked_start, 2 * repeats));
+    end
+  endtask
+
   // PROTOCOL
   task automatic run_protocol();
     load_vectors("tests/cases/tile_workload.hex");
-    watchdog_cycles = 1000 * longint'(event_count) + 20000;
+    watchdog_cycles = 1000 * longint'(event_count) + 100000;
     reset_long(0);
     idle_cycles(RESET_RECOVERY);
     garbage = 1'b1;
@@ -824,6 +904,7 @@ module cs_tile_tb;
     if (events_checked != event_count) begin
       fail($sformatf("%0d of %0d events completed", events_checked, event_count));
     end
+    repeat_with_strays();
   endtask
 
   // TEST SELECTION
