@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+# INPUTS
+POWER_TILE_RESULTS ?= build/cs_tile/results/asap7/cs_tile/base
+POWER_TILE_NETLIST ?= $(POWER_TILE_RESULTS)/6_final.v
+POWER_TILE_ODB ?= $(POWER_TILE_RESULTS)/6_final.odb
+POWER_TILE_SPEF ?= $(POWER_TILE_RESULTS)/6_final.spef
+POWER_TILE_SDC ?= constraints/cs_tile_func.sdc
+
+POWER_TOP_RESULTS ?= build/cloudbank_cs/results/asap7/cloudbank_cs/base
+POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
+POWER_TOP_ODB ?= $(POWER_TOP_RESULTS)/6_final.odb
+POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
+POWER_TOP_SDC ?= constraints/cloudbank_cs_func.sdc
+POWER_TILE_VIEW ?= build/cloudbank_cs/tile_views/cs_tile_TT.lib
+
+# Only this tile instance is simulated from its netlist. The other seven run
+# from RTL, which gives the same activity at their pins and keeps the build
+# to about ten minutes.
+POWER_TILE_INSTANCE ?= u_tile0
+
+POWER_LIMIT ?= 0.15
+POWER_THREADS = 2
+POWER_OUT ?= build/checks/power
+
+# Typical corner, every threshold voltage that the flow may use
+POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_LIBS = $(foreach vt,R L SL,$(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*))
+POWER_MACRO_LIBS = $(POWER_LIB_DIR)/fakeram_256x64.lib $(POWER_LIB_DIR)/fakeram7_64x21.lib
+
+POWER_BENCH = tb/cloudbank_cs_tb_pkg.sv tb/cloudbank_cs_tb.sv
+POWER_SRAM_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_64x21.v
+POWER_TILE_RTL = rtl/lib/cs_clock_gate.sv $(wildcard rtl/tile/*.sv)
+
+.PHONY: check-power-tile check-power-top
+
+# CELL MODELS
+$(POWER_OUT)/cells.v: $(POWER_LIBS)
+	mkdir -p $(POWER_OUT)
+	$(YOSYS) -q -l $(POWER_OUT)/cells.log -p '$(foreach lib,$(POWER_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# NETLISTS
+# The tile's netlist gets a module name of its own, so that the RTL tile can
+# stand beside it; only the chosen instance of the top is switched to it.
+$(POWER_OUT)/tile_netlist.v: $(POWER_TILE_NETLIST)
+	mkdir -p $(POWER_OUT)
+	sed 's/^module cs_tile\b/module cs_tile_netlist/' $< > $@
+	grep -q '^module cs_tile_netlist' $@
+
+$(POWER_OUT)/top_netlist.v: $(POWER_TOP_NETLIST)
+	mkdir -p $(POWER_OUT)
+	sed 's/^ cs_tile $(POWER_TILE_INSTANCE) (/ cs_tile_netlist $(POWER_TILE_INSTANCE) (/' $< > $@
+	grep -q '^ cs_tile_netlist $(POWER_TILE_INSTANCE) (' $@
+
+# WORKLOAD SIMULATION
+# The code that declares the traced signals is compiled without optimization:
+# at -O1 one of its files took over 15 minutes.
+$(POWER_OUT)/sim/workload_sim: $(POWER_OUT)/cells.v $(POWER_OUT)/tile_netlist.v $(POWER_OUT)/top_netlist.v \
+		$(POWER_BENCH) $(POWER_SRAM_MODELS) $(POWER_TILE_RTL) flow/checks/power/clock_gate_cells.v \
+		flow/checks/power/trace.sv flow/checks/power/trace.vlt
+	rm -rf $(POWER_OUT)/sim
+	$(VERILATOR) --binary --timing --trace-vcd --top-module cloudbank_cs_tb --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--threads 1 -j $(POWER_THREADS) --Mdir $(POWER_OUT)/sim -o workload_sim \
+		-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
+		flow/checks/power/trace.vlt $(POWER_BENCH) flow/checks/power/trace.sv \
+		$(POWER_OUT)/cells.v flow/checks/power/clock_gate_cells.v $(POWER_SRAM_MODELS) \
+		$(POWER_TILE_RTL) $(POWER_OUT)/tile_netlist.v $(POWER_OUT)/top_netlist.v \
+		> $(POWER_OUT)/sim_build.log 2>&1 || { tail -20 $(POWER_OUT)/sim_build.log; exit 1; }
+
+$(POWER_OUT)/workload.log: $(POWER_OUT)/sim/workload_sim
+	$< +test=workload +power_vcd=$(POWER_OUT)/workload.vcd > $@ 2>&1 || { tail -20 $@; exit 1; }
+	grep -qx 'BENCH PASS' $@ && ! grep -q 'BENCH FAIL' $@ || { tail -20 $@; echo "power: the workload run did not pass"; exit 1; }
+
+# WINDOWS
+$(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd &: $(POWER_OUT)/workload.log flow/checks/power/vcd_windows.py
+	$(PYTHON) flow/checks/power/vcd_windows.py $(POWER_OUT)/workload.log $(POWER_OUT)/workload.vcd \
+		$(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd
+
+# POWER AT EACH LEVEL
+POWER_SESSION = FLOW_HOME=$(FLOW_HOME) POWER_LIBS='$(POWER_LIBS)' POWER_MACRO_LIBS='$(POWER_MACRO_LIBS)' POWER_LIMIT=$(POWER_LIMIT) \
+	POWER_BENCH_LOG=$(POWER_OUT)/workload.log POWER_LOAD_VCD=$(POWER_OUT)/load.vcd POWER_IDLE_VCD=$(POWER_OUT)/idle.vcd
+
+check-power-tile: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TILE_ODB)
+	$(POWER_SESSION) POWER_LEVEL=tile POWER_ODB=$(POWER_TILE_ODB) POWER_SPEF=$(POWER_TILE_SPEF) \
+		POWER_SDC=$(POWER_TILE_SDC) POWER_SCOPE=cloudbank_cs_tb/dut/$(POWER_TILE_INSTANCE) \
+		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl \
+		> $(POWER_OUT)/tile.rpt 2>&1; status=$$?; grep -v -e STA-1212 -e '^  [A-Za-z0-9]*_ASAP7_75t_[RLS]*$$' $(POWER_OUT)/tile.rpt; exit $$status
+
+check-power-top: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TOP_ODB) $(POWER_TILE_VIEW)
+	$(POWER_SESSION) POWER_LEVEL=top POWER_ODB=$(POWER_TOP_ODB) POWER_SPEF=$(POWER_TOP_SPEF) \
+		POWER_SDC=$(POWER_TOP_SDC) POWER_SCOPE=cloudbank_cs_tb/dut POWER_TILE_VIEW=$(POWER_TILE_VIEW) \
+		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl \
+		> $(POWER_OUT)/top.rpt 2>&1; status=$$?; grep -v -e STA-1212 -e '^  [A-Za-z0-9]*_ASAP7_75t_[RLS]*$$' $(POWER_OUT)/top.rpt; exit $$status
