@@ -238,7 +238,9 @@ Clock structure
 
 Inside the tile the clock pin feeds a root buffer and the clock gates beside it (ASAP7 ICG behind ``cs_clock_gate``). There are gates for the control, the candidate slices, the ghost slices and the fill pipeline, one for each array row, one for each tree stage and one for the compare stage, 21 at G = 12 (25 at G = 16). An array row is clocked only in its write cycle and a tree stage only in its phase of the iteration. The enables are registered from next-cycle state next to the root. Each enable then has a short path to its gate, the fanout sits on the gated clock, and the enables can reach all slices within one cycle without SLVT cells. Between events the gates hold the array and the tree still.
 
-The top gates its registers in the same way, with 117 clock gates. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts. While idle, only control and the AHB-Lite block are clocked.
+The top gates its registers in the same way, with 123 clock gates. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts. While idle, only control and the AHB-Lite block are clocked.
+
+The south-edge beat registers of each link are the exception to registered enables. They must take the beat in the cycle in which TVALID is high, so TVALID drives the enable of their gate directly. It arrives 400 ps into the cycle and the gate's clock comes ahead of that of the registers, so nothing stands between the port and the enable: the gate sits beside the port registers, and the core reset opens it through the test pin (SE) of the ICG rather than through an OR gate on the enable. The TVALID register itself is not gated.
 
 ``hclk`` reaches only the AHB-Lite slave and the hclk end of the bridge at the south end of the spine. An access to a core register, counter or grid SRAM crosses the bridge by one request and acknowledge handshake through two-flop synchronizers (``cs_sync``), with wait states on the bus until it returns.
 
@@ -263,6 +265,24 @@ Idle power
 ~~~~~~~~~~
 
 Standard-cell power with the clock running and no events must be at most 15% of that at full load. Full load is the workload run of the top testbench, and its mean tile occupancy is stated with the figure, because the ratio depends on how busy the tiles are. At G = 12 that mean is 168.9 cycles, computed from the iteration counts of the reference model rather than measured in the tiles. Idle is the idle window of the same run. The top is gated as well as the tiles, because the plan put idle power at about 22% of full load with the top flops running all the time (about 3,500 in the plan, 4,571 to 4,642 as built) and a mean tile occupancy of about 130 cycles.
+
+The table gives the flops of the top that are clocked in an average cycle of the idle window and of the full-load window, from an RTL simulation of the workload run (``hclk`` flops per ``hclk`` cycle, tiles and SRAMs aside). The link data may change in any cycle while TVALID is low, as AXI4-Stream allows, so the beat registers of the receivers are gated by TVALID. Their framing, sums and write valid bits, the step control of the median unit, the configuration and answer registers and the held fields of the bridge are gated by their own state.
+
+=======================================  ======  =====  =========
+Unit                                     Flops   Idle   Full load
+=======================================  ======  =====  =========
+link receivers (4)                       942     4      50
+median unit                              302     0      13
+core registers                           286     7      8
+bridge, ``clk`` end                      49      6      6
+event control                            478     40     45
+row controllers (4)                      2,136   28     612
+transmitters (4)                         472     8      34
+``hclk`` flops and reset synchronizers   88      88     88
+all                                      4,753   181    857
+=======================================  ======  =====  =========
+
+While idle, 3.8% of the flops of the top are clocked, and 18.0% under full load. What still runs while idle is the event control, the enable and reset registers and valid bits of the rows, transmitters and receivers, and the AHB-Lite block. The idle link data still reaches the port buffers and the D pins of the beat registers, which clock gating does not stop.
 
 Tile port budgets
 -----------------
@@ -319,7 +339,7 @@ The slowest path runs through the 5 ns ``hclk`` domain. Both resets have a minim
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* The synchronized core reset forces all clock-gate enables on. The enable registers would otherwise reset to idle and close the gates, and the gated flops would see no edge and keep their power-up state through the reset.
+* The synchronized core reset forces all clock gates on, through the enable or, at the south-edge beat registers, through the test pin. The enable registers would otherwise reset to idle and close the gates, and the gated flops would see no edge and keep their power-up state through the reset.
 * The hclk end of the bridge is not reset by the core reset. It sees the reset as a status and ends a pending access, and any new one, with the ERROR response until the status clears. This keeps the bus from hanging on a lost acknowledge and from taking transfers while the core is in reset. A write answered with ERROR may already have crossed and may or may not have taken effect.
 * Link beats are discarded during the reset and the outputs are idle. Afterwards the receivers arm together in the first cycle in which all four links are idle, so that all four start on the same event.
 * The grid SRAMs have no reset and keep their contents, and software need not reload the grids after a core reset.

@@ -356,6 +356,7 @@ module cloudbank_cs #(
     .host_done    (host_done),
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .access_start (access_start),
     .access_addr  (access_addr),
     .access_write (access_write),

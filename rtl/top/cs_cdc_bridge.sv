@@ -12,6 +12,7 @@ module cs_cdc_bridge (
   // CLK SIDE
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        access_start,
   output logic [9:0]  access_addr,
   output logic        access_write,
@@ -84,8 +85,18 @@ module cs_cdc_bridge (
     end
   end
 
+  // FIELDS
+  logic field_clk;
+
+  cs_clock_gate u_gate_field (
+    .clk         (clk),
+    .enable      ((req_sync && !ack_q && !busy_q) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (field_clk)
+  );
+
   // the fields have been still since the request rose, two synchronizer stages ago
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     if (req_sync && !ack_q && !busy_q) begin
       addr_q <= host_addr;
       write_q <= host_write;

@@ -34,22 +34,55 @@ module cs_link_rx #(
 );
 
   // SOUTH-EDGE REGISTERS
+  logic        edge_clk;
   logic        edge_valid_q;
   logic        edge_last_q;
   logic [63:0] edge_data_q;
 
-  // There is no TREADY, so the beat is taken in every cycle. The valid bit samples the link during
-  // a core reset as well, or the first cycle after the reset would look idle and arm the receivers
-  // in the middle of an event.
+  // There is no TREADY, so the valid bit samples the link in every cycle. It samples during a core
+  // reset as well, or the first cycle after the reset would look idle and arm the receivers in the
+  // middle of an event.
   always_ff @(posedge clk) begin
     edge_valid_q <= s_tvalid;
+  end
+
+  // The beat registers are clocked only by valid beats. TVALID arrives 400 ps into the cycle and
+  // the gate's clock comes ahead of the registers', so TVALID drives the enable with no logic in
+  // between, and the core reset opens the gate through its test pin.
+  cs_clock_gate u_gate_edge (
+    .clk         (clk),
+    .enable      (s_tvalid),
+    .test_enable (test_mode || !rst_n),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
     edge_last_q <= s_tlast;
     edge_data_q <= s_tdata;
   end
 
+  // RECEIVER CLOCK
+  // framing, sums and write valid bits, held while no beat, event or write is in hand
+  logic frame_clk;
+  logic frame_enable;
+  logic started_q;
+  logic finished_q;
+  logic even_add_q;
+  logic odd_add_q;
+  logic mid_valid;
+  logic row_valid_q;
+
+  assign frame_enable = edge_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid
+                     || row_valid_q || !rst_n;
+
+  cs_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (test_mode),
+    .gated_clk   (frame_clk)
+  );
+
   // FRAMING STATE
-  logic       started_q;
-  logic       finished_q;
   logic [3:0] count_q;               // index of the next beat
   logic       next_beat;
   logic       extra_beat;
@@ -62,7 +95,7 @@ module cs_link_rx #(
   assign last_beat = next_beat && count_last && edge_last_q;
   assign frame_error = (first_beat && edge_last_q) || (next_beat && (edge_last_q != count_last)) || extra_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n || clear) begin
       started_q <= 1'b0;
       finished_q <= 1'b0;
@@ -86,24 +119,14 @@ module cs_link_rx #(
   // REGION SUMS
   // The pT of the two candidates of a beat are added in the edge cycle and accumulated in the
   // next, beats 0 to 7 into the even sum and beats 8 to 15 into the odd sum.
-  logic        sum_clk;
   logic [14:0] pair_q;
-  logic        even_add_q;
-  logic        odd_add_q;
   logic        restart_q;                // first beat of a sum
   logic [17:0] sum_even_q;
   logic [17:0] sum_odd_q;
   logic [17:0] even_after;
   logic [17:0] odd_after;
 
-  cs_clock_gate u_gate_sum (
-    .clk         (clk),
-    .enable      (edge_valid_q || even_add_q || odd_add_q || !rst_n),
-    .test_enable (test_mode),
-    .gated_clk   (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       even_add_q <= 1'b0;
       odd_add_q <= 1'b0;
@@ -113,7 +136,7 @@ module cs_link_rx #(
     end
   end
 
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge frame_clk) begin
     pair_q <= 15'(edge_data_q[13:0]) + 15'(edge_data_q[45:32]);
     restart_q <= first_beat || count_q == 4'd8;
   end
@@ -123,7 +146,7 @@ module cs_link_rx #(
   assign odd_after = sum_odd_q + 18'(pair_q);
 
   // the sums hold until the median unit has taken them, two cycles after the close
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge frame_clk) begin
     if (even_add_q) begin
       sum_even_q <= restart_q ? 18'(pair_q) : even_after;
     end
@@ -159,7 +182,7 @@ module cs_link_rx #(
       .gated_clk   (mid_clk)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clk) begin
       if (!rst_n) begin
         mid_valid_q <= 1'b0;
       end else begin
@@ -172,11 +195,13 @@ module cs_link_rx #(
       mid_data_q <= edge_data_q;
     end
 
+    assign mid_valid = mid_valid_q;
     assign feed_valid = mid_valid_q;
     assign feed_enable = mid_valid_q;
     assign feed_addr = mid_addr_q;
     assign feed_data = mid_data_q;
   end else begin : g_direct
+    assign mid_valid = 1'b0;
     assign feed_valid = write_now;
     assign feed_enable = edge_valid_q;
     assign feed_addr = write_addr;
@@ -185,7 +210,6 @@ module cs_link_rx #(
 
   // ROW WRITE REGISTERS
   logic        row_clk;
-  logic        row_valid_q;
   logic [7:0]  row_addr_q;
   logic [63:0] row_data_q;
 
@@ -196,7 +220,7 @@ module cs_link_rx #(
     .gated_clk   (row_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       row_valid_q <= 1'b0;
     end else begin

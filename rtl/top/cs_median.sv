@@ -26,8 +26,17 @@ module cs_median (
   logic       saturate_q;                    // carry added and saturated
   logic       done_q;                        // result registered
   logic [3:0] step_q;
+  logic       work_clk;
 
-  always_ff @(posedge clk) begin
+  // the whole unit is clocked from the scale load to the result
+  cs_clock_gate u_gate_work (
+    .clk         (clk),
+    .enable      (scale_load || start || select_q || multiply_q || round_q || saturate_q || done_q || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
       multiply_q <= 1'b0;
@@ -89,7 +98,6 @@ module cs_median (
   endfunction
 
   // SELECTION
-  logic             work_clk;
   logic [7:0][17:0] value_q;                 // shifted up two bits a step
   logic [7:0]       active_q;
   logic [2:0]       rank_q;                  // rank of the median among the active sums
@@ -103,13 +111,6 @@ module cs_median (
   logic [7:0]       match;
   logic [7:0][17:0] value_shifted;
   logic [2:0]       rank_next;
-
-  cs_clock_gate u_gate_work (
-    .clk         (clk),
-    .enable      (scale_load || start || select_q || multiply_q || round_q || saturate_q || !rst_n),
-    .test_enable (test_mode),
-    .gated_clk   (work_clk)
-  );
 
   for (genvar i = 0; i < 8; i++) begin : g_digit
     assign digit_zero[i] = active_q[i] && value_q[i][17:16] == 2'd0;

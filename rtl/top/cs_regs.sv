@@ -45,12 +45,25 @@ module cs_regs (
   assign grid_access = access_addr[9:8] == 2'b01;
   assign local_write = access_start && access_write && !grid_access;
 
+  // ACCESS CLOCK
+  // Configuration, request and answer change only from the start of an access to its answer.
+  logic access_clk;
+  logic request_q;
+  logic done_q;
+
+  cs_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_start || request_q || done_q || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
   // CONFIGURATION
   logic        grid_sel_q;
   logic [15:0] scale_q;
   logic [3:0]  shift_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       grid_sel_q <= 1'b0;
       scale_q <= 16'd0;
@@ -128,12 +141,11 @@ module cs_regs (
 
   // GRID REQUEST
   // The request holds until the row answers; the fields come from the bridge, which holds them.
-  logic request_q;
   logic grid_answer;
 
   assign grid_answer = request_q && grid_ack[access_addr[7:6]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
     end else if (access_start && grid_access) begin
@@ -150,10 +162,9 @@ module cs_regs (
   assign grid_request_wdata = access_wdata[20:0];
 
   // ANSWER
-  logic        done_q;
   logic [31:0] rdata_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
     end else begin
@@ -161,7 +172,7 @@ module cs_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_start && !grid_access) begin
       rdata_q <= local_rdata;
     end else if (grid_answer) begin
