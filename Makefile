@@ -36,14 +36,70 @@ TILE_SESSION = $(TILE_ORFS) --eval='tile-session-%: ; @$$(OPENROAD_CMD) -no_spla
 
 # Each stage target restarts from the saved database of the stage before it;
 # 'tile' checks the whole chain from the RTL and redoes what is out of date.
-.PHONY: tile tile-synth tile-floorplan tile-floorplan-check tile-place tile-cells tile-cells-place tile-timing tile-check tile-flow-check tile-early tile-image
-tile:
+.PHONY: tile tile-placed tile-synth tile-floorplan tile-floorplan-check tile-place tile-cells tile-cells-place tile-timing tile-check tile-flow-check tile-early tile-image
+.PHONY: tile-cts tile-grt tile-route tile-finish tile-cells-final tile-timing-cts tile-timing-grt tile-timing-final tile-eco
+tile: tile-placed
+	$(TILE_ORFS) cts
+	$(MAKE) --no-print-directory tile-timing-cts
+	$(TILE_ORFS) grt
+	$(MAKE) --no-print-directory tile-timing-grt
+	$(TILE_ORFS) route
+	$(TILE_ORFS) finish
+	$(MAKE) --no-print-directory tile-eco
+
+tile-placed:
 	$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' synth
 	$(MAKE) --no-print-directory tile-cells
 	$(TILE_ORFS) floorplan
 	$(MAKE) --no-print-directory tile-floorplan-check
 	$(TILE_ORFS) place
 	$(MAKE) --no-print-directory tile-flow-check tile-check tile-timing tile-cells-place
+
+tile-cts:
+	$(TILE_ORFS) do-cts
+	$(MAKE) --no-print-directory tile-timing-cts
+
+tile-grt:
+	$(TILE_ORFS) do-grt
+	$(MAKE) --no-print-directory tile-timing-grt
+
+tile-route:
+	$(TILE_ORFS) do-route
+
+tile-finish:
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	$(MAKE) --no-print-directory tile-cells-final tile-timing-final
+
+tile-timing-cts:
+	$(TILE_SESSION) tile-session-timing ROOT_SCRIPT=flow/scripts/report_paths.tcl \
+		REPORT_DB=$(TILE_RESULTS)/4_cts.odb REPORT_SDC=$(TILE_RESULTS)/4_cts.sdc REPORT_PROPAGATED=1 \
+		| tee $(TILE_REPORTS)/paths_cts.rpt
+
+tile-timing-grt:
+	$(TILE_SESSION) tile-session-timing ROOT_SCRIPT=flow/scripts/report_paths.tcl \
+		REPORT_DB=$(TILE_RESULTS)/5_1_grt.odb REPORT_SDC=$(TILE_RESULTS)/5_1_grt.sdc REPORT_PROPAGATED=1 \
+		| tee $(TILE_REPORTS)/paths_grt.rpt
+
+# ECO on the routed tile: repair on the extracted wires, route the touched
+# nets again, then the final report and the GDS once more.
+tile-eco:
+	$(TILE_SESSION) tile-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cs_tile_func.sdc \
+		2>&1 | tee $(TILE_LOGS)/7_eco.log
+	@if grep -q "nothing to repair" $(TILE_LOGS)/7_eco.log; then true; else \
+		$(TILE_ORFS) do-6_report do-gds; fi
+	$(MAKE) --no-print-directory tile-cells-final tile-timing-final
+
+# The extracted SPEF at both corners, from the final report
+tile-timing-final:
+	$(TILE_SESSION) tile-session-timing ROOT_SCRIPT=flow/scripts/report_paths.tcl \
+		REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SDC=$(TILE_RESULTS)/6_final.sdc REPORT_PROPAGATED=1 \
+		REPORT_SPEF="slow $(TILE_RESULTS)/6_final.spef fast $(TILE_RESULTS)/6_final.spef" \
+		| tee $(TILE_REPORTS)/paths_final.rpt
+
+tile-cells-final:
+	$(TILE_SESSION) tile-session-cells ROOT_SCRIPT=flow/scripts/report_cells.tcl \
+		REPORT_DB=$(TILE_RESULTS)/6_final.odb | tee $(TILE_REPORTS)/cells_final.rpt
 
 tile-synth:
 	$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' synth
@@ -105,6 +161,36 @@ tile-clean-place:
 	$(TILE_ORFS) clean_place
 
 -include flow/cloudbank_cs.mk
+-include flow/checks/layout_checks.mk
+-include flow/checks/sim_checks.mk
+-include flow/checks/power.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, the tile's views for the top, the
+# sign-off command at each level (the tile first: the top's 'levels' check
+# reads its run), then the project's own checks. Every step runs; the target
+# fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-layout check-scan-tile check-scan-top check-four-state check-power-tile check-power-top
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff:
+	$(MAKE) --no-print-directory -j1 tile
+	$(MAKE) --no-print-directory -j1 top-tile-abstract
+	$(MAKE) --no-print-directory -j1 top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-tile:
+	$(SIGNOFF) run signoff/cs_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/cloudbank_cs.toml -j $(SIGNOFF_JOBS)
+
+own-checks: $(OWN_CHECKS)
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the tile's flow through
@@ -120,15 +206,15 @@ ci-model:
 	python3 model/test_cs_model.py
 
 ci-tile-function:
-	$(SIGNOFF) run signoff/cs_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/cs_tile_function -j 3
+	$(SIGNOFF) run signoff/cs_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/cs_tile_function -j 3
 
 ci-top-function:
-	$(SIGNOFF) run signoff/cloudbank_cs.toml --only lock,design,bench,mutants --out $(CI_OUT)/cloudbank_cs_function -j 4
+	$(SIGNOFF) run signoff/cloudbank_cs.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/cloudbank_cs_function -j 4
 
 # The flow's stages run one at a time: ORFS's own rules are not written for
 # a parallel make.
 ci-tile-layout:
-	$(MAKE) --no-print-directory -j1 tile
+	$(MAKE) --no-print-directory -j1 tile-placed
 	$(SIGNOFF) run signoff/cs_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/cs_tile_early -j 4
 
 ci-top-early:

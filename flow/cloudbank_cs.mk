@@ -33,6 +33,47 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-flow-check top-timing top-cells-place top-check
 
+# Clock tree to GDS, each stage from the saved database of the stage before it
+.PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final
+top: top-place
+	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory top-timing-cts
+	$(TOP_ORFS) grt
+	$(MAKE) --no-print-directory top-timing-grt
+	$(TOP_ORFS) route
+	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory top-cells-final
+
+top-cts:
+	$(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory top-timing-cts
+
+top-grt:
+	$(TOP_ORFS) do-grt
+	$(MAKE) --no-print-directory top-timing-grt
+
+top-route:
+	$(TOP_ORFS) do-route
+
+top-finish:
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(MAKE) --no-print-directory top-cells-final
+
+top-timing-cts:
+	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \
+		REPORT_DB=$(TOP_RESULTS)/4_cts.odb REPORT_SDC=$(TOP_RESULTS)/4_cts.sdc REPORT_PROPAGATED=1 \
+		| tee $(TOP_REPORTS)/paths_cts.rpt
+
+top-timing-grt:
+	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \
+		REPORT_DB=$(TOP_RESULTS)/5_1_grt.odb REPORT_SDC=$(TOP_RESULTS)/5_1_grt.sdc REPORT_PROPAGATED=1 \
+		| tee $(TOP_REPORTS)/paths_grt.rpt
+
+top-cells-final:
+	$(TOP_SESSION) top-session-cells ROOT_SCRIPT=flow/cloudbank_cs/report_cells.tcl \
+		REPORT_DB=$(TOP_RESULTS)/6_final.odb | tee $(TOP_REPORTS)/cells_final.rpt
+
 top-cells:
 	$(TOP_SESSION) top-session-cells ROOT_SCRIPT=flow/cloudbank_cs/report_cells.tcl \
 		REPORT_DB=$(TOP_RESULTS)/1_synth.odb | tee $(TOP_REPORTS)/cells_synth.rpt

@@ -81,3 +81,24 @@ export POST_DETAIL_PLACE_TCL = flow/cloudbank_cs/detail_place_post.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = flow/cloudbank_cs/cts_pre.tcl
+# Port budgets count from the tree's mean arrival: timing repair waits for
+# the SDC to be read again after the tree is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = flow/cloudbank_cs/cts_post.tcl
+
+# ROUTING REPAIR
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1
+
+# GDS
+# The tile's layout is merged from its own run; the SRAMs have none.
+export TOP_TILE_GDS ?= build/cs_tile/results/asap7/cs_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

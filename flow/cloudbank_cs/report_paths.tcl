@@ -1,6 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(REPORT_DB)] [file tail $::env(REPORT_SDC)]
-estimate_parasitics -placement
+
+# PARASITICS
+# Placement estimates before global route, the router's guides after it.
+if {[env_var_equals REPORT_PROPAGATED 1]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 # Worst and total negative slack of every endpoint, at each corner

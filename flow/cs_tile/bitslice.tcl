@@ -11,6 +11,9 @@ set tree_pattern {^u_min_tree/(?:g_stage([0-9])|(root)_)}
 set subtract_pattern {^u_subtract/}
 
 set block [ord::get_db_block]
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set array_regs {}
 set cand_regs {}
@@ -72,6 +75,29 @@ foreach reg [lsort -integer -index 3 $array_regs] {
   set x [expr {$array_x + ($cand + 0.5) * $column_pitch}]
   set y [expr {$array_y + ($ghost + 0.5) * $band_pitch + ($bit - 2.5) * $row_height}]
   bitslice::place $inst array $x $y
+}
+
+# ROOT CLOCK GATES
+# Beside the clock pin, each gate at the root of its branch of the tree. Their
+# enables come from registers that the placer then draws next to them.
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+if {![llength $clock_gates]} {
+  utl::error FLW 914 "No clock gate in the tile"
+}
+# The RTL's ICGx1 drove the long net to its branch's first buffer at up to
+# 264 ps of slew (first routed run); the LVT gate of four times the drive
+# has the same function and pins.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate [lsort -command compare_names $clock_gates] {
+  $gate swapMaster $strong_gate
+  bitslice::place $gate clock_gate [expr {$x_low + 3 * $row_height}] $clock_y
 }
 
 # GHOST SLICES

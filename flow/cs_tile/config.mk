@@ -57,3 +57,27 @@ export POST_DETAIL_PLACE_TCL = flow/cs_tile/detail_place_post.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The stock tree balanced the gated branches and the 26 ungated enable
+# registers with 41 BUFx12f delay buffers ahead of the gates, which run in
+# every idle cycle: 0.57 of the tile's 0.63 mW idle power in the first routed
+# run. Each branch gets a tree of its own (cts_pre.tcl); nine delay buffers
+# stay on the enable registers' branch. Without the macro insertion delay
+# they went too, but setup after the tree fell from +50.7 to +19.6 ps.
+TILE_DELAY_BUFFER_DERATE ?= 0
+export PRE_CTS_TCL = flow/cs_tile/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
+	-delay_buffer_derate $(TILE_DELAY_BUFFER_DERATE)
+# Port budgets count from the tree's mean arrival: timing repair waits for
+# the SDC to be read again after the tree is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = flow/cs_tile/cts_post.tcl
+
+# ROUTING REPAIR
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1

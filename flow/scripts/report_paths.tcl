@@ -3,8 +3,29 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# PARASITICS
+# Placement estimates before global route, the router's guides after it,
+# and the extracted SPEF of each corner on the final layout.
+if {[env_var_equals REPORT_PROPAGATED 1]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+set spef_files [env_var_or_empty REPORT_SPEF]
+if {[llength $spef_files]} {
+  foreach {spef_corner spef} $spef_files {
+    read_spef -corner $spef_corner $spef
+  }
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [lindex [env_var_or_empty CORNERS] 0]
 set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]

@@ -29,6 +29,12 @@ proc scan::port_location {bterm} {
   return [list $x $y]
 }
 
+# A bus port's bit as a plain name: SPEF readers take scan_in[3]_scan for a
+# bit of a bus and leave its pins without parasitics.
+proc scan::plain_name {port} {
+  return [string map {[ _ ] {}} $port]
+}
+
 # The net that a scan input drives inside the block, behind a port buffer.
 proc scan::input_net {port} {
   set block [ord::get_db_block]
@@ -42,8 +48,8 @@ proc scan::input_net {port} {
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
     return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  set buffer [new_buffer ${port}_scan_buffer {*}[port_location $bterm]]
-  set inner [odb::dbNet_create $block ${port}_scan]
+  set buffer [new_buffer [plain_name $port]_buffer {*}[port_location $bterm]]
+  set inner [odb::dbNet_create $block [plain_name $port]_scan]
   foreach load $loads {
     $load disconnect
     $load connect $inner
@@ -77,7 +83,7 @@ proc scan::drive_output {port source} {
     }
   }
   if {$buffer eq ""} {
-    set buffer [new_buffer ${port}_scan_buffer {*}[port_location $bterm]]
+    set buffer [new_buffer [plain_name $port]_buffer {*}[port_location $bterm]]
     [$buffer findITerm Y] connect $net
   }
   set input [$buffer findITerm A]
