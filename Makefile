@@ -148,10 +148,13 @@ tile-timing:
 tile-early:
 	$(SIGNOFF) run signoff/cs_tile.toml --early $(TILE_RESULTS)/3_place.odb
 
+# The placed tile by default; TILE_IMAGE_STAGE=6_final for the routed one
+TILE_IMAGE_STAGE ?= 3_place
+TILE_IMAGE_FILE ?= $(if $(filter 6_final,$(TILE_IMAGE_STAGE)),runs/cs_tile_route.png,runs/cs_tile_place.png)
 tile-image:
 	$(TILE_SESSION) tile-session-image ROOT_SCRIPT=flow/scripts/layout_boxes.tcl \
-		IMAGE_DB=$(TILE_RESULTS)/3_place.odb IMAGE_BOXES=$(TILE_REPORTS)/layout_boxes.txt
-	IMAGE_BOXES=$(TILE_REPORTS)/layout_boxes.txt IMAGE_FILE=runs/cs_tile_place.png \
+		IMAGE_DB=$(TILE_RESULTS)/$(TILE_IMAGE_STAGE).odb IMAGE_BOXES=$(TILE_REPORTS)/layout_boxes.txt
+	IMAGE_BOXES=$(TILE_REPORTS)/layout_boxes.txt IMAGE_FILE=$(TILE_IMAGE_FILE) \
 		klayout -b -r flow/scripts/layout_picture.py
 
 .PHONY: tile-clean-floorplan tile-clean-place

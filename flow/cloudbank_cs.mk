@@ -101,8 +101,11 @@ top-timing:
 		REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
 		| tee $(TOP_REPORTS)/paths_place.rpt
 
+# The placed top by default; TOP_IMAGE_STAGE=6_final for the routed one
+TOP_IMAGE_STAGE ?= 3_place
+TOP_IMAGE_FILE ?= $(if $(filter 6_final,$(TOP_IMAGE_STAGE)),runs/cloudbank_cs_route.png,runs/cloudbank_cs_place.png)
 top-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=runs/cloudbank_cs_place.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_IMAGE_FILE) \
 		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/save_layout.tcl
 
 top-early:
@@ -128,3 +131,7 @@ top-tile-abstract:
 	$(TOP_ABSTRACT) TILE_CORNER=TT TILE_WRITE_LEF=0 \
 		TILE_LIB_FILES="$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*VT_TT_nldm_2[12]*.lib*)" \
 		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/tile_abstract.tcl
+	@# the tile's layout goes with the views it was written from
+	@if [ -f $(TILE_RESULTS)/6_final.gds ] && [ "$(notdir $(TILE_ABSTRACT_ODB))" = 6_final.odb ]; then \
+		cp $(TILE_RESULTS)/6_final.gds $(TOP_WORK)/tile_views/cs_tile.gds; \
+	else rm -f $(TOP_WORK)/tile_views/cs_tile.gds; fi

@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_64x21.v"]
 [[macro]]
 name = "cs_tile"
 lef = "build/cloudbank_cs/tile_views/cs_tile.lef"
-gds = "build/cs_tile/results/asap7/cs_tile/base/6_final.gds"
+gds = "build/cloudbank_cs/tile_views/cs_tile.gds"
 lib = { slow = "build/cloudbank_cs/tile_views/cs_tile_SS.lib", typical = "build/cloudbank_cs/tile_views/cs_tile_TT.lib", fast = "build/cloudbank_cs/tile_views/cs_tile_FF.lib" }
 
 [[inserted]]

@@ -86,6 +86,7 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = flow/cloudbank_cs/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -98,7 +99,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
 
 # GDS
-# The tile's layout is merged from its own run; the SRAMs have none.
-export TOP_TILE_GDS ?= build/cs_tile/results/asap7/cs_tile/base/6_final.gds
+# The tile's layout is merged from the copy that top-tile-abstract keeps with
+# the views; the SRAMs have none.
+export TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/cs_tile.gds
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -17,3 +17,23 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::report "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+# CLOCK NETS
+# The root net and every gated branch get a tree of their own. With the
+# stock tree, the first routed run balanced the gated branches and the tiles'
+# inner latency with 259 BUFx12f delay buffers, which put the spine's
+# registers 860 ps behind the clock pin and run in every idle cycle.
+set clock_nets {}
+foreach port {clk hclk} {
+  lappend clock_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend clock_nets [$gated getName]
+  }
+}
+# The builder splits the names at spaces and finds them escaped as in the database.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets]}"
+utl::report "Clock nets with a tree of their own: [llength $clock_nets]"

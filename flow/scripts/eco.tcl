@@ -1,5 +1,4 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
 load_design 6_final.odb 6_final.sdc
 
 # EXTRACTED PARASITICS
@@ -8,8 +7,8 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 proc worst_slacks {} {

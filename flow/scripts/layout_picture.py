@@ -13,6 +13,7 @@ STYLE = {
     "cand": (0x4a90d9, True),
     "distance": (0x9b59b6, True),
     "subtract": (0xf0e442, True),
+    "clock_gate": (0xffffff, True),
     "strap": (0xb0b0b0, False),
     "pin": (0xffffff, True),
 }
