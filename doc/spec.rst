@@ -416,9 +416,9 @@ R5 and the cases that the other runs cover are listed in *Cloudbank-CS design re
 Sign-off
 ~~~~~~~~
 
-Each level has a sign-off configuration. CI runs the lock, design and bench checks, the mutants from the first landing whose testbench passes and the coverage from RTL freeze on. The benches must catch 26 of 30 mutants over all modules and 14 of 20 in control logic, and reach 90% of the RTL lines and branches. CI also takes the tile through global placement and runs the early check on each level. The full sign-off rebuilds both levels from a clean checkout.
+Each level has a sign-off configuration. CI runs the lock, design and bench checks, the mutants from the first landing whose testbench passes and the coverage from RTL freeze on. The benches must catch 26 of 30 mutants over all modules and 14 of 20 in control logic, and reach 90% of the RTL lines and branches. CI also takes the tile through placement and runs the early check on each level. The full sign-off rebuilds both levels from a clean checkout.
 
-The project scripts below cover what the sign-off command does not measure. All are planned.
+The project scripts below cover what the sign-off command does not measure. All are built; ``make own-checks`` runs them, and ``make signoff`` runs them after the sign-off command. Their targets and the bad inputs on which each was seen to fail are in the run record "Own sign-off checks".
 
 =========================  ========================================================================================
 Script                     Checks
@@ -433,3 +433,17 @@ idle power                 at most 15% of full load, with the mean tile occupanc
 bit-slice report           each scripted register within two rows and 1 um of its slot
 channel widths             each channel between tiles, and between a tile and the spine logic, at most 12 um
 =========================  ========================================================================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registers gated by TVALID, framing and sums, median control, register block and bridge fields behind clock gates". Its last changes came from reports: the top's placed paths (median rounding, median start and the accept decision) and the idle-power check on the placed top (receivers clocked while idle). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Outlines at freeze (the tile from its first routed run, the top from its floorplan):
+
+=========  =====================  =====================  ===============================
+Level      Die (um)               Core (um)              Utilization
+=========  =====================  =====================  ===============================
+cs_tile    71.55 x 106.38         69.39 x 104.22         60% routed with fill removed
+cloudbank  214.38 x 489.78        212.22 x 487.62        eight tiles, twelve SRAMs, spine
+=========  =====================  =====================  ===============================

@@ -34,7 +34,7 @@ top-place: top-floorplan
 	$(MAKE) --no-print-directory top-flow-check top-timing top-cells-place top-check
 
 # Clock tree to GDS, each stage from the saved database of the stage before it
-.PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final
+.PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final top-eco top-timing-final
 top: top-place
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory top-timing-cts
@@ -42,7 +42,7 @@ top: top-place
 	$(MAKE) --no-print-directory top-timing-grt
 	$(TOP_ORFS) route
 	$(TOP_ORFS) finish
-	$(MAKE) --no-print-directory top-cells-final
+	$(MAKE) --no-print-directory top-eco
 
 top-cts:
 	$(TOP_ORFS) do-cts
@@ -58,7 +58,20 @@ top-route:
 top-finish:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-	$(MAKE) --no-print-directory top-cells-final
+	$(MAKE) --no-print-directory top-cells-final top-timing-final
+
+# ECO on the routed top, as for the tile
+top-eco:
+	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cloudbank_cs_func.sdc \
+		2>&1 | tee $(TOP_LOGS)/7_eco.log
+	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco.log; then true; else \
+		$(TOP_ORFS) do-6_report do-gds; fi
+	$(MAKE) --no-print-directory top-cells-final top-timing-final
+
+top-timing-final:
+	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \
+		REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_PROPAGATED=1 \
+		REPORT_SPEF=$(TOP_RESULTS)/6_final.spef | tee $(TOP_REPORTS)/paths_final.rpt
 
 top-timing-cts:
 	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \

@@ -34,6 +34,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and its chains stitched after placement; the tiles' chains pass through"
 
+# No register field reaches above bit 20 (the grid words are 21 bits wide,
+# and unused bits ignore writes), and the AHB-Lite slave tells a transfer
+# from IDLE and BUSY by HTRANS[1] alone.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data above bit 20 and HTRANS[0] carry nothing that the register map stores; see the interface's register map"
+
+# CLOCK-DOMAIN CROSSINGS
+# The bridge between hclk and clk: one request and acknowledge handshake
+# through two-flop synchronizers (cs_sync), with the address, write flag and
+# data held stable until the handshake completes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_bridge.ack_q"]
+reason = "request and acknowledge of the bridge's handshake, each through a two-flop cs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.host_write", "u_ahb.host_wdata", "u_ahb.host_addr"]
+to = ["u_bridge.access_write", "u_bridge.access_wdata", "u_bridge.access_addr"]
+reason = "held by the AHB-Lite slave from the request until the acknowledge returns; the clk end takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata", "u_regs.access_rdata"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "held by the register block until the request falls; the hclk end takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.meta_q", "u_core_status_sync.u_sync.meta_q"]
+reason = "the core reset is asynchronous at the pin and synchronized into the clk domain, and its status into the hclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.u_sync.meta_q"]
+reason = "the bus reset is asynchronous at the pin and synchronized into the hclk domain"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

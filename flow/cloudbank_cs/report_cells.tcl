@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE"} continue
   set name [$inst getName]
   set unit [lindex [split $name /] 0]
-  if {$unit eq $name} {
+  # clock-tree, hold and repair cells are named after nets, not units
+  if {$unit eq $name || ![string match u_* $unit]} {
     set unit (top)
   }
   regsub {[0-9]+$} $unit {} unit

@@ -2,12 +2,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(REPORT_DB)] [file tail $::env(REPORT_SDC)]
 
 # PARASITICS
-# Placement estimates before global route, the router's guides after it.
+# Placement estimates before global route, the router's guides after it,
+# and the final report's SPEF on the routed top.
 if {[env_var_equals REPORT_PROPAGATED 1]} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
 }
-if {[grt::have_routes]} {
+set spef_files [env_var_or_empty REPORT_SPEF]
+if {[llength $spef_files]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_files
+  }
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

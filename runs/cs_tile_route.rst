@@ -1,0 +1,62 @@
+Tile through routing at 888 ps
+==============================
+
+Both runs start from the synthesized G = 12 tile of "Tile through placement at 888 ps" (31,488 cells) and run ``make tile`` stage by stage at 8 threads: clock tree with timing repair after the SDC is read again (``flow/cs_tile/cts_post.tcl``), global routing with repair, detailed routing on M2 to M6, fill, the final report with the flow's SPEF, and GDS. Timing is at SS for setup and FF for hold, 5% OCV derates, 27 ps setup and 8 ps hold uncertainty, clocks propagated. Figures at the clock tree and at global route are the flow's estimates; "routed" figures read the SPEF of the final report (``make tile-timing-final``).
+
+=====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
+Run    Change                                               Stage           WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Sign-off
+=====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
+1      stock tree; clock gates (ICGx1) beside the clock pin  clock tree      +36.9      0         +10.1      --        --    --
+1                                                           global route    +9.3       0         +10.0      0         --    --
+1                                                           routed          -50.6      -883.9    -35.1      0         0     FAIL, 21 passed
+2      ICGx4 gates, a tree for each gated branch            clock tree      +50.7      0         +9.7       --        --    --
+2                                                           global route    +21.0      0         +10.1      0         --    --
+2                                                           routed          -4.8       -14.0     -23.2      0         0     --
+2      ECO stage on the routed database                     routed, ECO     +12.0      0         +8.7       0         0     see below
+=====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
+
+Run 1
+-----
+
+The clock gates are placed by ``flow/cs_tile/bitslice.tcl`` at the west edge beside the clock pin, at mid-height, as the plan asks; their enables come from the 26 ungated registers of ``cs_tile_ctrl``, which the placer drew next to them. Detailed routing took 68 minutes at 8 threads, on a machine that was running other jobs, and ended with no violation; ``check_antennas`` found none.
+
+Cells after the final report (``cells_final.rpt``): 32,349 standard cells, of which 26,337 logic, 3,726 flops, 21 clock gates, 444 clock-tree buffers, 994 hold buffers, 626 repair buffers, 181 port buffers and 20 scan port buffers; 37.8% LVT, 62.1% RVT, 34 SLVT (0.1%). Standard-cell area 4,307.6 um2, 60% of the core after fill.
+
+The routed slack read well below the global-route estimate. The worst setup path::
+
+    clk (in)                        21.6
+    delaybuf_37_clk ... delaybuf_53_clk (17 BUFx12f)   to 315.9
+    clkbuf_1_0__f_clk_regs          372.1
+    u_ctrl/shift[0]$_DFFE_PP_/CLK   374.6
+    ...
+    u_dist_array/g_ghost[11].g_cand[7].dist_q[1]/D   1126.5   slack -50.6
+    (capture clock through g_row_gate[11].u_gate_row, ICGx1, 161 ps of slew, at 240 ps)
+
+The tree builder had put a chain of 17 delay buffers ahead of the enable registers' branch (``clk_regs``) to match its estimate of the gated branches, and 41 delay buffers in all ahead of the gates. After routing the gated branches came out 135 ps earlier than the chain. The ICGx1 cells of the RTL's wrapper drove the long net to their branch's first buffer at up to 264 ps of slew.
+
+Sign-off (``signoff run signoff/cs_tile.toml``, whole run, 25 minutes at 4 cores) passed 21 checks, among them lvs, drc (36 of 88 windows), routing, equiv, rtl, gatesim, crossings, structure, bench, coverage and mutants, and failed:
+
+* slack: setup -50.6 ps at SS (59 endpoints), hold -34.9 ps at SS and -25.3 ps at FF from ``scan_in[9]``;
+* clocks: port registers up to 46.0 ps from the mean arrival at SS (limit 44.4 ps, 5% of the period), the enable registers behind the delay chain;
+* electrical: 39 pins over the 320 ps slew limit, on a high-fanout net in ``u_cand_regs``;
+* parasitics, power and ir: 40 nets without parasitics, all on the scan port buffers and nets that scan stitching had named after a port bit (``scan_in[3]_scan``, ``scan_out[3]_scan_buffer``), which SPEF readers take for bus bits;
+* record: ``runs/signoff.csv`` has no row yet.
+
+The idle-power check (``flow/checks/power``), run on the database after the clock tree with placement parasitics, read 0.63 mW idle against 1.61 mW under load (0.39). About 0.57 mW of the idle figure is the ungated clock ahead of the gates, mostly the delay buffers.
+
+Changes for run 2
+-----------------
+
+* The clock gates are swapped to ``ICGx4_ASAP7_75t_L`` where they are placed (same function and pins): the gate's output slew fell from 264 to 25 ps.
+* ``flow/cs_tile/cts_pre.tcl`` gives the tree builder the root net and each gated branch as clock nets of their own, with ``-delay_buffer_derate 0``. Delay buffers fell from 41 to 9, all on the enable registers' branch. A trial without the macro insertion delay (``-no_insertion_delay``) left none, but setup after the tree fell from +50.7 to +19.6 ps and hold buffers rose from 997 to 1,159, so it was not taken.
+* Scan stitching names port buffers and nets plainly (``scan_in_3_scan``); the ECO stage renames older databases.
+* A scripted ECO stage (``make tile-eco``, ``flow/scripts/eco.tcl``) repairs slew, setup and hold on the routed database with the extracted SPEF, routes the touched nets again, and reruns the final report and the GDS.
+
+Run 2
+-----
+
+Placement, clock tree and global route ran at 4 threads in a trial folder, and the routing stages at 8; the results were then moved into the tile's build folder, so the committed flow with ``make tile`` gives the same database. Detailed routing took 68 minutes and ended with no violation and no antenna violation. The clock latency at the registers fell from about 300 to 375 ps in run 1 to about 110 to 130 ps at FF, with the gates' output slew at 25 ps.
+
+Routed before the ECO (``paths_final.rpt``): setup -4.8 ps at SS on six paths from ``u_ctrl/shift[0]`` into the distance array row registers of candidate 13, all through the shift decode; hold -23.2 ps at FF, on the scan inputs into the first flop of each chain (``scan_in[8]`` to ``u_ghost_regs/g_ghost[7].pt_q[9]/SI``), whose 10 ps minimum input delay counts from the mean arrival while the ghost slices' registers are clocked 18 ps later.
+
+The ECO stage (``make tile-eco``, log ``7_eco.log``) read the flow's SPEF at both corners, renamed the 30 scan buffers and nets that still had bus-bit names (this run was stitched before that fix), found no slew miss, swapped 2 cells to a faster threshold voltage for setup (7 endpoints) and inserted 28 hold buffers (32 endpoints), and routed 145 nets again in about 30 minutes with no violation left. The ECO read the SPEF written before the renaming, so the renamed scan nets had no parasitics in its own timing. After it: setup +12.0 ps at SS, hold +8.7 ps at FF (the flow's SPEF). Cells: 32,472 standard cells, 1,158 hold buffers, 32 SLVT (0.1%).

@@ -1,0 +1,36 @@
+Own sign-off checks
+===================
+
+The project's own checks stand beside the sign-off command and judge what it does not: flat timing across the hierarchy, scan shift, the four-state reset, idle power, utilization, SLVT share, channel widths, clock-pin slew and the bit-slice slots after routing. ``make own-checks`` runs them all (``make signoff`` runs them after the sign-off command). Each prints one PASS or FAIL line with its figures and exits non-zero on a failure; a missing input, a tool that stops or an unread report is a failure.
+
+Each was seen to fail on a bad input when it was written:
+
+==========================  ============================================================  =============================================================
+Target                      Bad input                                                     Result
+==========================  ============================================================  =============================================================
+``check-scan-tile``         SI of ``u_cand_regs/g_cand[1].type_q[1]`` tied to 0           chain 1 ends after 182 flops; 191 scan flops on no chain; FAIL
+``check-scan-tile``         SE of the same flop tied to 0 (chain connected, no shift)     chain 1: 133 wrong bits from cycle 374; FAIL
+``check-scan-top``          SE of ``u_event_ctrl/g_entry[0].u_gate_config`` tied to 0     chain 84: 123 wrong bits; FAIL
+``check-four-state``        a 1 ns reset                                                  control outputs unknown in all 200 cycles, both levels; FAIL
+``check-four-state``        ``cs_tile_ctrl`` with the enable registers reset to 0 (R3)    ``res_valid`` unknown for 200 cycles; FAIL
+``check-four-state``        ``cs_link_tx`` whose gate enable lost its reset term           ``m_axis_tvalid`` unknown; FAIL
+``check-power-tile``        VCD scope of a tile that was not dumped                       0 pins annotated; FAIL
+``check-power-tile``        load window with start and end swapped                        empty window; FAIL
+``check-utilization``       tile ceiling set to 50%                                       57.74% over 50%; FAIL
+``check-utilization``       no final database                                             no database; FAIL
+``check-slvt``              9,539 RVT cells of a tile copy swapped to SLVT                30.86% over 25%; FAIL
+``check-channels``          ``u_tile6`` moved 8 um north                                  13.424 um between ``u_tile4`` and ``u_tile6``; FAIL
+``check-bitslice-final``    three slotted registers moved three rows                      3 beyond the limit; FAIL
+``check-bitslice-final``    the synthesis database                                        no slots recorded; FAIL
+``check-clock-slew``        an SDC copy with a 20 ps ``-clock_path`` limit                every clock pin over the limit; FAIL
+``check-flat-timing``       the top's netlist given as the tile's                         ``cs_tile is a leaf cell here``; FAIL
+``check-flat-timing``       default inputs before a whole sign-off run                    cannot read ``final.v``; FAIL
+==========================  ============================================================  =============================================================
+
+Notes on what each reads and leaves out:
+
+* Flat timing (``flow/checks/flat_timing.tcl``) reads the netlists and SPEF that a whole sign-off run writes for each level, every tile instance by ``read_spef -path``, and the committed SDC of each mode, one ``sta`` session for each mode and corner. OpenSTA passes no clock edge through an ASAP7 ICG whose SE pin is held at 1, which left the top's gated registers unclocked in shift mode; the script leaves ``test_mode`` free there instead, so paths behind it are timed for both of its values.
+* Clock-pin slew applies only where an SDC sets ``set_max_transition -clock_path``. Neither level's SDC does, so the target reports that it does not apply; the sign-off command's own clock-slew limit (60 ps at TT) stands.
+* The four-state check runs the RTL in Icarus with every flop unknown at the start. Its model of the ICG passes no edge on an unknown enable; a model that does let R3's fault through. It judges the control outputs that the interface names (``evt_idle``, ``res_valid``; ``m_axis*_tvalid``, ``m_axis*_tlast``, ``ahb_hreadyout``, ``ahb_hresp``) for 200 cycles after a 20 ns reset. Registers that reach no port are not seen.
+* The idle-power check simulates the top bench's ``workload`` run on the level's netlist (the tile as ``u_tile0``; the other seven tiles from RTL), cuts the bench's load and idle windows out of one VCD, and reads each into openroad's ``report_power`` on the final database and its SPEF at TT. The standard-cell power excludes macros (the SRAMs, and the tiles at the top).
+* Utilization ceilings are the project's (the tile's placement check at 70%, the top's floorplan at 60%); the specification gives only the tile's starting 58%.

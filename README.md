@@ -2,45 +2,54 @@
 
 Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow trigger correlator ASIC. For each event it estimates the pileup from the median region pT, spreads it over a grid of ghosts and subtracts it from the particle-flow candidates, pair by pair in order of distance. It is built in ASAP7 at 1.125 GHz (888 ps) as eight hardened `cs_tile` partitions around a `cloudbank_cs` top that holds the link receivers and transmitters, the median unit, twelve SRAMs and an AHB-Lite register block. A new event arrives every 337 cycles.
 
-![cs_tile placed at G = 12](runs/cs_tile_place.png)
+![cs_tile routed at G = 12](runs/cs_tile_route.png)
 
-*The placed tile (run 4 of "Tile through placement at 888 ps"): the ghost slices on the west side (green), the distance array with its tree-stage registers (orange and red), the distance units (purple) and the candidate slices (blue), with the subtract unit in the south-west corner.*
+*The routed tile (run 2 of "Tile through routing at 888 ps"): the ghost slices on the west side (green) with the 21 root clock gates beside the clock pin (white), the distance array with its tree-stage registers (orange and red), the distance units (purple) and the candidate slices (blue), with the subtract unit in the south-west corner.*
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the reference model and both testbenches are complete at full size, and both levels have been placed at 888 ps. Clock trees, routing, GDS and a whole sign-off run have not been done yet.
+The design is **not signed off**. Both levels have been taken through clock tree, routing and GDS at full size, and each has had a whole sign-off run; what failed stands in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
-Figures below come from commit "Split the receivers' region adders for timing, settle reset and counter details, and update the plan to measured figures" and the runs it names.
+Figures come from the commit that adds this README text, and from the runs that they name. The tile figures are from its second routed run after the ECO stage; the top figures are from its first routed run, which was built from the RTL before the idle-power gating and against the views of the tile's first routed run (see "What is open").
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 888 ps | tile placed: WNS +70.3 ps; top placed: WNS -9.5 ps (ideal clocks, both estimates before the tree) | runs/cs_tile_place.rst run 4; runs/cloudbank_cs_place.rst run 3 |
-| Hold at FF | no violation | tile placed: +10.3 ps; top placed: -12.6 ps (ideal clocks, before hold repair) | as above |
-| Tile occupancy, worst case | at most 274 (234 at G = 12) | 194 cycles | `signoff run signoff/cs_tile.toml --only bench`, `bench_occupancy_max_cycles` |
-| Event latency | at most 360 cycles | 261 cycles | `signoff run signoff/cloudbank_cs.toml --only bench`, `bench_latency_max_cycles` |
+| Core clock at SS (0.63 V, 100 C) | 888 ps | tile routed: WNS +12.0 ps; top routed: WNS -66.3 ps | runs/cs_tile_route.rst run 2; runs/cloudbank_cs_route.rst run 1 |
+| Hold at FF | no violation | tile +8.7 ps; top -31.5 ps | as above |
+| Tile occupancy, worst case | at most 274 (234 at G = 12) | 194 cycles | `signoff run signoff/cs_tile.toml`, `bench_occupancy_max_cycles` |
+| Event latency | at most 360 cycles | 264 cycles | `signoff run signoff/cloudbank_cs.toml`, `bench_latency_max_cycles` |
 | Event interval | at most 337 cycles | 337 cycles | same run, `bench_event_interval_cycles` |
 | Events dropped in the workload | 0 | 0 | same run, `bench_events_dropped` |
-| Tile cells | 26,000 planned | 31,488 at G = 12 | runs/tile_cell_counts.rst |
-| Top cells (tiles apart) | 15,000 planned | 16,962 before scan, hold and repair | runs/top_cell_counts.rst |
-| SLVT share | at most 25% | 0% in both synthesized netlists and in the placed tile (SLVT is kept for repair; the placed top was not counted) | runs/cs_tile_place.rst, runs/top_cell_counts.rst |
-| Tile outline | 2:3 at 58% | core 69.39 x 104.22 um, 57.7% | runs/cs_tile_place.rst run 4 |
-| Bit-slice registers after placement | within two rows and 1 um | all 3,501 on their slots | runs/cs_tile_place.rst run 4 |
-| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12, longest 407 | runs/cs_tile_place.rst, runs/top_cell_counts.rst |
-| Idle power | at most 15% of full load | not measured yet | |
-| Static IR drop | 1.5% per level | not measured yet | |
-| DRC, LVS, routing, antennas | clean | not run yet | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `--only coverage` at both levels, in CI |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 28 and 18 | `--only mutants`, in CI |
+| Tile cells | 26,000 planned | 31,488 synthesized; 32,472 routed | runs/tile_cell_counts.rst, runs/cs_tile_route.rst |
+| Top cells (tiles apart) | 15,000 planned | 31,492 routed, of which 10,283 hold buffers | runs/cloudbank_cs_route.rst |
+| SLVT share | at most 25% | tile 0.1%; top 0% | `cells_final.rpt` of each level |
+| Tile outline | 2:3 at 58% | die 71.55 x 106.38 um, core 69.39 x 104.22 um, 60% after routing | runs/cs_tile_route.rst |
+| Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.4 um | runs/cloudbank_cs_place.rst |
+| Bit-slice registers | within two rows and 1 um after routing | all 3,522 on their slots (tile run 2) | `make check-bitslice-final` |
+| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own, longest 416, and the 80 tile chains | runs/own_checks.rst |
+| Idle power | at most 15% of full load | not met on the first layouts: tile 0.39, top 0.60 (placed, before the fixes now in the RTL and flow) | runs/cs_tile_route.rst, runs/own_checks.rst |
+| Static IR drop | 1.5% per level | see the sign-off runs | `signoff run`, check `ir` |
+| DRC, LVS, routing, antennas | clean | tile: drc, lvs and routing pass; the kit has no antenna rules in sign-off | `signoff run signoff/cs_tile.toml` |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
 
-Timing figures before the clock tree use ideal clocks and placement parasitics. Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
+Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
+
+## RTL freeze
+
+The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registers gated by TVALID, framing and sums, median control, register block and bridge fields behind clock gates". A later RTL change needs a reason from a report, a review or a failing test. Outlines at freeze: the tile's die is 71.55 x 106.38 um (core 69.39 x 104.22 um, 60% utilization after routing); the top's die is 214.38 x 489.78 um (core 212.22 x 487.62 um) with the eight tiles, the twelve SRAMs and the spine.
 
 ## What is open
 
-- The top places against the G = 12 tile at -9.5 ps of setup slack (runs/cloudbank_cs_place.png); its hold misses at FF wait for the clock tree and hold repair.
-- Mutants: the tile's bench catches 30 of 30 and 20 of 20 in control logic; the top's catches 27 of 30 and 18 of 20. Of the top's survivors, four change only timing within the specified limits or only power (a clock gate held open), and one needs an hresetn shorter than the specified minimum; they are listed in doc/design_review.rst.
-- Clock trees, routing, GDS, the whole sign-off run of each level, the hand-off views, and the project's own scripts for flat timing, scan shift simulation, the four-state reset check, idle power, channel widths and clock-pin slew are not built yet.
-- In run 1 (since fixed) the top's own floorplan check (`flow/checks/check_top.tcl`) reported logic placed up to 35 um from the tile edges and 134 south-strip cells outside their strip.
-- Review case S3 (the tiles' current in the top's IR-drop analysis) waits for routed tiles.
+- The top's routed run predates RTL freeze and the tile's second run: the next top run takes the frozen RTL, the second tile's views and the tree with a clock net per gated branch (committed in `flow/cloudbank_cs/cts_pre.tcl`, not yet run at the top). The top's `rtl` check therefore compares an older netlist with the frozen RTL.
+- Top timing: -66.3 ps setup at SS and -31.5 ps hold at FF after routing, with 10,283 hold buffers. The stock tree balanced the tiles' inner latency and the gated branches with 259 delay buffers and clocked the spine's registers about 860 ps after the pin. The ECO stage (`make top-eco`) has not run on the top.
+- The clock trunk up the spine that the plan describes is not built; both levels use the tree builder with our own clock-net lists and SRAM hookup.
+- Idle power: the first layouts missed 15% at both levels. The tile's cause (delay buffers ahead of its gates) is fixed in the flow and the top's (receivers clocked while idle) in the RTL; neither has been measured again on a final layout.
+- Sign-off items that failed are listed with figures and causes in `signoff/pending`.
+- Review case S3 (the tiles' current in the top's IR-drop analysis) is not built.
+- Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
 ## Layout of the repository
 
@@ -66,9 +75,14 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), O
 `build/` holds every generated file and is not committed.
 
 ```
-make tile            # cs_tile: synthesis, floorplan, placement and checks
-make top-tile-abstract top-synth top-place   # cloudbank_cs against the placed tile's views
-make ci              # the test command
+make tile                 # cs_tile: synthesis to GDS, with the ECO stage and checks
+make top-tile-abstract    # the tile's views for the top, one corner per session
+make top                  # cloudbank_cs: synthesis to GDS against those views
+make signoff              # all of the above, the sign-off command at each level, then the own checks
+make own-checks           # flat timing, scan shift, four-state reset, idle power, utilization, SLVT, channels, bit slices
+make ci                   # the test command
 ```
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, `signoff run --only lock,design,bench,mutants` for both levels, the tile flow through placement with its flow and floorplan checks, `signoff run --early` on the placed tile and on the synthesized top.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, `signoff run --only lock,design,bench,mutants,coverage` for both levels, the tile flow through placement with its flow and floorplan checks, `signoff run --early` on the placed tile and on the synthesized top.
+
+The sign-off command `signoff` is the project's sign-off: only SIGNOFF PASS signs a level off. The project's own checks (runs/own_checks.rst) judge what it does not.
