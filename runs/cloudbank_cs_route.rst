@@ -9,6 +9,7 @@ Run    Change                                                 Stage           WN
 1      placed at 888 ps against the first routed tile          placed          see text   --        --         --        --
 1      SRAM clock pins off the tree, stock tree, repair        clock tree      -22.0      --        -9.9       --        --
 1                                                             global route    -37.0      -673.1    -11.8      0         --
+1                                                             routed          -66.3      -1706.0   -31.5      0         0
 =====  =====================================================  ==============  =========  ========  =========  ========  ======
 
 Clock tree
@@ -32,6 +33,26 @@ No overflow. Worst groups at SS (``paths_grt.rpt``)::
     flop to sram                2.0        708
     port to tile                5.2         96
     flop to tile                5.3        904
+
+Routing and the final report
+----------------------------
+
+Detailed routing took 93 minutes at 6 threads (peak 19.7 GB) and ended with no violation. The final report's static IR drop read 1.01%. Worst groups with the flow's SPEF (``paths_final.rpt``), SS for setup and FF for hold::
+
+    corner SS: setup WNS -66.3 ps, TNS -1706.0 ps; hold WNS -2.2 ps, TNS -2.2 ps
+    corner FF: setup WNS 98.7 ps, TNS 0.0 ps; hold WNS -31.5 ps, TNS -7281.7 ps
+    start to end           worst ps  endpoints
+    port to tile              -66.3         96
+    flop to flop              -61.9       7527
+    flop to tile               14.5        904
+    flop to sram               14.7        708
+
+Cells (``flow/scripts/report_cells.tcl`` on ``6_final.odb``, review finding R7): 31,504 standard cells, of which 12,467 logic, 4,707 flops, 117 clock gates, 746 clock-tree buffers, 10,283 hold buffers, 2,390 repair buffers and 794 port buffers; 28.0% LVT, 72.0% RVT, no SLVT. The planned line for gates, scan, hold and repair was 2,500: the hold buffers alone are four times that, caused by the tree above.
+
+Sign-off
+--------
+
+``signoff run signoff/cloudbank_cs.toml --record``, whole, at 5 cores, with the tile as a hardened ``[[macro]]``. Passed, among others: lock, design, bench (14 runs), coverage, size, placement, equiv, grid, routing, parasitics, lvs, ir, power, corners, constrained, exceptions, sdc, gatesim. The first attempt of structure and crossings failed on twelve unread AHB-Lite inputs and on the bridge's crossings, which the configuration did not list; with the ``[[allow]]`` and ``[[crossing]]`` entries now committed, ``--only crossings,structure`` passes (9 of 9 and 7 of 7). Failed, each with its row in ``signoff/pending``: slack (setup -80.4 ps at SS, hold -25.0 ps at FF), clocks (port registers 92.5 ps from the mean, clock-pin slew 208 ps at TT on 24 pins), electrical (55 slew misses), macros (the tile's LEF in the database is the placed tile's) and rtl (the netlist predates RTL freeze).
 
 Changes for the next top run
 ----------------------------

@@ -34,3 +34,27 @@ Notes on what each reads and leaves out:
 * The four-state check runs the RTL in Icarus with every flop unknown at the start. Its model of the ICG passes no edge on an unknown enable; a model that does let R3's fault through. It judges the control outputs that the interface names (``evt_idle``, ``res_valid``; ``m_axis*_tvalid``, ``m_axis*_tlast``, ``ahb_hreadyout``, ``ahb_hresp``) for 200 cycles after a 20 ns reset. Registers that reach no port are not seen.
 * The idle-power check simulates the top bench's ``workload`` run on the level's netlist (the tile as ``u_tile0``; the other seven tiles from RTL), cuts the bench's load and idle windows out of one VCD, and reads each into openroad's ``report_power`` on the final database and its SPEF at TT. The standard-cell power excludes macros (the SRAMs, and the tiles at the top).
 * Utilization ceilings are the project's (the tile's placement check at 70%, the top's floorplan at 60%); the specification gives only the tile's starting 58%.
+
+Results on the routed levels
+----------------------------
+
+The tile is its second routed run after the ECO stage; the top is its first routed run (before RTL freeze, against the first routed tile's views). The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power).
+
+=========================  ========  ==========================================================================================
+Target                     Verdict   Figures
+=========================  ========  ==========================================================================================
+``check-utilization``      PASS      tile 60.08% (ceiling 70%); top 12.89% of the core outside the macros (ceiling 60%)
+``check-slvt``             PASS      tile 32 of 32,472 cells (0.10%); top 0 of 31,504 (0%); top with its eight tiles 0.09%
+``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um); tiles to spine SRAMs 8.10 um
+``check-bitslice-final``   PASS      3,522 of 3,522 scripted registers and gates on their slots, none beyond two rows or 1 um
+``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
+``check-scan-tile``        PASS      10 chains, 3,726 flops, lengths 369 to 373, 2 passes of 501 cycles
+``check-scan-top``         PASS      92 chains (12 of the top and 80 through the tiles), 34,515 flops, lengths 75 to 422
+``check-power-tile``       FAIL      idle 0.282 mW against 1.275 mW under load: 22.2% (at most 15%); registers clocked per cycle
+                                     0.7% idle and 8.0% under load; 31 events in the load window, mean occupancy 161.8 cycles
+``check-power-top``        FAIL      idle 6.903 mW against 9.425 mW under load: 73.2%; registers clocked per cycle 10.9% idle and
+                                     24.8% under load; the bench's mean tile occupancy 168.9 cycles
+``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
+=========================  ========  ==========================================================================================
+
+The load window is 10,369.6 to 19,646.6 ns and the idle window 19,870.3 to 21,646.3 ns of the top bench's ``workload`` run (TT, the flow's SPEF). At the tile, the idle figure fell from 0.63 mW (0.39 of load, first routed run, placement parasitics) to 0.282 mW once the delay buffers ahead of the gates went; what remains is the clock at the root and the gates' clock pins, the nine delay buffers on the enable registers' branch and leakage. The top's figure is that of the RTL before the idle-power gating and of a tree with 259 delay buffers and 10,283 hold buffers; it has not been measured on the frozen RTL.

@@ -29,9 +29,9 @@ Figures come from the commit that adds this README text, and from the runs that 
 | Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.4 um | runs/cloudbank_cs_place.rst |
 | Bit-slice registers | within two rows and 1 um after routing | all 3,522 on their slots (tile run 2) | `make check-bitslice-final` |
 | Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own, longest 416, and the 80 tile chains | runs/own_checks.rst |
-| Idle power | at most 15% of full load | not met on the first layouts: tile 0.39, top 0.60 (placed, before the fixes now in the RTL and flow) | runs/cs_tile_route.rst, runs/own_checks.rst |
-| Static IR drop | 1.5% per level | see the sign-off runs | `signoff run`, check `ir` |
-| DRC, LVS, routing, antennas | clean | tile: drc, lvs and routing pass; the kit has no antenna rules in sign-off | `signoff run signoff/cs_tile.toml` |
+| Idle power | at most 15% of full load | not met: tile 22.2% (0.282 of 1.275 mW, routed run 2); top 73.2% (6.903 of 9.425 mW, routed run 1, RTL before the idle gating); mean tile occupancy 161.8 cycles in the load window | `make check-power-tile check-power-top`, runs/own_checks.rst |
+| Static IR drop | 1.5% per level | pass at both levels (sign-off's `ir`, ideal supplies at the M6 or M7 pins); the top's flow report read 1.01% | `signoff run` at each level |
+| DRC, LVS, routing, antennas | clean | tile: drc, lvs and routing pass; top: lvs and routing pass, drc see `signoff/pending`; the kit has no antenna rules in sign-off | `signoff run` at each level |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
 
@@ -46,8 +46,8 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 - The top's routed run predates RTL freeze and the tile's second run: the next top run takes the frozen RTL, the second tile's views and the tree with a clock net per gated branch (committed in `flow/cloudbank_cs/cts_pre.tcl`, not yet run at the top). The top's `rtl` check therefore compares an older netlist with the frozen RTL.
 - Top timing: -66.3 ps setup at SS and -31.5 ps hold at FF after routing, with 10,283 hold buffers. The stock tree balanced the tiles' inner latency and the gated branches with 259 delay buffers and clocked the spine's registers about 860 ps after the pin. The ECO stage (`make top-eco`) has not run on the top.
 - The clock trunk up the spine that the plan describes is not built; both levels use the tree builder with our own clock-net lists and SRAM hookup.
-- Idle power: the first layouts missed 15% at both levels. The tile's cause (delay buffers ahead of its gates) is fixed in the flow and the top's (receivers clocked while idle) in the RTL; neither has been measured again on a final layout.
-- Sign-off items that failed are listed with figures and causes in `signoff/pending`.
+- Sign-off: the tile's whole run passed 26 checks and failed one, `clocks` (port registers of the subtract unit 58.6 ps from the mean arrival at SS, against 44.4 ps). The top's whole run failed slack, clocks, electrical, macros and rtl, for the causes above. Each failure has its row, figure and cause in `signoff/pending`; none is waived.
+- Idle power misses 15% at both levels: the tile at 22.2% after its delay buffers went (the clock at the root, the gates' clock pins, nine delay buffers and leakage remain), the top at 73.2% on a layout that predates the RTL's idle gating.
 - Review case S3 (the tiles' current in the top's IR-drop analysis) is not built.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
