@@ -12,8 +12,14 @@ cs_tile    4      placed      +70.3      0         +10.3      0.099     --     s
 top        1      placed      -31.7      -93.1     -12.4      0.20      --     see record  Top through placement at 888 ps
 top        2      placed      -7.2       -16.1     -12.3      --        --     see record  Top through placement at 888 ps
 top        3      placed      -9.5       -121.8    -12.6      --        --     see record  Top through placement at 888 ps
+cs_tile    R1     routed      -50.6      -883.9    -35.1      0         0      4,307.6     Tile through routing at 888 ps
+cs_tile    R2     routed      -4.8       -14.0     -23.2      0         0      see record  Tile through routing at 888 ps
+cs_tile    R2     ECO         +12.0      0         +8.7       0         0      4,310.9     Tile through routing at 888 ps
+top        R1     routed      -66.3      -1706.0   -31.5      0         0      see record  Top through routing at 888 ps
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.
 
-Cell counts at each synthesis are in "Tile cell counts" and "Top cell counts".
+Routed rows read the flow's SPEF of the final report; the tile's ECO row is also what its whole sign-off run measured (setup +12.0 ps, hold +8.7 ps). The top's routed run predates RTL freeze and used the first routed tile's views.
+
+Cell counts at each synthesis are in "Tile cell counts" and "Top cell counts". The own checks' results on the routed levels are in "Own sign-off checks".
