@@ -55,6 +55,10 @@ Target                     Verdict   Figures
 ``check-power-top``        FAIL      idle 6.903 mW against 9.425 mW under load: 73.2%; registers clocked per cycle 10.9% idle and
                                      24.8% under load; the bench's mean tile occupancy 168.9 cycles
 ``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
+``check-flat-timing``      FAIL      func SS: setup -243.5 ps (worst into the tiles), hold -51.1 ps; func FF: setup -17.5 ps,
+                                     hold -65.0 ps; shift SS: hold -30.8 ps; shift FF: see below
 =========================  ========  ==========================================================================================
 
 The load window is 10,369.6 to 19,646.6 ns and the idle window 19,870.3 to 21,646.3 ns of the top bench's ``workload`` run (TT, the flow's SPEF). At the tile, the idle figure fell from 0.63 mW (0.39 of load, first routed run, placement parasitics) to 0.282 mW once the delay buffers ahead of the gates went; what remains is the clock at the root and the gates' clock pins, the nine delay buffers on the enable registers' branch and leakage. The top's figure is that of the RTL before the idle-power gating and of a tree with 259 delay buffers and 10,283 hold buffers; it has not been measured on the frozen RTL.
+
+Flat timing read the top's routed netlist and SPEF from its whole sign-off run, and the tile's netlist and SPEF from the first routed tile's whole sign-off run, the tile against whose views the top was built (``make check-flat-timing FLAT_TILE_NETLIST=... FLAT_TILE_SPEF_SS=... FLAT_TILE_SPEF_FF=...``). The session found 1,221 drivers not fully annotated, none of them with a load, which the check allows. The worst paths run from the row controllers into the tiles at SS and from the tiles' candidate registers into the row controllers' capture registers at FF: the top's tree clocks its spine about 860 ps after the pin, against the tile's inner latency of 300 to 375 ps, and the tile's views at the top do not show all of that. The next top run, on the second tile and with a clock net per gated branch, is where this is to be judged again.

@@ -45,6 +45,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 - The top's routed run predates RTL freeze and the tile's second run: the next top run takes the frozen RTL, the second tile's views and the tree with a clock net per gated branch (committed in `flow/cloudbank_cs/cts_pre.tcl`, not yet run at the top). The top's `rtl` check therefore compares an older netlist with the frozen RTL.
 - Top timing: -66.3 ps setup at SS and -31.5 ps hold at FF after routing, with 10,283 hold buffers. The stock tree balanced the tiles' inner latency and the gated branches with 259 delay buffers and clocked the spine's registers about 860 ps after the pin. The ECO stage (`make top-eco`) has not run on the top.
+- Flat timing across the hierarchy (`make check-flat-timing`, top run 1 with tile run 1) fails: setup -243.5 ps into the tiles at SS, hold -65.0 ps at FF, for the same clock-balance cause as the top's slack.
 - The clock trunk up the spine that the plan describes is not built; both levels use the tree builder with our own clock-net lists and SRAM hookup.
 - Sign-off: the tile's whole run passed 26 checks and failed one, `clocks` (port registers of the subtract unit 58.6 ps from the mean arrival at SS, against 44.4 ps). The top's whole run failed slack, clocks, electrical, macros and rtl, for the causes above. Each failure has its row, figure and cause in `signoff/pending`; none is waived.
 - Idle power misses 15% at both levels: the tile at 22.2% after its delay buffers went (the clock at the root, the gates' clock pins, nine delay buffers and leakage remain), the top at 73.2% on a layout that predates the RTL's idle gating.
