@@ -52,7 +52,7 @@ Cells (``flow/scripts/report_cells.tcl`` on ``6_final.odb``, review finding R7):
 Sign-off
 --------
 
-``signoff run signoff/cloudbank_cs.toml --record``, whole, at 5 cores, with the tile as a hardened ``[[macro]]``. Passed, among others: lock, design, bench (14 runs), coverage, size, placement, equiv, grid, routing, parasitics, lvs, ir, power, corners, constrained, exceptions, sdc, gatesim. The first attempt of structure and crossings failed on twelve unread AHB-Lite inputs and on the bridge's crossings, which the configuration did not list; with the ``[[allow]]`` and ``[[crossing]]`` entries now committed, ``--only crossings,structure`` passes (9 of 9 and 7 of 7). Failed, each with its row in ``signoff/pending``: slack (setup -80.4 ps at SS, hold -25.0 ps at FF), clocks (port registers 92.5 ps from the mean, clock-pin slew 208 ps at TT on 24 pins), electrical (55 slew misses), macros (the tile's LEF in the database is the placed tile's) and rtl (the netlist predates RTL freeze).
+``signoff run signoff/cloudbank_cs.toml --record``, whole, at 5 cores, with the tile as a hardened ``[[macro]]``. It passed 21 checks, among them lock, design, bench (14 runs), coverage, mutants, size, placement, equiv, grid, routing, parasitics, lvs, drc (216 of 1,078 windows, 93 minutes), ir, power, corners, constrained, exceptions, sdc, gatesim and goals. The first attempt of structure and crossings failed on twelve unread AHB-Lite inputs and on the bridge's crossings, which the configuration did not list; with the ``[[allow]]`` and ``[[crossing]]`` entries now committed, ``--only crossings,structure`` passes (9 of 9 and 7 of 7). Failed, each with its row in ``signoff/pending``: slack (setup -80.4 ps at SS, hold -25.0 ps at FF), clocks (port registers 92.5 ps from the mean, clock-pin slew 208 ps at TT on 24 pins), electrical (55 slew misses), macros (the tile's LEF in the database is the placed tile's) rtl (the netlist predates RTL freeze) and levels (the top merges the first tile's GDS, which the tile's own second run did not judge).
 
 Changes for the next top run
 ----------------------------

@@ -56,7 +56,7 @@ Target                     Verdict   Figures
                                      24.8% under load; the bench's mean tile occupancy 168.9 cycles
 ``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
 ``check-flat-timing``      FAIL      func SS: setup -243.5 ps (worst into the tiles), hold -51.1 ps; func FF: setup -17.5 ps,
-                                     hold -65.0 ps; shift SS: hold -30.8 ps; shift FF: see below
+                                     hold -65.0 ps; shift SS: hold -30.8 ps; shift FF: hold -31.2 ps
 =========================  ========  ==========================================================================================
 
 The load window is 10,369.6 to 19,646.6 ns and the idle window 19,870.3 to 21,646.3 ns of the top bench's ``workload`` run (TT, the flow's SPEF). At the tile, the idle figure fell from 0.63 mW (0.39 of load, first routed run, placement parasitics) to 0.282 mW once the delay buffers ahead of the gates went; what remains is the clock at the root and the gates' clock pins, the nine delay buffers on the enable registers' branch and leakage. The top's figure is that of the RTL before the idle-power gating and of a tree with 259 delay buffers and 10,283 hold buffers; it has not been measured on the frozen RTL.

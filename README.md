@@ -47,7 +47,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 - Top timing: -66.3 ps setup at SS and -31.5 ps hold at FF after routing, with 10,283 hold buffers. The stock tree balanced the tiles' inner latency and the gated branches with 259 delay buffers and clocked the spine's registers about 860 ps after the pin. The ECO stage (`make top-eco`) has not run on the top.
 - Flat timing across the hierarchy (`make check-flat-timing`, top run 1 with tile run 1) fails: setup -243.5 ps into the tiles at SS, hold -65.0 ps at FF, for the same clock-balance cause as the top's slack.
 - The clock trunk up the spine that the plan describes is not built; both levels use the tree builder with our own clock-net lists and SRAM hookup.
-- Sign-off: the tile's whole run passed 26 checks and failed one, `clocks` (port registers of the subtract unit 58.6 ps from the mean arrival at SS, against 44.4 ps). The top's whole run failed slack, clocks, electrical, macros and rtl, for the causes above. Each failure has its row, figure and cause in `signoff/pending`; none is waived.
+- Sign-off: the tile's whole run passed 26 checks and failed one, `clocks` (port registers of the subtract unit 58.6 ps from the mean arrival at SS, against 44.4 ps). The top's whole run passed 21 checks, drc and lvs among them, and failed slack, clocks, electrical, macros, rtl and levels, for the causes above (structure and crossings failed too, and pass with the entries since added to its configuration). Each failure has its row, figure and cause in `signoff/pending`; none is waived.
 - Idle power misses 15% at both levels: the tile at 22.2% after its delay buffers went (the clock at the root, the gates' clock pins, nine delay buffers and leakage remain), the top at 73.2% on a layout that predates the RTL's idle gating.
 - Review case S3 (the tiles' current in the top's IR-drop analysis) is not built.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
