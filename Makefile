@@ -90,6 +90,26 @@ tile-eco:
 		$(TILE_ORFS) do-6_report do-gds; fi
 	$(MAKE) --no-print-directory tile-cells-final tile-timing-final
 
+# CLOCK BRANCHES
+# The latency of each gated branch at SS, TT and FF, one session a corner,
+# on the routed tile with its SPEF (CLOCK_STAGE=4_cts for the tree's estimate).
+CLOCK_STAGE ?= 6_final
+CLOCK_CORNERS = SS TT FF
+clock_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2[12]*.lib*)
+CLOCK_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/scripts/asap7_rc.tcl \
+	CLOCK_BRANCH_PROCS=flow/scripts/clock_branch_procs.tcl
+.PHONY: tile-clocks
+tile-clocks:
+	@for corner in $(CLOCK_CORNERS); do \
+		case $$corner in SS) libs="$(call clock_libs,SS)";; TT) libs="$(call clock_libs,TT)";; FF) libs="$(call clock_libs,FF)";; esac; \
+		$(CLOCK_SESSION) CLOCK_CORNER=$$corner CLOCK_LIB_FILES="$$libs" \
+		REPORT_DB=$(TILE_RESULTS)/$(CLOCK_STAGE).odb REPORT_SDC=constraints/cs_tile_func.sdc \
+		CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(TILE_RESULTS)/6_final.spef) \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/scripts/clock_branches.tcl \
+		> $(TILE_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt 2>&1 || { tail $(TILE_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; exit 1; }; \
+		sed -n '/^Clock branches/,$$p' $(TILE_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done
+
 # The extracted SPEF at both corners, from the final report
 tile-timing-final:
 	$(TILE_SESSION) tile-session-timing ROOT_SCRIPT=flow/scripts/report_paths.tcl \

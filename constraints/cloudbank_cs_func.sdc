@@ -80,11 +80,15 @@ if {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)} {
 
 # RESETS
 # The input delays keep every path from the reset pins under a clock; the
-# bounds below replace the period on all of them.
+# bounds below replace the period on all of them. The delays count from the
+# clock's edge at its source, not from the registers' mean arrival, so that
+# with -ignore_clock_latency each bound is the wire and gate delay from the
+# pin alone (counted from the mean arrival, the first routed top failed the
+# bound by the tree's latency).
 set core_reset [get_ports rst_n]
 set bus_reset [get_ports hresetn]
-set_input_delay {*}$core_outside 0 $core_reset
-set_input_delay {*}$bus_outside 0 $bus_reset
+set_input_delay -clock clk 0 $core_reset
+set_input_delay -clock hclk 0 $bus_reset
 set reset_ports [get_ports {rst_n hresetn}]
 # rst_n and hresetn are asynchronous at the pins and reach the first stages
 # of two-flop synchronizers. Each path is bounded to one core period.

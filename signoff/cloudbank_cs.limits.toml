@@ -86,3 +86,8 @@ max = 337
 [[goal]]
 figure = "bench_events_dropped"
 max = 0
+
+# outline at RTL freeze: 214.38 x 489.78 um, two columns of four tiles and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 105000

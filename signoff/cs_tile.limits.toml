@@ -22,7 +22,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# worst-case tile occupancy per event at 16 ghosts
+# worst-case tile occupancy per event: 274 cycles at 16 ghosts, 10 fewer
+# for each ghost removed; NUM_GHOSTS is 12
 [[goal]]
 figure = "bench_occupancy_max_cycles"
-max = 274
+max = 234
+
+# outline at RTL freeze: 71.55 x 106.38 um, 2:3 core at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7612

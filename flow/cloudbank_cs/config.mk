@@ -86,6 +86,15 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = flow/cloudbank_cs/cts_pre.tcl
+# The trunk up the spine and the roots of each part of it (clock_trunk.tcl);
+# after the tree, each root and gated branch is delayed below its driver to
+# the arrival of the neighbouring tiles' port registers at SS.
+export TOP_CLOCK_TRUNK_TCL = flow/cloudbank_cs/clock_trunk.tcl
+export CLOCK_BRANCH_PROCS = flow/scripts/clock_branch_procs.tcl
+export CLOCK_BALANCE_TCL = flow/scripts/clock_balance.tcl
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_MAX = 24
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

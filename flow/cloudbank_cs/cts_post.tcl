@@ -64,6 +64,18 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SPINE REGISTERS AGAINST THE TILES
+# Each region root and gated branch is delayed below its driver until its
+# registers see the clock when the neighbouring tiles' port registers do
+# (clock_trunk.tcl, clock_balance.tcl), at SS.
+source $::env(CLOCK_BRANCH_PROCS)
+source $::env(CLOCK_BALANCE_TCL)
+source $::env(TOP_CLOCK_TRUNK_TCL)
+set clock_branches::corner [lindex $::env(CORNERS) 0]
+set targets [clock_trunk::targets clk $::env(TOP_TILE_SLOW_LIB)]
+clock_balance::run clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_MAX) 1 $targets
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -18,15 +18,17 @@ foreach inst [$block getInsts] {
 }
 utl::report "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
-# CLOCK NETS
-# The root net and every gated branch get a tree of their own. With the
-# stock tree, the first routed run balanced the gated branches and the tiles'
-# inner latency with 259 BUFx12f delay buffers, which put the spine's
-# registers 860 ps behind the clock pin and run in every idle cycle.
-set clock_nets {}
-foreach port {clk hclk} {
-  lappend clock_nets [[[$block findBTerm $port] getNet] getName]
-}
+# CLOCK TRUNK AND CLOCK NETS
+# The trunk up the spine, the tile buffers and the roots of each part of the
+# spine are built by clock_trunk.tcl. The tree builder then gets each region
+# root, each gate root, every gated branch and hclk as clock nets of their
+# own, and leaves the trunk alone. With the stock tree, the first routed run
+# balanced the gated branches and the tiles' inner latency with 259 BUFx12f
+# delay buffers, which put the spine's registers 860 ps behind the clock pin
+# and ran in every idle cycle.
+source $::env(TOP_CLOCK_TRUNK_TCL)
+set clock_nets [clock_trunk::build]
+lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]

@@ -76,6 +76,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = flow/cs_tile/cts_post.tcl
+# Every gated branch is brought to one insertion target at SS, the latest
+# branch's mean less the tolerance, by buffers below its gate: after the tree
+# (cts_post.tcl) and again on the extracted wires in the ECO stage.
+export CLOCK_BRANCH_PROCS = flow/scripts/clock_branch_procs.tcl
+export CLOCK_BALANCE_TCL = flow/scripts/clock_balance.tcl
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_MAX = 8
+export ECO_BALANCE_CLOCK = 1
 
 # ROUTING REPAIR
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -34,11 +34,31 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 utl::report "ECO: $renamed cells and nets renamed"
 
+# CELLS BEFORE THE CHANGES
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK BRANCHES
+# Where the flow asks for it, the gated branches are balanced on the
+# extracted wires (flow/scripts/clock_balance.tcl) before any repair.
+set balanced 0
+if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
+  source $::env(CLOCK_BRANCH_PROCS)
+  source $::env(CLOCK_BALANCE_TCL)
+  set clock_branches::corner [lindex $::env(CORNERS) 0]
+  remove_fillers
+  global_route -start_incremental
+  set balanced [clock_balance::run clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) \
+    $::env(CLOCK_BALANCE_MAX) 0]
+}
+
 lassign [worst_slacks] setup_before hold_before
 set slew_misses [sta::max_slew_violation_count]
 utl::report [format "ECO before: setup %.1f ps, hold %.1f ps, %d slew misses" \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slew_misses]
-if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced} {
   if {!$renamed} {
     utl::report "ECO: nothing to repair, the routed database stands"
     exit
@@ -48,18 +68,14 @@ if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses} {
   exit
 }
 
-# CELLS BEFORE THE REPAIR
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # REPAIR
 # Slew first (sign-off found 39 pins over 320 ps on the first routed tile),
 # then setup and hold at both corners, on the extracted wires. Fill cells go
 # first so that new and resized cells find room.
-remove_fillers
-global_route -start_incremental
+if {!$balanced} {
+  remove_fillers
+  global_route -start_incremental
+}
 repair_design_helper
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
