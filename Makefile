@@ -187,6 +187,7 @@ tile-clean-place:
 -include flow/checks/layout_checks.mk
 -include flow/checks/sim_checks.mk
 -include flow/checks/power.mk
+-include flow/views.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the tile's views for the top, the
@@ -199,8 +200,9 @@ OWN_CHECKS = check-layout check-scan-tile check-scan-top check-four-state check-
 .PHONY: signoff signoff-tile signoff-top own-checks
 signoff:
 	$(MAKE) --no-print-directory -j1 tile
-	$(MAKE) --no-print-directory -j1 top-tile-abstract
+	$(MAKE) --no-print-directory -j1 views-tile
 	$(MAKE) --no-print-directory -j1 top
+	$(MAKE) --no-print-directory -j1 views-top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

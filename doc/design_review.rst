@@ -30,7 +30,7 @@ The plan was reviewed twice before design work by working concrete cases through
      - Power-up with ``rst_n`` low. The enable registers reset to idle and close the tile clock gates. The gated flops then see no edge and keep X through a synchronous reset. The four-state check fails, and a random sequencer state can start a false unload.
      - The synchronized core reset forces all clock-gate enables on. The minimum reset length counts the enable register and the gate latch.
      - Four-state reset check at both levels. Tile testbench run ``reset``. Top testbench run ``resets`` (core reset in mid-event).
-     - Four-state check not built yet (planned). Tile run ``reset`` and top run ``resets`` pass.
+     - Four-state check built (``flow/checks/four_state``, ``make check-four-state``). It passes at both levels, with the tile's 2 and the top's 10 control outputs known in all 200 cycles after a 20 ns reset, and fails with ``res_valid`` unknown when the enable registers of ``cs_tile_ctrl`` reset to 0, the fault of this case ("Own sign-off checks"). Tile run ``reset`` and top run ``resets`` pass.
    * - R4
      - serious
      - A core reset arrives during an AHB-Lite write. The hclk end of the bridge was reset by the synchronized core reset, so the acknowledge never came, and the access either ended OKAY with the write lost or hung the bus. For about 10 ns the slave also took new transfers while the logic behind it was in reset.
@@ -48,13 +48,13 @@ The plan was reviewed twice before design work by working concrete cases through
      - Only the tiles were gated. About 3,500 top flops ran all the time. With events of 15 iterations (mean tile occupancy about 130 cycles) idle power came to about 22% of full load, against 15%.
      - The top gates its link receivers and spine stages by valid bits, and its row controllers and transmitters by pending-event counts. The full-load workload states its mean tile occupancy.
      - Idle-power script at both levels, on the top testbench workload and its idle window.
-     - Script not built yet (planned). The workload run prints the windows for it.
+     - Script built (``flow/checks/power``, ``make check-power-tile check-power-top``). It fails at both levels ("Own sign-off checks"). Tile routed run 2 after the ECO: 0.282 mW idle against 1.275 mW under load, 22.2%, with a mean occupancy of 161.8 cycles in the load window. Top routed run 1, built from the RTL before the idle gating: 6.903 mW against 9.425 mW, 73.2%. The top has not been measured on the frozen RTL.
    * - R7
      - minor
      - The top budget had no line for hold and repair cells. The 708 SRAM input pins need about 50 ps of hold at all corners, and the spine paths need repeaters.
      - A line of 2,500 cells for clock gates, scan, hold and repair in the top budget.
      - First placed and routed top, cell count by kind in its run record.
-     - Counts by kind recorded for the first placed top in "Top cell counts". Hold and repair cells are counted after the clock tree, which is not built yet.
+     - Counted, and the line is missed. Top routed run 1 ("Top through routing at 888 ps", before RTL freeze): 31,504 standard cells, of which 117 clock gates, 746 clock-tree buffers, 10,283 hold buffers, 2,390 repair buffers and 794 port buffers. The hold buffers alone are four times the 2,500-cell line, because the stock tree clocked the spine about 860 ps after the pin. The top had 16,962 cells at its first synthesis ("Top cell counts"). The tile had 31,488 cells at synthesis at G = 12 ("Tile cell counts") and 32,472 after routing and the ECO stage, with 1,158 hold buffers (tile run 2, "Tile through routing at 888 ps").
    * - R8
      - minor
      - The latency table left out the 3-stage fill, the 4-cycle link skew, the single-port input buffer serving the west tile first and the wait for a complete output event. The sum came to 331 to 341 cycles, not the 319 stated.

@@ -6,8 +6,9 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/cloudbank_cs/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/cloudbank_cs/$(TOP_VARIANT)
 TOP_CORES = 6
 
-# Tile views: the tile flow's, or an early abstract written by top-tile-abstract
-TOP_TILE_VIEWS ?= $(TOP_WORK)/tile_views
+# Tile views: the hand-off views of the routed tile (make views-tile), or an
+# early abstract of a placed tile written there by top-tile-abstract
+TOP_TILE_VIEWS ?= build/views/cs_tile
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/cloudbank_cs/config.mk WORK_HOME=$(TOP_WORK) \
@@ -114,6 +115,24 @@ top-timing:
 		REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
 		| tee $(TOP_REPORTS)/paths_place.rpt
 
+# CLOCK ARRIVALS
+# Each branch of the top's tree, the arrival at every tile's clock pin and
+# its port registers, and at the top's registers that talk to each tile, one
+# session a corner (CLOCK_STAGE as for the tile).
+TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
+.PHONY: top-clocks
+top-clocks:
+	@for corner in $(CLOCK_CORNERS); do \
+		case $$corner in SS) libs="$(call clock_libs,SS)";; TT) libs="$(call clock_libs,TT)";; FF) libs="$(call clock_libs,FF)";; esac; \
+		$(CLOCK_SESSION) CLOCK_CORNER=$$corner CLOCK_LIB_FILES="$$libs $(TOP_SRAM_LIBS) $(TOP_TILE_VIEWS)/cs_tile_$$corner.lib" \
+		CLOCK_TILE_LIB=$(TOP_TILE_VIEWS)/cs_tile_$$corner.lib \
+		REPORT_DB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb REPORT_SDC=constraints/cloudbank_cs_func.sdc \
+		CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP_RESULTS)/6_final.spef) \
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/scripts/clock_branches.tcl \
+		> $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt 2>&1 || { tail $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; exit 1; }; \
+		sed -n '/^Clock branches/,$$p' $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done
+
 # The placed top by default; TOP_IMAGE_STAGE=6_final for the routed one
 TOP_IMAGE_STAGE ?= 3_place
 TOP_IMAGE_FILE ?= $(if $(filter 6_final,$(TOP_IMAGE_STAGE)),runs/cloudbank_cs_route.png,runs/cloudbank_cs_place.png)
@@ -130,7 +149,7 @@ TILE_ABSTRACT_ODB ?= $(lastword $(wildcard $(TILE_RESULTS)/3_place.odb $(TILE_RE
 TILE_ABSTRACT_SPEF ?= $(wildcard $(TILE_RESULTS)/6_final.spef)
 ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_ABSTRACT = TILE_ODB=$(TILE_ABSTRACT_ODB) TILE_SPEF=$(TILE_ABSTRACT_SPEF) \
-	TILE_ABSTRACT_DIR=$(TOP_WORK)/tile_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+	TILE_ABSTRACT_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 .PHONY: top-tile-abstract
 top-tile-abstract:
@@ -146,5 +165,5 @@ top-tile-abstract:
 		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit flow/cloudbank_cs/tile_abstract.tcl
 	@# the tile's layout goes with the views it was written from
 	@if [ -f $(TILE_RESULTS)/6_final.gds ] && [ "$(notdir $(TILE_ABSTRACT_ODB))" = 6_final.odb ]; then \
-		cp $(TILE_RESULTS)/6_final.gds $(TOP_WORK)/tile_views/cs_tile.gds; \
-	else rm -f $(TOP_WORK)/tile_views/cs_tile.gds; fi
+		cp $(TILE_RESULTS)/6_final.gds $(TOP_TILE_VIEWS)/cs_tile.gds; \
+	else rm -f $(TOP_TILE_VIEWS)/cs_tile.gds; fi

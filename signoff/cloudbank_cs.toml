@@ -24,9 +24,9 @@ model = ["tb/models/fakeram7_64x21.v"]
 
 [[macro]]
 name = "cs_tile"
-lef = "build/cloudbank_cs/tile_views/cs_tile.lef"
-gds = "build/cloudbank_cs/tile_views/cs_tile.gds"
-lib = { slow = "build/cloudbank_cs/tile_views/cs_tile_SS.lib", typical = "build/cloudbank_cs/tile_views/cs_tile_TT.lib", fast = "build/cloudbank_cs/tile_views/cs_tile_FF.lib" }
+lef = "build/views/cs_tile/cs_tile.lef"
+gds = "build/views/cs_tile/cs_tile.gds"
+lib = { slow = "build/views/cs_tile/cs_tile_SS.lib", typical = "build/views/cs_tile/cs_tile_TT.lib", fast = "build/views/cs_tile/cs_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -210,7 +210,10 @@ if {$check eq "channels"} {
 
 # BIT SLICES
 # Every register that the placement script put on a slot, against its slot on
-# the final database: at most two rows and 1 um away.
+# the final database: at most two rows and 1 um away. The root clock gates are
+# placed by the same script, so their slot is the site it gave them beside the
+# clock pin. A summary by group follows the register list, and a group with
+# no slots fails.
 if {$check eq "bitslice"} {
   source flow/scripts/bitslice.tcl
   read_db $::env(LAYOUT_TILE_DB)
@@ -227,12 +230,43 @@ if {$check eq "bitslice"} {
   }
   if {!$slotted} {
     fail "no instance carries a bit-slice slot"
+  }
+  if {![llength [$block getRows]]} {
+    fail "the database has no placement rows, so no offset can be measured"
   } else {
     set beyond [bitslice::report final $::env(BITSLICE_REPORT)]
     puts "bit-slice registers: $slotted of [expr {$expected eq "NULL" ? "?" : [$expected getValue]}] placed by script, $beyond beyond two rows or 1 um, list in $::env(BITSLICE_REPORT)"
     if {$beyond} {
       fail "$beyond scripted registers lie beyond two rows or 1 um of their slots"
     }
+
+    # Groups of flow/cs_tile/bitslice.tcl
+    set groups {array cand ghost distance tree subtract clock_gate}
+    set lines [bitslice::summary $groups $::env(BITSLICE_REPORT)]
+    puts [join $lines \n]
+    foreach line [lrange $lines 1 end] {
+      if {![regexp {  PASS$} $line]} {
+        fail "group [lindex $line 0]: [regsub {^.*  FAIL, } $line {}]"
+      }
+    }
+  }
+
+  # Clock gates from the clock pin
+  set clock_term [$block findBTerm clk]
+  set gate_distances {}
+  if {$clock_term ne "NULL" && [llength [$clock_term getBPins]]} {
+    set pin_box [[lindex [$clock_term getBPins] 0] getBBox]
+    foreach inst [$block getInsts] {
+      set group [odb::dbStringProperty_find $inst bitslice_group]
+      if {$group eq "NULL" || [$group getValue] ne "clock_gate"} continue
+      set box [$inst getBBox]
+      lappend gate_distances [um $block [expr {hypot(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0, \
+        ([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0)}]]
+    }
+  }
+  if {[llength $gate_distances]} {
+    puts [format "info clock gates: %d, centres %.3f to %.3f um from the clk pin" [llength $gate_distances] \
+      [tcl::mathfunc::min {*}$gate_distances] [tcl::mathfunc::max {*}$gate_distances]]
   }
 }
 

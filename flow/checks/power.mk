@@ -16,7 +16,7 @@ POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
 POWER_TOP_ODB ?= $(POWER_TOP_RESULTS)/6_final.odb
 POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
 POWER_TOP_SDC ?= constraints/cloudbank_cs_func.sdc
-POWER_TILE_VIEW ?= build/cloudbank_cs/tile_views/cs_tile_TT.lib
+POWER_TILE_VIEW ?= build/views/cs_tile/cs_tile_TT.lib
 
 # Only this tile instance is simulated from its netlist. The other seven run
 # from RTL, which gives the same activity at their pins and keeps the build

@@ -3,9 +3,10 @@ export DESIGN_NICKNAME = cloudbank_cs
 export PLATFORM = asap7
 
 # MACRO VIEWS
-# The tile views come from the tile flow, or from an early abstract of a
-# placed tile (make top-tile-abstract); TOP_TILE_VIEWS points at either.
-TOP_TILE_VIEWS ?= build/cloudbank_cs/tile_views
+# The tile views come from the tile's hand-off views (make views-tile), or
+# from an early abstract of a placed tile (make top-tile-abstract), both in
+# TOP_TILE_VIEWS.
+TOP_TILE_VIEWS ?= build/views/cs_tile
 export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/cs_tile.lef
 export TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/cs_tile_SS.lib
 export TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/cs_tile_FF.lib
@@ -95,6 +96,7 @@ export CLOCK_BALANCE_TCL = flow/scripts/clock_balance.tcl
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_MAX = 24
+export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

@@ -35,6 +35,13 @@ proc leaf_nets {root} {
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
+  # the SRAMs of spine row r take a leaf of that row's register tree
+  if {[regexp {^u_(ibuf|obuf|grid)([0-9]+)/} [[$iterm getInst] getName] -> kind row]} {
+    set row_root [$block findNet clk_region_row$row]
+    if {$row_root ne "NULL"} {
+      set root $row_root
+    }
+  }
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set best ""
   set best_distance 0
@@ -72,6 +79,7 @@ source $::env(CLOCK_BRANCH_PROCS)
 source $::env(CLOCK_BALANCE_TCL)
 source $::env(TOP_CLOCK_TRUNK_TCL)
 set clock_branches::corner [lindex $::env(CORNERS) 0]
+clock_trunk::equalize_taps clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_TAP_CELL) $::env(CLOCK_BALANCE_MAX) 1
 set targets [clock_trunk::targets clk $::env(TOP_TILE_SLOW_LIB)]
 clock_balance::run clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_MAX) 1 $targets
 estimate_parasitics -placement

@@ -174,6 +174,14 @@ proc bitslice::centroid {inst groups} {
   return [list [expr {$x / $total}] [expr {$y / $total}]]
 }
 
+# Offset of a scripted instance from its slot: dx and dy in um, and rows.
+proc bitslice::offset {inst dbu row_height} {
+  set dx [expr {abs([lindex [$inst getLocation] 0] - [[odb::dbIntProperty_find $inst bitslice_x] getValue]) / double($dbu)}]
+  set dy_dbu [expr {abs([lindex [$inst getLocation] 1] - [[odb::dbIntProperty_find $inst bitslice_y] getValue])}]
+  set rows [expr {int(ceil($dy_dbu / double($row_height)))}]
+  return [list $dx [expr {$dy_dbu / double($dbu)}] $rows]
+}
+
 # REPORT
 # Each scripted register against its slot, in rows and um; the limit is two
 # rows and 1 um. Returns the number of registers beyond it.
@@ -191,10 +199,8 @@ proc bitslice::report {stage file} {
   foreach inst [$block getInsts] {
     set group [odb::dbStringProperty_find $inst bitslice_group]
     if {$group eq "NULL"} continue
-    set dx [expr {abs([lindex [$inst getLocation] 0] - [[odb::dbIntProperty_find $inst bitslice_x] getValue]) / double($dbu)}]
-    set dy_dbu [expr {abs([lindex [$inst getLocation] 1] - [[odb::dbIntProperty_find $inst bitslice_y] getValue])}]
-    set rows [expr {int(ceil($dy_dbu / double($row_height)))}]
-    puts $out [format "%s %s %.3f %.3f %d" [$inst getName] [$group getValue] $dx [expr {$dy_dbu / double($dbu)}] $rows]
+    lassign [offset $inst $dbu $row_height] dx dy rows
+    puts $out [format "%s %s %.3f %.3f %d" [$inst getName] [$group getValue] $dx $dy $rows]
     incr total
     set worst_um [expr {max($worst_um, $dx)}]
     set worst_rows [expr {max($worst_rows, $rows)}]
@@ -210,4 +216,57 @@ proc bitslice::report {stage file} {
   utl::report [format "Bit-slice report after %s: %d registers, worst %.3f um and %d rows from slot, %d beyond 1 um or 2 rows" \
     $stage $total $worst_um $worst_rows $beyond]
   return $beyond
+}
+
+# GROUP SUMMARY
+# One line for each group: slots, instances on their slot, largest offsets
+# and verdict. Every group named in groups must have slots; a group found
+# beyond them is listed as well. Appended to the report as comment lines.
+# Returns the lines, header first.
+proc bitslice::summary {groups file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stats [dict create]
+  foreach group $groups {
+    dict set stats $group {0 0 0 0.0 0.0 0}
+  }
+  foreach inst [$block getInsts] {
+    set group [odb::dbStringProperty_find $inst bitslice_group]
+    if {$group eq "NULL"} continue
+    set group [$group getValue]
+    if {![dict exists $stats $group]} {
+      dict set stats $group {0 0 0 0.0 0.0 0}
+    }
+    lassign [dict get $stats $group] slots on_slot worst_rows worst_dx worst_dy beyond
+    lassign [offset $inst $dbu $row_height] dx dy rows
+    incr slots
+    if {$dx == 0 && $dy == 0} {
+      incr on_slot
+    }
+    if {$dx > 1.0 || $rows > 2} {
+      incr beyond
+    }
+    dict set stats $group [list $slots $on_slot [expr {max($worst_rows, $rows)}] \
+      [expr {max($worst_dx, $dx)}] [expr {max($worst_dy, $dy)}] $beyond]
+  }
+  set lines [list [format "%-10s %6s %8s %8s %9s %9s  %s" group slots on_slot rows_max dx_um_max dy_um_max verdict]]
+  dict for {group values} $stats {
+    lassign $values slots on_slot worst_rows worst_dx worst_dy beyond
+    if {!$slots} {
+      set verdict "FAIL, no slots found"
+    } elseif {$beyond} {
+      set verdict "FAIL, $beyond beyond two rows or 1 um"
+    } else {
+      set verdict PASS
+    }
+    lappend lines [format "%-10s %6d %8d %8d %9.3f %9.3f  %s" $group $slots $on_slot $worst_rows $worst_dx $worst_dy $verdict]
+  }
+  set out [open $file a]
+  puts $out "# summary by group, limit two rows and 1 um"
+  foreach line $lines {
+    puts $out "# $line"
+  }
+  close $out
+  return $lines
 }

@@ -100,8 +100,7 @@ namespace eval clock_balance {
         set cells [expr {min($cells, $max_cells - $have)}]
         if {$cells <= 0} continue
         set root [root_net $branch]
-        set driver [[$root getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
+        lassign [load_centre $root] x y
         set units [expr {double([$block getDefUnits])}]
         for {set i 0} {$i < $cells} {incr i} {
           insert_buffer -net [get_nets [$root getName]] -buffer_cell $cell \
@@ -124,6 +123,25 @@ namespace eval clock_balance {
     }
     utl::report "Clock balance: $added buffers added"
     return $added
+  }
+
+  # The buffers stand at the branch's first tree buffers rather than at the
+  # gate: on the tile, 39 of them beside the 21 gates at the clock pin left
+  # global routing too congested to finish.
+  proc load_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      return [[[$net getFirstOutput] getInst] getLocation]
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
 
   # The net at the top of a branch: a gate's output or a named root.

@@ -110,6 +110,7 @@ namespace eval clock_branches {
     if {[string match "* (*" $branch]} {
       return ""
     }
+    sta::worst_slack_cmd max
     set pin [sta::find_pin "$branch/GCLK"]
     if {$pin eq "NULL" || $pin eq ""} {
       return ""
@@ -124,6 +125,7 @@ namespace eval clock_branches {
   # {instance {master ps}} for every macro's clock pin on the clock
   proc macro_pins {clock} {
     set block [ord::get_db_block]
+    sta::worst_slack_cmd max
     set found {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -179,8 +181,8 @@ namespace eval clock_branches {
     set pins [$inst pin_iterator]
     while {[$pins has_next]} {
       set pin [$pins next]
-      if {[sta::get_name [$pin port]] in {clk scan_en test_mode rst_n}} continue
-      switch [$pin direction] {
+      if {[$pin port_name] in {clk scan_en test_mode rst_n}} continue
+      switch [get_property $pin direction] {
         input { lappend inputs $pin }
         output { lappend outputs $pin }
       }

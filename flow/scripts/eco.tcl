@@ -48,10 +48,16 @@ if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
   source $::env(CLOCK_BRANCH_PROCS)
   source $::env(CLOCK_BALANCE_TCL)
   set clock_branches::corner [lindex $::env(CORNERS) 0]
+  # the top's roots and targets come from its clock trunk
+  set targets {}
+  if {[env_var_exists_and_non_empty TOP_CLOCK_TRUNK_TCL]} {
+    source $::env(TOP_CLOCK_TRUNK_TCL)
+    set targets [clock_trunk::targets clk $::env(TOP_TILE_SLOW_LIB)]
+  }
   remove_fillers
   global_route -start_incremental
   set balanced [clock_balance::run clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) \
-    $::env(CLOCK_BALANCE_MAX) 0]
+    $::env(CLOCK_BALANCE_MAX) 0 $targets]
 }
 
 lassign [worst_slacks] setup_before hold_before

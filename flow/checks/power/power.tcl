@@ -89,6 +89,106 @@ set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
 set scene [sta::cmd_scene]
 puts "power: [llength $cells] standard cells, [llength $macros] macros, [llength $register_outputs] register outputs"
 
+# CLOCK NETWORK
+# Every clock is followed from its source through buffers, inverters and
+# clock gates. A cell counts as below a gate once the walk has passed an ICG
+# output. Balancing buffers are plain buffers, so only their names (CTS
+# delaybuf_*, clock_balance from the flow's own balancing) tell them apart.
+set standard [dict create]
+foreach cell $cells {
+  dict set standard [get_full_name $cell] 1
+}
+set registers [dict create]
+foreach pin $register_clocks {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $standard $name]} {
+    dict set registers $name [list $pin unreached]
+  }
+}
+
+set clock_class [dict create]
+set clock_logic 0
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend pending [list $source ungated]
+  }
+}
+while {[llength $pending] > 0} {
+  lassign [lindex $pending end] driver branch
+  set pending [lreplace $pending end end]
+  # a port pin has no net in the timer, so a source port's net comes from the database
+  set port [[ord::get_db_block] findBTerm [get_full_name $driver]]
+  if {$port ne "NULL" && [get_ports -quiet [get_full_name $driver]] ne ""} {
+    set net [get_nets -quiet [[$port getNet] getName]]
+  } else {
+    set net [get_nets -quiet -of_objects $driver]
+  }
+  if {$net in {"" NULL}} continue
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      set clock_pin [lindex [dict get $registers $name] 0]
+      if {[get_full_name $clock_pin] eq [get_full_name $load]} {
+        dict set registers $name [list $clock_pin $branch]
+      }
+      continue
+    }
+    if {![dict exists $standard $name] || [dict exists $clock_class $name]} continue
+    set master [get_property $cell ref_name]
+    set library_cell [get_lib_cells -of_objects $cell]
+    set outputs [get_pins -of_objects $cell -filter "direction==output"]
+    if {[string match ICG* $master]} {
+      dict set clock_class $name clock_gates
+      set next gated
+    } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      if {[get_nets -quiet -of_objects $outputs] in {"" NULL}} {
+        dict set clock_class $name clock_dummy_loads
+      } elseif {[string match *clock_balance* $name] || [string match *clock_tap* $name] || [string match delaybuf_* $name]} {
+        dict set clock_class $name balance_$branch
+      } elseif {$branch eq "gated"} {
+        dict set clock_class $name tree_gated
+      } else {
+        dict set clock_class $name clock_root
+      }
+      set next $branch
+    } else {
+      # clock as data, left in other logic
+      incr clock_logic
+      continue
+    }
+    foreach output $outputs {
+      lappend pending [list $output $next]
+    }
+  }
+}
+
+set unreached 0
+foreach name [dict keys $registers] {
+  if {[lindex [dict get $registers $name] 1] eq "unreached"} {
+    incr unreached
+  }
+}
+puts "power: clock network of [dict size $clock_class] cells, $clock_logic other cells on clock nets, $unreached of [dict size $registers] registers off every clock"
+if {[dict size $clock_class] == 0 || $unreached == [dict size $registers]} {
+  puts "power: FAIL the walk from the clock sources found no clock network"
+  exit 1
+}
+
+# static class of each standard cell, in the order of cells
+set cell_classes {}
+foreach cell $cells {
+  set name [get_full_name $cell]
+  if {[dict exists $registers $name]} {
+    lappend cell_classes [list register {*}[dict get $registers $name]]
+  } elseif {[dict exists $clock_class $name]} {
+    lappend cell_classes [dict get $clock_class $name]
+  } else {
+    lappend cell_classes other_logic
+  }
+}
+
 # mean transitions per core clock cycle
 proc mean_toggle_rate {pins period} {
   set sum 0.0
@@ -103,8 +203,11 @@ proc mean_toggle_rate {pins period} {
 # window's VCD gives every cell pin its zero-delay activity. Gated clocks are
 # counted and glitches are not, as in the sign-off power check.
 proc window_power {window vcd} {
-  global level cells pins register_outputs register_clocks period scene
+  global level cells macros cell_classes pins register_outputs register_clocks period scene failures
 
+  # Activities from an earlier VCD stay on every pin that this one leaves
+  # out, so an empty window would pass with the last window's figures.
+  unset_power_activity -pins $pins
   read_vcd -scope $::env(POWER_SCOPE) $vcd
 
   set annotated 0
@@ -121,15 +224,99 @@ proc window_power {window vcd} {
     exit 1
   }
 
+  set categories {
+    clock_root clock_gates balance_ungated balance_gated tree_gated clock_dummy_loads
+    registers_clocked_ungated registers_clocked_gated registers_stopped other_logic
+  }
+  set breakdown [dict create]
+  foreach category $categories {
+    dict set breakdown $category {0 0.0 0.0 0.0 0.0}
+  }
+
   set power 0.0
-  foreach cell $cells {
-    set power [expr {$power + [lindex [sta::instance_power $cell $scene] 3]}]
+  foreach cell $cells class $cell_classes {
+    set components [sta::instance_power $cell $scene]
+    set power [expr {$power + [lindex $components 3]}]
+
+    # registers by clock activity in this window
+    set category [lindex $class 0]
+    if {$category eq "register"} {
+      lassign $class -> clock_pin branch
+      if {[lindex [get_property $clock_pin activity] 0] > 0.0} {
+        set category [expr {$branch eq "gated" ? "registers_clocked_gated" : "registers_clocked_ungated"}]
+      } else {
+        set category registers_stopped
+      }
+    }
+    lassign [dict get $breakdown $category] count internal switching leakage total
+    dict set breakdown $category [list [incr count] \
+      [expr {$internal + [lindex $components 0]}] [expr {$switching + [lindex $components 1]}] \
+      [expr {$leakage + [lindex $components 2]}] [expr {$total + [lindex $components 3]}]]
   }
   set milliwatts [expr {$power * 1e3}]
   puts "FIGURE ${window}_power_${level}_mw [format %.3f $milliwatts]"
   puts "FIGURE register_toggle_rate_${window}_${level} [format %.4f [mean_toggle_rate $register_outputs $period]]"
   puts "FIGURE register_clock_rate_${window}_${level} [format %.4f [expr {[mean_toggle_rate $register_clocks $period] / 2.0}]]"
   report_power
+
+  # BREAKDOWN
+  # Lines read BREAKDOWN window level category cells internal switching
+  # leakage total, in mW; the table below them repeats the figures.
+  set sums {0 0.0 0.0 0.0 0.0}
+  foreach category $categories {
+    set row [dict get $breakdown $category]
+    set line "BREAKDOWN $window $level $category [lindex $row 0]"
+    foreach value [lrange $row 1 end] {
+      append line " [format %.5f [expr {$value * 1e3}]]"
+    }
+    puts $line
+    set updated {}
+    foreach sum $sums value $row {
+      lappend updated [expr {$sum + $value}]
+    }
+    set sums $updated
+  }
+  dict set breakdown total $sums
+  set line "BREAKDOWN $window $level total [lindex $sums 0]"
+  foreach value [lrange $sums 1 end] {
+    append line " [format %.5f [expr {$value * 1e3}]]"
+  }
+  puts $line
+
+  puts [format "%-28s %7s %10s %10s %10s %10s %6s" "$window, mW" cells internal switching leakage total share]
+  foreach category [concat $categories total] {
+    lassign [dict get $breakdown $category] count internal switching leakage total
+    puts [format "%-28s %7d %10.4f %10.4f %10.4f %10.4f %5.1f%%" [string map {_ " "} $category] $count \
+      [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] \
+      [expr {$power > 0.0 ? 100.0 * $total / $power : 0.0}]]
+  }
+
+  # registers clocked in the window
+  set clocked [expr {[lindex [dict get $breakdown registers_clocked_ungated] 0] + [lindex [dict get $breakdown registers_clocked_gated] 0]}]
+  set flops [expr {$clocked + [lindex [dict get $breakdown registers_stopped] 0]}]
+  puts "FIGURE registers_clocked_${window}_${level} $clocked"
+  puts "FIGURE registers_clocked_pct_${window}_${level} [format %.1f [expr {100.0 * $clocked / max(1, $flops)}]]"
+
+  # The categories share out the same cells as the total, so a difference
+  # means a cell counted twice or left out. The timer's design total less
+  # the macros is a second sum taken by other code.
+  set components_sum [expr {[lindex $sums 1] + [lindex $sums 2] + [lindex $sums 3]}]
+  set design [lindex [sta::design_power $scene] 3]
+  foreach macro $macros {
+    set design [expr {$design - [lindex [sta::instance_power $macro $scene] 3]}]
+  }
+  set difference [expr {([lindex $sums 4] - $power) * 1e3}]
+  set design_difference [expr {([lindex $sums 4] - $design) * 1e3}]
+  puts "FIGURE breakdown_difference_${window}_${level}_mw [format %.6f $difference]"
+  puts "FIGURE breakdown_design_difference_${window}_${level}_mw [format %.6f $design_difference]"
+  if {[lindex $sums 0] != [llength $cells]
+      || abs($difference) > 1e-3 * abs($milliwatts)
+      || abs($design_difference) > 1e-3 * abs($milliwatts)
+      || abs($components_sum - $power) > 1e-3 * abs($power)} {
+    lappend failures "$window: the breakdown ([lindex $sums 0] cells, [format %.4f [expr {[lindex $sums 4] * 1e3}]] mW,\
+      components [format %.4f [expr {$components_sum * 1e3}]] mW) does not add up to the total\
+      ([llength $cells] cells, [format %.4f $milliwatts] mW, design less macros [format %.4f [expr {$design * 1e3}]] mW)"
+  }
   return $milliwatts
 }
 

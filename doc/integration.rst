@@ -1,0 +1,179 @@
+Cloudbank-CS integration notes
+==============================
+
+Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
+
+The design is not signed off. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+
+Clocks and modes
+----------------
+
+==========  ========  ===============  ===========================================================
+Clock       Period    Pin              Notes
+==========  ========  ===============  ===========================================================
+``clk``     888 ps    ``clk``, south   core clock, 1.125 GHz
+``hclk``    5 ns      ``hclk``, south  AHB-Lite clock, asynchronous to ``clk``
+shift       10 ns     both pins        scan shift at 100 MHz on ``clk`` and ``hclk``
+==========  ========  ===============  ===========================================================
+
+The uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% derates early and late, and 10% on the SRAM arcs. Every path between ``clk`` and ``hclk`` passes the request and acknowledge handshake of the bridge and is bounded to 888 ps with the clock latency ignored (10 ns in shift), with no hold check.
+
+=========  ===========  =============  ===================================================================
+Mode       ``scan_en``  ``test_mode``  Behaviour
+=========  ===========  =============  ===================================================================
+``func``   0            0              clock gates follow their enables, synchronized resets are live
+``shift``  1            1              every flop shifts, clock gates pass every edge, resets held off
+=========  ===========  =============  ===================================================================
+
+Top ports and budgets
+---------------------
+
+Port delays count from the mean clock arrival at the top's registers (``at_mean_arrival`` of the sign-off command's SDC helpers), not from the clock pin. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. Sign-off also holds the port registers of each clock within 5% of its period of that mean arrival (44.4 ps for ``clk``).
+
+=================  ===================================================  ======  ===============  ===============  =========
+Interface          Ports                                                Clock   Input max / min  Output max/min   Edge
+=================  ===================================================  ======  ===============  ===============  =========
+stream inputs      ``s_axis{k}_tvalid``, ``_tdata``, ``_tlast``         clk     400 / 0 ps                        south
+stream ready       ``m_axis{k}_tready``                                 clk     400 / 0 ps                        north
+stream outputs     ``m_axis{k}_tvalid``, ``_tdata``, ``_tlast``         clk                      355 / 0 ps       north
+AHB-Lite           ``ahb_*``                                            hclk    2.5 ns / 0       2.5 ns / 0       south
+scan, ``func``     ``scan_in``, ``scan_out`` (chain 91 on ``hclk``)     clk     100 / 0 ps       100 / 0 ps       S / N
+scan, ``shift``    ``scan_in``, ``scan_out``, ``scan_en``               both    2.5 ns / 0       2.5 ns / 0       S / N
+=================  ===================================================  ======  ===============  ===============  =========
+
+The stream inputs have no TREADY, so every beat must be taken. The 400 ps input budget assumes the deserializers sit next to the south edge.
+
+Resets are asynchronous at the pins and are timed from the clock's edge at its source, not from the mean arrival. The path from ``rst_n`` or ``hresetn`` to the first synchronizer stage is bounded to 888 ps (10 ns in shift), and the path from ``hresetn`` through one gate to ``ahb_hreadyout`` to 3,388 ps (12.5 ns in shift). Neither reset has a hold check.
+
+Tile ports and budgets
+----------------------
+
+Every tile port is synchronous to ``clk`` and sits on the spine-facing edge. The budgets are ours and are derived in *Cloudbank-CS specification*, section "Tile port budgets". They count from the mean clock arrival at the tile's registers, and both modes keep them.
+
+========================================================================  =========  ========  ========
+Ports                                                                     Direction  Max (ps)  Min (ps)
+========================================================================  =========  ========  ========
+``evt_open``, ``evt_start``, ``nom_pt``, ``cfg_shift``                    in         160       10
+``ghost_valid``, ``ghost_index``, ``ghost_data``                          in         160       10
+``cand_valid``, ``cand_data``, ``res_ready``                              in         160       10
+``rst_n`` (synchronous), ``scan_in``, ``scan_en``, ``test_mode``          in         160       10
+``res_valid``, ``res_data``, ``evt_idle``, ``scan_out``                   out        120       -25
+========================================================================  =========  ========  ========
+
+Tile insertion delay
+--------------------
+
+The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the views of tile run 2 (before branch balancing), written from the routed database and SPEF of "Tile through routing at 888 ps", run 2 after the ECO stage. The next tile run adds balancing below the gates, which can change them.
+
+======  =================  ========================  ========================  ===================
+Corner  Conditions         Min path, rise/fall (ps)  Max path, rise/fall (ps)  ``clk`` pin (fF)
+======  =================  ========================  ========================  ===================
+SS      0.63 V, 100 C      113.8 / 117.5             226.5 / 230.3             5.49
+TT      0.70 V, 25 C       84.9 / 86.4               168.2 / 171.0             5.84
+FF      0.77 V, 0 C        69.2 / 69.7               136.4 / 139.2             6.40
+======  =================  ========================  ========================  ===================
+
+The top's tree aims the spine registers of each row at the tile's mid insertion delay at SS, (113.8 + 230.3) / 2 = 172.0 ps with these views.
+
+Clock tree of the top
+---------------------
+
+``clk`` enters at the south edge under the spine and runs as a trunk of ``BUFx12f`` buffers up the spine, one at the clock entry and one at each tile row (``flow/cloudbank_cs/clock_trunk.tcl``). Each row's tap sits at the height of the row's two tile clock pins, which face each other across the spine at the same height, and feeds:
+
+* a ``BUFx12f`` that drives the ``clk`` pins of the row's two tiles and nothing else;
+* a ``BUFx12f`` region root for the ungated registers of that row of the spine, whose tree the tree builder makes;
+* a ``BUFx4`` gate root for the clock pins of that row's clock gates, so that balancing delay goes below each gate.
+
+The south strip has its own tap at the clock entry, and the north strip hangs on the last row's tap. After the tree, each region root and each gated branch is delayed so that the spine registers of a row are clocked when the tile port registers next to them are, which is the mean arrival at the row's tile pins plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on the nearest register leaf of their row. ``hclk`` has its own tree at the south end of the spine.
+
+The trunk is committed but has not yet been through a routed top. The routed top run 1 used the stock tree, which clocked the spine about 860 ps after the ``clk`` pin, so the top's insertion delay for chip-level balancing is not yet known.
+
+Resets
+------
+
+============  ==============  ==========================================================================
+Reset         Minimum length  Clears
+============  ==============  ==========================================================================
+``rst_n``     20 ns           every ``clk`` register, the tiles included, and the core end of the bridge
+``hresetn``   20 ns           the AHB-Lite slave and the hclk end of the bridge
+============  ==============  ==========================================================================
+
+Both resets are asserted asynchronously, synchronized by two flops in each domain that uses them, and used synchronously. The 20 ns covers the synchronizer in the 5 ns ``hclk`` domain and, in the tiles, the reset register, the clock-gate enable register and the gate's latch. During a core reset the output TVALID signals are low and input beats are discarded. ``ahb_hreadyout`` is low from the assertion of ``hresetn`` until two ``hclk`` edges after its release. The tile's ``rst_n`` comes from the top's synchronizer, and the tile leaves reset at the second ``clk`` edge after it rises.
+
+Scan
+----
+
+All flops are ``SDFH`` scan flops, stitched by location after placement with one clock domain to a chain. The ``SDFH`` cells have only a QN output, so the data inverts along a chain.
+
+===================  ======  ========================================  =================================
+Chains               Count   Ports                                     Flops per chain
+===================  ======  ========================================  =================================
+tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (tile run 2)
+top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (top run 1)
+top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (top run 1)
+===================  ======  ========================================  =================================
+
+Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of the routed top run 1, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
+
+Power grid and IR drop
+----------------------
+
+==================  ============  =====================================================================  ==========
+Level               Supply pins   Grid                                                                   IR budget
+==================  ============  =====================================================================  ==========
+``cs_tile``         M6 straps     M1 and M2 rails, M5 straps every 4.32 um, M6 straps every 5.4 um       1.5%
+``cloudbank_cs``    M7 straps     as the tile, M5 across the SRAMs to their M4 pins, M7 every 5.4 um     1.5%
+==================  ============  =====================================================================  ==========
+
+The 3% static drop per rail is split evenly between the levels, because their drops add. That is 10.5 mV at each level at 0.7 V. The top joins the tiles' M6 straps from its M7 straps, with a 1.08 um halo around each tile and the M6 to M7 cuts at a 0.078 um pitch to keep the V6 spacing rule. The analysis takes 5 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_64x21``.
+
+Sign-off's IR check passed at both levels (tile run 2, top run 1), with ideal supplies at each level's pins. The top's analysis does not yet load the tiles' supply pins with their current (design review S3), so the drop of both levels together is not yet shown.
+
+Macro views
+-----------
+
+=====================  =====  =====================================  =====================================================
+Macro                  Count  Views                                  Caveat
+=====================  =====  =====================================  =====================================================
+``fakeram_256x64``     8      LEF, Liberty (typical only)            timing and power figures that rest on it are estimates
+``fakeram7_64x21``     4      LEF, Liberty (typical only)            as above
+``cs_tile``            8      LEF, Liberty at SS, TT and FF, GDS     the routed top run 1 used the views of tile run 1
+=====================  =====  =====================================  =====================================================
+
+The SRAM arcs carry a 10% derate in the SDC in place of slow and fast views. Every figure that involves an SRAM path or SRAM power is an estimate. ``make top-tile-abstract`` writes the tile's views from its routed database and SPEF, one corner per session. The tile's Liberty is written with no driving cell on its inputs, so its arcs hold the tile's own delay and the top's drivers are timed against them.
+
+Outline, pins and orientation
+-----------------------------
+
+================  ================  ================  ==========================================  ========
+Level             Die (um)          Core (um)         Pins                                        Routing
+================  ================  ================  ==========================================  ========
+``cs_tile``       71.55 x 106.38    69.39 x 104.22    west edge, M4                               M1 to M6
+``cloudbank_cs``  214.38 x 489.78   212.22 x 487.62   inputs south, outputs north, M5             M1 to M7
+================  ================  ================  ==========================================  ========
+
+The tile's pins run from south to north in the order of the data flow: scan, candidates, the event controls with ``clk`` at mid-height, ghosts and results. On the top, the south edge carries ``s_axis0`` and ``s_axis1`` under the west column, ``s_axis2`` and ``s_axis3`` under the east column, and the clocks, resets, test pins, AHB-Lite port and the top's own ``scan_in`` under the middle of the spine, with the tiles' ``scan_in`` on either side. The north edge carries the four outputs with their ``tready`` inputs and every ``scan_out``.
+
+==============================  ===========  ==========================================================
+Instances                       Orientation  Place
+==============================  ===========  ==========================================================
+``u_tile0``, 2, 4 and 6         MY           west column, pins turned to the spine
+``u_tile1``, 3, 5 and 7         R0           east column
+``u_ibuf{r}``                   MY           spine row r, pins toward the row controller
+``u_obuf{r}``, ``u_grid{r}``    R0           spine row r, pins toward the row controller
+==============================  ===========  ==========================================================
+
+The channels between the tiles of a column are 5.36 to 5.41 um wide on the routed top run 1, against at most 12 um.
+
+Open items
+----------
+
+These are the rows of ``signoff/pending``. None is waived.
+
+* Tile port skew. In tile run 2, 20 of the 836 port registers, all in the subtract unit on the compare gate's branch, are clocked at 146 ps at SS against a mean of 204 ps, 58.6 ps apart against 44.4 ps. That branch is not balanced to the others. TT and FF pass.
+* Top slack. The routed top run 1, built before RTL freeze against the first tile, has -80.4 ps setup at SS and -25.0 ps hold at FF (-8.9 ps at TT). The stock tree balanced the tiles' inner latency with 259 delay buffers and clocked the spine about 860 ps after the pin. The top's ECO stage has not run.
+* Top clocks. Port registers lie up to 92.5 ps from the mean arrival at SS, and 24 clock pins on one gated branch of a row controller see 208 ps of slew at TT against 60 ps. The cause is the same tree.
+* Top slew. 55 pins are over the 320 ps slew limit at SS. The ECO stage's slew repair has not run on the top.
+* Tile abstract. The top was floorplanned against the LEF of the placed tile, which differs in its obstructions from the routed tile's. The next top run starts from the final views.
+* Top RTL. The routed top was synthesized before the idle-power gating, so 340 registers differ from the frozen RTL. The next top run starts from the frozen RTL.
+* Levels. The top merges the first routed tile's GDS, while the tile's own sign-off judged its second. The next top run takes the second tile's views and GDS.
