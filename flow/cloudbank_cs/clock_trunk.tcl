@@ -299,7 +299,7 @@ namespace eval clock_trunk {
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
         for {set i 0} {$i < $cells} {incr i} {
           insert_buffer -net [get_nets clk_tap_$tap] -buffer_cell $cell \
-            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_tap -net_name clock_tap
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_tap -net_name clock_tap_net
         }
         dict incr count $tap $cells
         set changed 1

@@ -97,6 +97,10 @@ export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_MAX = 24
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+# Hold misses that repair leaves where a short and a long path share an
+# endpoint (mend_hold.tcl), in the ECO stage on the routed top
+export MEND_HOLD_TCL = flow/scripts/mend_hold.tcl
+export MEND_HOLD_CELL = BUFx2_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

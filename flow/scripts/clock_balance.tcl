@@ -104,7 +104,7 @@ namespace eval clock_balance {
         set units [expr {double([$block getDefUnits])}]
         for {set i 0} {$i < $cells} {incr i} {
           insert_buffer -net [get_nets [$root getName]] -buffer_cell $cell \
-            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_balance -net_name clock_balance
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_balance -net_name clock_balance_net
         }
         dict incr count $branch $cells
         incr added $cells

@@ -32,6 +32,19 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     incr renamed
   }
 }
+# A net that shares its name with a cell stops the gate-level netlist's
+# reader and loses its parasitics: the first balancing buffers of the tile
+# were named from one counter with their nets.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
 utl::report "ECO: $renamed cells and nets renamed"
 
 # CELLS BEFORE THE CHANGES
@@ -54,10 +67,12 @@ if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
     source $::env(TOP_CLOCK_TRUNK_TCL)
     set targets [clock_trunk::targets clk $::env(TOP_TILE_SLOW_LIB)]
   }
-  remove_fillers
   global_route -start_incremental
   set balanced [clock_balance::run clk $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) \
     $::env(CLOCK_BALANCE_MAX) 0 $targets]
+  if {$balanced} {
+    remove_fillers
+  }
 }
 
 lassign [worst_slacks] setup_before hold_before
@@ -84,6 +99,12 @@ if {!$balanced} {
 }
 repair_design_helper
 repair_timing_helper
+# hold misses where a short and a long path share an endpoint (mend_hold.tcl)
+if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
+  source $::env(MEND_HOLD_TCL)
+  mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
+    $::env(HOLD_SLACK_MARGIN) 12
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
