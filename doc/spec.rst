@@ -236,6 +236,34 @@ Clock structure
 
 ``clk`` enters at the south edge under the spine and runs as a trunk up the spine. At each row a tap feeds the clock pins of both tiles, which sit at the same height, and the spine logic of the row. The SRAM clock pins hang on the register tree of the row rather than on a separate macro tree, to keep their arrival near that of the flops and the hold repair small.
 
+The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle of the rows, then a binary tree along the spine: the middle node feeds one node for each pair of rows, and that node feeds the two rows' taps. Each row therefore sees the same wire and the same buffers at every corner. A chain of taps up the spine, tried first, put 58 ps of wire between successive rows at SS, and delay cells that evened the rows out at SS left them 50 ps apart at FF, because wire delay falls less than cell delay from SS to FF. The south and north strips hang on the nearest pair node. Each tap buffer drives a tile buffer for the row's two tile pins, a region root for the ungated registers of that part of the spine, and a gate root for its clock gates. A gate whose branch holds more than 100 registers (the median unit's) takes the tap directly. The script is ``flow/cloudbank_cs/clock_trunk.tcl``, and it finds the tiles, rows, spine and entry by query.
+
+Latency targets
+~~~~~~~~~~~~~~~
+
+The top's registers that talk to a tile must see the clock when the tile's port registers do, because both ends of every spine path count from their own level's mean arrival. The target for every region root and gated branch of the top is therefore the mean arrival at the tiles' clock pins plus the tile's insertion delay, taken midway between the least and the most clock tree path of the tile's Liberty view at SS. The tree is built at SS, and after it the taps are evened out and buffers are added below each region root and below each clock gate until its registers' mean arrival is within 10 ps of the target. No balancing delay stands ahead of a clock gate.
+
+Inside the tile every gated branch is brought the same way to one target, the latest branch's mean arrival less 10 ps, by buffers between the gate's output and its tree (``flow/scripts/clock_balance.tcl``).
+
+The port budgets of the tile leave 30 ps for the skew between a spine register and the tile's port registers (see "Tile port budgets"), and sign-off bounds every port register to 5% of the period (44.4 ps) from its level's mean. The targets above aim for zero skew across the tile edge, so the 30 ps covers the balancing tolerance of each level (10 ps each) and the spread of the tile's port registers around its mean.
+
+The figures below are the routed tile after its branch balancing (run 2 with its ECO stages), from ``make tile-clocks`` with the extracted SPEF, and the top after global routing of its run 2, from ``make top-clocks``.
+
+=====================================  ==========  ==========  ==========
+Figure                                 SS (ps)     TT (ps)     FF (ps)
+=====================================  ==========  ==========  ==========
+tile registers, mean arrival           234.7       171.8       136.9
+tile registers, earliest to latest     214.7-253.2 157.4-187.4 124.9-150.9
+tile port registers, furthest from     18.4        15.5        14.0
+the mean
+top registers, mean arrival            592.5
+top port registers, furthest from      18.5
+the mean
+tile clock pins                        367.6-374.5
+top registers that talk to a tile      591.1-598.0
+(mean, per tile)
+=====================================  ==========  ==========  ==========
+
 Inside the tile the clock pin feeds a root buffer and the clock gates beside it (ASAP7 ICG behind ``cs_clock_gate``). There are gates for the control, the candidate slices, the ghost slices and the fill pipeline, one for each array row, one for each tree stage and one for the compare stage, 21 at G = 12 (25 at G = 16). An array row is clocked only in its write cycle and a tree stage only in its phase of the iteration. The enables are registered from next-cycle state next to the root. Each enable then has a short path to its gate, the fanout sits on the gated clock, and the enables can reach all slices within one cycle without SLVT cells. Between events the gates hold the array and the tree still.
 
 The top gates its registers in the same way, with 123 clock gates. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts. While idle, only control and the AHB-Lite block are clocked.
@@ -441,9 +469,11 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 Outlines at freeze (the tile from its first routed run, the top from its floorplan):
 
-=========  =====================  =====================  ===============================
-Level      Die (um)               Core (um)              Utilization
-=========  =====================  =====================  ===============================
-cs_tile    71.55 x 106.38         69.39 x 104.22         60% routed with fill removed
-cloudbank  214.38 x 489.78        212.22 x 487.62        eight tiles, twelve SRAMs, spine
-=========  =====================  =====================  ===============================
+=========  =====================  ============  =====================  ===============================
+Level      Die (um)               Die (um2)     Core (um)              Utilization
+=========  =====================  ============  =====================  ===============================
+cs_tile    71.55 x 106.38         7,611.5       69.39 x 104.22         60% routed with fill removed
+cloudbank  214.38 x 489.78        104,998.0     212.22 x 487.62        eight tiles, twelve SRAMs, spine
+=========  =====================  ============  =====================  ===============================
+
+The sign-off limits hold each die area to its freeze outline (7,612 um2 for the tile and 105,000 um2 for the top).

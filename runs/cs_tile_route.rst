@@ -13,6 +13,7 @@ Run    Change                                               Stage           WNS 
 2                                                           global route    +21.0      0         +10.1      0         --    --
 2                                                           routed          -4.8       -14.0     -23.2      0         0     --
 2      ECO stage on the routed database                     routed, ECO     +12.0      0         +8.7       0         0     see below
+2      ECO stage with branch balancing                      routed, ECO 2   +60.3      0         +2.9       0         0     see below
 =====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
 
 Run 1
@@ -60,3 +61,36 @@ Placement, clock tree and global route ran at 4 threads in a trial folder, and t
 Routed before the ECO (``paths_final.rpt``): setup -4.8 ps at SS on six paths from ``u_ctrl/shift[0]`` into the distance array row registers of candidate 13, all through the shift decode; hold -23.2 ps at FF, on the scan inputs into the first flop of each chain (``scan_in[8]`` to ``u_ghost_regs/g_ghost[7].pt_q[9]/SI``), whose 10 ps minimum input delay counts from the mean arrival while the ghost slices' registers are clocked 18 ps later.
 
 The ECO stage (``make tile-eco``, log ``7_eco.log``) read the flow's SPEF at both corners, renamed the 30 scan buffers and nets that still had bus-bit names (this run was stitched before that fix), found no slew miss, swapped 2 cells to a faster threshold voltage for setup (7 endpoints) and inserted 28 hold buffers (32 endpoints), and routed 145 nets again in about 30 minutes with no violation left. The ECO read the SPEF written before the renaming, so the renamed scan nets had no parasitics in its own timing. After it: setup +12.0 ps at SS, hold +8.7 ps at FF (the flow's SPEF). Cells: 32,472 standard cells, 1,158 hold buffers, 32 SLVT (0.1%).
+
+Branch balancing (run 2, second ECO stage)
+------------------------------------------
+
+The whole sign-off run on the first ECO's database failed only on clocks: the 38 registers of the compare gate's branch (``u_subtract``) were clocked at 146 ps at SS against a mean of 204 ps. Each gated branch has had a tree of its own since run 2, and the tree builder does not balance branches against each other. ``make tile-clocks`` (``flow/scripts/clock_branches.tcl``) gave each branch's latency with the extracted SPEF::
+
+    branch                          sinks  mean_ps   min_ps   max_ps  gate_ps
+    u_gate_fill/u_cell                833    236.7    230.1    246.2    112.9
+    u_gate_ctrl/u_cell                 59    157.7    156.9    158.7    106.5
+    g_row_gate[3].u_gate_row/u_cell    96    174.2    173.0    175.5    110.9
+    g_tree_gate[3].u_gate_tree/u_cell  43    168.9    167.1    171.0    109.8
+    u_gate_compare/u_cell              38    145.5    145.1    146.0     91.7
+    port registers: 836, arrival 145.6 to 240.8 ps, furthest 58.6 ps from the mean 204.2 ps
+
+The ECO stage now balances the branches first (``flow/scripts/clock_balance.tcl``, ``ECO_BALANCE_CLOCK``): every gated branch is brought to the latest branch's mean less 10 ps by ``BUFx4`` buffers between the gate's output and its tree. The same step runs after the tree in ``cts_post.tcl`` for a run from the start. It added 39 buffers on 20 branches (four on the compare branch, three on the control branch, two on each array row), then 88 hold buffers, and routed 737 nets again with no violation left.
+
+The first attempt put the buffers beside the gates at the clock pin, where the 21 gates already sit, and the incremental global route stopped with GRT-0232 (congestion) after 30 minutes. The buffers now stand at the centre of their branch's first tree buffers.
+
+A net and a buffer inserted by that step shared a name (``u_gate_compare/clock_balance2890``), which stopped the sign-off gate-level simulation's reader and left the net without parasitics. Inserted nets now get names of their own, and the ECO stage renames a net that shares a cell's name. One more pass of the ECO stage with ``ECO_BALANCE_CLOCK=0`` renamed that net and wrote the final report and GDS again; nothing else changed. The branches were left as they were on purpose: with balancing on, that pass would have moved nine branches by a few ps on the extracted wires, after the top had already been built against these views.
+
+=======================================  =============  =============
+Figure (SS unless noted)                 first ECO      second ECO
+=======================================  =============  =============
+setup WNS (flow SPEF)                    +12.0 ps       +60.3 ps
+hold WNS at FF (flow SPEF)               +8.7 ps        +2.9 ps
+port registers, furthest from the mean   58.6 ps        18.4 ps
+registers, earliest to latest            145.1-246.2    214.7-253.2
+registers, mean arrival                  204.2 ps       234.7 ps
+cells                                    32,472         32,599
+hold buffers                             1,158          1,246
+=======================================  =============  =============
+
+At TT the port registers lie within 15.5 ps of the mean (171.8 ps) and at FF within 14.0 ps (136.9 ps). Setup gained 48 ps because the control branch, which launches the shift decode into the array rows, moved by about the same amount as the rows. The hold margin is thin: flat timing reads hold inside a block a few ps worse than the block alone.

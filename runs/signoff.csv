@@ -28,6 +28,7 @@ cs_tile,excepted_endpoints,0
 cs_tile,exceptions,4
 cs_tile,hold_slack_ns,0.00286
 cs_tile,period_ns,0.888
+cs_tile,power_mw,2.1397
 cs_tile,setup_slack_ns,0.060304
 cs_tile,synth_cells,31488
 cs_tile,timed_endpoints,15022
