@@ -63,30 +63,28 @@ Ports                                                                     Direct
 Tile insertion delay
 --------------------
 
-The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the views of tile run 2 (before branch balancing), written from the routed database and SPEF of "Tile through routing at 888 ps", run 2 after the ECO stage. The next tile run adds balancing below the gates, which can change them.
+The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the hand-off views (``make views-tile``) of tile run 2 after its branch-balancing ECO stage, written from the routed database and SPEF of "Tile through routing at 888 ps", one corner per session. The registers' mean arrival is from ``make tile-clocks`` on the same database.
 
-======  =================  ========================  ========================  ===================
-Corner  Conditions         Min path, rise/fall (ps)  Max path, rise/fall (ps)  ``clk`` pin (fF)
-======  =================  ========================  ========================  ===================
-SS      0.63 V, 100 C      113.8 / 117.5             226.5 / 230.3             5.49
-TT      0.70 V, 25 C       84.9 / 86.4               168.2 / 171.0             5.84
-FF      0.77 V, 0 C        69.2 / 69.7               136.4 / 139.2             6.40
-======  =================  ========================  ========================  ===================
+======  =================  ========================  ========================  ==============  ===================
+Corner  Conditions         Min path, rise/fall (ps)  Max path, rise/fall (ps)  Mean (ps)       ``clk`` pin (fF)
+======  =================  ========================  ========================  ==============  ===================
+SS      0.63 V, 100 C      181.8 / 196.1             232.3 / 239.7             234.7           5.48
+TT      0.70 V, 25 C       135.9 / 140.6             174.0 / 178.3             171.8           5.84
+FF      0.77 V, 0 C        109.6 / 110.8             141.6 / 144.7             136.9           6.40
+======  =================  ========================  ========================  ==============  ===================
 
-The top's tree aims the spine registers of each row at the tile's mid insertion delay at SS, (113.8 + 230.3) / 2 = 172.0 ps with these views.
+The port registers of the tile lie within 18.4 ps of the mean at SS, 15.5 ps at TT and 14.0 ps at FF. The top's tree aims its registers at the tile pin's arrival plus the tile's mid insertion delay at SS, (181.8 + 239.7) / 2 = 210.7 ps with these views.
 
 Clock tree of the top
 ---------------------
 
-``clk`` enters at the south edge under the spine and runs as a trunk of ``BUFx12f`` buffers up the spine, one at the clock entry and one at each tile row (``flow/cloudbank_cs/clock_trunk.tcl``). Each row's tap sits at the height of the row's two tile clock pins, which face each other across the spine at the same height, and feeds:
+``clk`` enters at the south edge under the spine. A common run of ``BUFx12f`` repeaters takes it to the middle of the rows, where one node feeds a node for each pair of rows, and each of those feeds the taps of its two rows (``flow/cloudbank_cs/clock_trunk.tcl``). Every row thus sees the same wire and buffers at every corner. Each tap sits at the height of its row's two tile clock pins, which face each other across the spine, and drives:
 
 * a ``BUFx12f`` that drives the ``clk`` pins of the row's two tiles and nothing else;
 * a ``BUFx12f`` region root for the ungated registers of that row of the spine, whose tree the tree builder makes;
 * a ``BUFx4`` gate root for the clock pins of that row's clock gates, so that balancing delay goes below each gate.
 
-The south strip has its own tap at the clock entry, and the north strip hangs on the last row's tap. After the tree, each region root and each gated branch is delayed so that the spine registers of a row are clocked when the tile port registers next to them are, which is the mean arrival at the row's tile pins plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on the nearest register leaf of their row. ``hclk`` has its own tree at the south end of the spine.
-
-The trunk is committed but has not yet been through a routed top. The routed top run 1 used the stock tree, which clocked the spine about 860 ps after the ``clk`` pin, so the top's insertion delay for chip-level balancing is not yet known.
+The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row. ``hclk`` has its own tree at the south end of the spine.
 
 Resets
 ------

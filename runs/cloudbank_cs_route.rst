@@ -60,3 +60,29 @@ Changes for the next top run
 * ``cts_pre.tcl`` gives the tree builder the root nets of ``clk`` and ``hclk`` and each gated branch as clock nets of their own, with ``-delay_buffer_derate 0``, as for the tile, where it cut the delay buffers from 41 to 9.
 * The RTL at freeze gates the receivers' beat registers and other registers that ran while idle.
 * The tile views come from the tile's second routed run, whose clock latency is lower.
+
+Run 2
+-----
+
+Run 2 is built from the frozen RTL against the hand-off views of the tile after its branch balancing (``make views-tile``), with the clock distribution of ``flow/cloudbank_cs/clock_trunk.tcl`` in place of the stock tree. Placement ran at 6 threads, the clock tree and global route at 8 and detailed routing at 10 (the route stage runs global routing again first). Placed, the top read -3.6 ps setup at SS and -12.1 ps hold at FF with ideal clocks, 19,685 standard cells.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The first routed top showed where its misses came from: the tree builder balanced the tiles' inner latency and the gated branches against the spine's registers with 259 ``BUFx12f`` delay buffers, clocked the spine about 860 ps after the pin, and hold repair then needed 10,283 buffers. The trunk script builds the clock path from the entry to each row's tap itself, gives the tree builder only the nets below the taps (region roots, gate roots, gated branches and ``hclk``), and after the tree delays each region root and gated branch below its driver until its registers are clocked with the neighbouring tiles' port registers. The clock tree stage was run seven times on the placed database (about five minutes each) before the design below was kept:
+
+=====  ===================================================================  ================================================================
+Try    Trunk and targets                                                    Result after the tree
+=====  ===================================================================  ================================================================
+1      chain of taps up the spine, a target per row                         stopped: no arrival at the tiles' pins before timing was updated
+2      as 1                                                                 gated branches left without a target; rows 58 ps apart at SS
+3      tap buffers, taps evened out by ``BUFx12f``, one target (490 ps)     setup -0.9 ps, hold met with 2,245 hold buffers
+4      taps evened out by ``BUFx4``                                         hold -37.1 ps at FF; median unit's branch 81 ps late
+5      as 4, large gated branches on the tap                                median fixed; hold -37.1 ps at FF on SRAM inputs
+6      tree along the spine, SRAMs on their own row's register tree         taps 322 to 329 ps, hold met, 3,239 hold buffers (old tile views)
+7      as 6, on the balanced tile's views                                   setup +3.1 ps, hold -38.3 ps at FF on SRAM inputs (RSZ-0064)
+=====  ===================================================================  ================================================================
+
+Try 5 showed why a chain of taps does not serve: the trunk segment of one row is mostly wire (58 ps at SS, 42 ps at FF), and the ``BUFx4`` cells that evened the rows out at SS are mostly cell delay (25 ps at SS, 13 ps at FF), so rows evened out at SS came apart by up to 50 ps at FF. An SRAM of row 2 that had been hung on a leaf of row 3's tree was clocked 70 ps after its address register at FF, and hold repair could not mend it. The tree along the spine gives every row the same wire and the same cells; the taps then need only two ``BUFx4`` each at SS.
+
+The hold misses of try 7 sit on SRAM inputs where a mux joins a short path (the address or data register) and the long write select, fanned out through a chain of five ``load_slew`` buffers. ``repair_timing`` buffers the net into the endpoint, which delays both, so it stopped to keep setup (RSZ-0064). ``flow/scripts/mend_hold.tcl`` puts the buffers on the input nearest the endpoint that only paths with setup to spare pass. On a copy of the try-7 database it took hold from -38.3 to -9.4 ps with 298 buffers and kept setup at +1.7 ps. An earlier form of it, which added one buffer at a time and read the setup slack again after each, cost 64 ps of setup inside the clock tree stage; why the slack it read there stayed high was not found. The script therefore runs only in the ECO stage on the routed top, and was not run again inside the clock tree stage. The global route stage's repair then met hold on its own (+6.2 ps at FF, setup -0.5 ps at SS).
