@@ -69,6 +69,17 @@ set_input_delay {*}$bus_outside -min 0 $bus_scan_inputs
 set_output_delay {*}$bus_outside -max 100 $bus_scan_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_scan_outputs
 
+# scan_in[0] to scan_in[79] run from the south edge straight into the tiles'
+# scan inputs, up to 470 um, and the tile's view times them against clk as
+# if they were data. With scan_en at 0 they reach only SI pins of scan flops
+# that capture D (make check-scan-func proves it on the flat netlist), so
+# in func mode no path starts there; shift mode times them.
+set tile_scan_ports {}
+for {set chain 0} {$chain < 80} {incr chain} {
+  lappend tile_scan_ports [get_ports [format {scan_in[%d]} $chain]]
+}
+set_false_path -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
+
 if {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)} {
   set test_pins [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside 0 $test_pins

@@ -25,6 +25,10 @@ Target                      Bad input                                           
 ``check-clock-slew``        an SDC copy with a 20 ps ``-clock_path`` limit                every clock pin over the limit; FAIL
 ``check-flat-timing``       the top's netlist given as the tile's                         ``cs_tile is a leaf cell here``; FAIL
 ``check-flat-timing``       default inputs before a whole sign-off run                    cannot read ``final.v``; FAIL
+``check-scan-func``         ``s_axis0_tdata[0]`` added to the ports to prove              reaches ``u_rx0/edge_data_q[0]`` D pin, no scan flop; FAIL
+``check-bitslice-final``    one array register moved 5 um east (group summary)            group ``array`` 1151 of 1152 on slot, 5.000 um; FAIL
+``check-bitslice-final``    the clock gates' 21 slots removed                             group ``clock_gate`` no slots found; FAIL
+``check-power-tile``        an empty idle VCD (breakdown)                                 0.0% of the pins annotated; FAIL
 ==========================  ============================================================  =============================================================
 
 Notes on what each reads and leaves out:
@@ -33,6 +37,8 @@ Notes on what each reads and leaves out:
 * Clock-pin slew applies only where an SDC sets ``set_max_transition -clock_path``. Neither level's SDC does, so the target reports that it does not apply; the sign-off command's own clock-slew limit (60 ps at TT) stands.
 * The four-state check runs the RTL in Icarus with every flop unknown at the start. Its model of the ICG passes no edge on an unknown enable; a model that does let R3's fault through. It judges the control outputs that the interface names (``evt_idle``, ``res_valid``; ``m_axis*_tvalid``, ``m_axis*_tlast``, ``ahb_hreadyout``, ``ahb_hresp``) for 200 cycles after a 20 ns reset. Registers that reach no port are not seen.
 * The idle-power check simulates the top bench's ``workload`` run on the level's netlist (the tile as ``u_tile0``; the other seven tiles from RTL), cuts the bench's load and idle windows out of one VCD, and reads each into openroad's ``report_power`` on the final database and its SPEF at TT. The standard-cell power excludes macros (the SRAMs, and the tiles at the top).
+* The func-mode scan proof (``flow/checks/scan_func.tcl``) reads the flat netlists and follows each of ``scan_in[0]`` to ``scan_in[79]`` through buffers and inverters. It passes only if every load is the SI pin of a scan flop whose SE comes from ``scan_en`` with an even number of inversions, which is what the func SDC's false path from those ports into the tiles' scan inputs rests on.
+* The idle-power check also breaks each window's power down by class (clock root ahead of the gates, clock gates, balancing buffers ahead of and below gates, tree below the gates, dummy loads, registers clocked and stopped, other logic) and fails if the classes do not add up to the total within 0.1%.
 * Utilization ceilings are the project's (the tile's placement check at 70%, the top's floorplan at 60%); the specification gives only the tile's starting 58%.
 
 Results on the routed levels

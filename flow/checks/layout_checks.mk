@@ -76,8 +76,21 @@ define flat_sessions
 	echo "check-$(subst _,-,$(1)): PASS"
 endef
 
+# SCAN INPUTS IN FUNC MODE
+# The proof behind the func SDC's false path from scan_in[0..79] into the
+# tiles: on the flat netlist those ports reach only SI pins whose SE is scan_en.
+SCAN_FUNC_PORTS ?= $(foreach chain,$(shell seq 0 79),scan_in[$(chain)])
+.PHONY: check-scan-func
+check-scan-func:
+	@mkdir -p $(CHECKS_OUT)
+	@SCAN_FUNC_LIB_DIR=$(FLAT_LIB_DIR) SCAN_FUNC_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_FUNC_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+		SCAN_FUNC_PORTS='$(SCAN_FUNC_PORTS)' $(CHECKS_STA) flow/checks/scan_func.tcl > $(CHECKS_OUT)/scan_func.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|scan_func)' $(CHECKS_OUT)/scan_func.log | head -20; \
+		grep -q '^scan_func: ' $(CHECKS_OUT)/scan_func.log || echo "scan_func: FAIL, the session stopped (exit $$status)"; \
+		exit $$status
+
 .PHONY: check-layout check-flat-timing check-utilization check-slvt check-channels check-clock-slew check-bitslice-final
-check-layout: check-utilization check-slvt check-channels check-bitslice-final check-clock-slew check-flat-timing
+check-layout: check-utilization check-slvt check-channels check-bitslice-final check-clock-slew check-flat-timing check-scan-func
 
 check-flat-timing:
 	$(call flat_sessions,flat_timing)
