@@ -94,3 +94,21 @@ hold buffers                             1,158          1,246
 =======================================  =============  =============
 
 At TT the port registers lie within 15.5 ps of the mean (171.8 ps) and at FF within 14.0 ps (136.9 ps). Setup gained 48 ps because the control branch, which launches the shift decode into the array rows, moved by about the same amount as the rows. The hold margin is thin: flat timing reads hold inside a block a few ps worse than the block alone.
+
+Bit-slice placement after routing
+---------------------------------
+
+``make check-bitslice-final`` on the final database of run 2 (after both ECO stages), from ``flow/scripts/bitslice.tcl``'s slots::
+
+    group       slots  on_slot rows_max dx_um_max dy_um_max  verdict
+    array        1152     1152        0     0.000     0.000  PASS
+    cand          528      528        0     0.000     0.000  PASS
+    ghost         444      444        0     0.000     0.000  PASS
+    distance      736      736        0     0.000     0.000  PASS
+    tree          603      603        0     0.000     0.000  PASS
+    subtract       38       38        0     0.000     0.000  PASS
+    clock_gate     21       21        0     0.000     0.000  PASS
+    info clock gates: 21, centres 1.832 to 3.106 um from the clk pin
+    bitslice: PASS
+
+The scripted registers and gates are placed as fixed cells, so routing and both ECO stages left every one on its slot. The scan shift check passed on the same netlist (10 chains of 369 to 373 flops).
