@@ -111,4 +111,4 @@ Bit-slice placement after routing
     info clock gates: 21, centres 1.832 to 3.106 um from the clk pin
     bitslice: PASS
 
-The scripted registers and gates are placed as fixed cells, so routing and both ECO stages left every one on its slot. The scan shift check passed on the same netlist (10 chains of 369 to 373 flops).
+The script places the registers and gates FIRM (FIXED in DEF), so the tree, repair, routing and both ECO stages left every one on its slot. The scan shift check passed on the same netlist (10 chains of 369 to 373 flops).
