@@ -48,13 +48,13 @@ The plan was reviewed twice before design work by working concrete cases through
      - Only the tiles were gated. About 3,500 top flops ran all the time. With events of 15 iterations (mean tile occupancy about 130 cycles) idle power came to about 22% of full load, against 15%.
      - The top gates its link receivers and spine stages by valid bits, and its row controllers and transmitters by pending-event counts. The full-load workload states its mean tile occupancy.
      - Idle-power script at both levels, on the top testbench workload and its idle window.
-     - Script built (``flow/checks/power``, ``make check-power-tile check-power-top``). It fails at both levels ("Own sign-off checks"). Tile routed run 2 after the ECO: 0.282 mW idle against 1.275 mW under load, 22.2%, with a mean occupancy of 161.8 cycles in the load window. Top routed run 1, built from the RTL before the idle gating: 6.903 mW against 9.425 mW, 73.2%. The top has not been measured on the frozen RTL.
+     - Script built (``flow/checks/power``, ``make check-power-tile check-power-top``), with a breakdown by clock class. It fails at both levels ("Own sign-off checks"). Tile routed run 2 after its second ECO stage: 0.282 mW idle against 1.282 mW under load, 22.0%, mostly the ungated clock ahead of the gates. Top routed run 2 on the frozen RTL: 2.616 mW against 5.334 mW, 49.1% (73.2% in run 1), mostly its trunk, taps and gate-root trees (1.327 mW) and the link data toggling into the receivers while TVALID is low.
    * - R7
      - minor
      - The top budget had no line for hold and repair cells. The 708 SRAM input pins need about 50 ps of hold at all corners, and the spine paths need repeaters.
      - A line of 2,500 cells for clock gates, scan, hold and repair in the top budget.
      - First placed and routed top, cell count by kind in its run record.
-     - Counted, and the line is missed. Top routed run 1 ("Top through routing at 888 ps", before RTL freeze): 31,504 standard cells, of which 117 clock gates, 746 clock-tree buffers, 10,283 hold buffers, 2,390 repair buffers and 794 port buffers. The hold buffers alone are four times the 2,500-cell line, because the stock tree clocked the spine about 860 ps after the pin. The top had 16,962 cells at its first synthesis ("Top cell counts"). The tile had 31,488 cells at synthesis at G = 12 ("Tile cell counts") and 32,472 after routing and the ECO stage, with 1,158 hold buffers (tile run 2, "Tile through routing at 888 ps").
+     - Counted, and the line is missed. Top routed run 1 ("Top through routing at 888 ps", before RTL freeze): 31,504 standard cells, of which 117 clock gates, 746 clock-tree buffers, 10,283 hold buffers, 2,390 repair buffers and 794 port buffers. The hold buffers alone are four times the 2,500-cell line, because the stock tree clocked the spine about 860 ps after the pin. The top had 16,962 cells at its first synthesis ("Top cell counts"). The tile had 31,488 cells at synthesis at G = 12 ("Tile cell counts") and 32,472 after routing and the ECO stage, with 1,158 hold buffers (tile run 2, "Tile through routing at 888 ps"). Top routed run 2 (frozen RTL, spine clock tree): 26,707 standard cells, of which 123 clock gates, 5,487 hold buffers, 2,591 repair buffers, 794 port buffers, 355 trunk, tap and balancing buffers, 63 tree buffers and 389 dummy loads; the hold buffers are still twice the 2,500-cell line.
    * - R8
      - minor
      - The latency table left out the 3-stage fill, the 4-cycle link skew, the single-port input buffer serving the west tile first and the wait for a complete output event. The sum came to 331 to 341 cycles, not the 319 stated.
@@ -78,7 +78,7 @@ The plan was reviewed twice before design work by working concrete cases through
      - The IR analysis of the top counted only the SRAMs (46 mW) and the top cells, while the eight tiles draw most of the standard-cell power through their M6 pins. Both levels could pass while the total drop exceeds 3%.
      - The IR analysis of the top loads the supply pins of each tile with the full-load power of that tile from its own analysis, and the M7 grid is sized for it.
      - IR-drop run of the top, on the first routed top.
-     - Not built yet. It needs the power of the routed tiles.
+     - Built into sign-off: its power check counts each hardened tile with its own run's power ("each cs_tile counts with the 2.14 mW of its own run", top run 2), and its ir check computes the drop at that power; it passed on top run 2 (figure in ``runs/signoff.csv``, ``ir_drop_pct``). The SRAMs' power is what their typical views and the configuration state, so the figure is an estimate.
    * - S4
      - serious
      - An AHB-Lite access in the first cycle after the release of ``hresetn`` could be taken while the slave was still in its synchronized reset, and lost with an OKAY response.

@@ -16,6 +16,10 @@ cs_tile    R1     routed      -50.6      -883.9    -35.1      0         0      4
 cs_tile    R2     routed      -4.8       -14.0     -23.2      0         0      see record  Tile through routing at 888 ps
 cs_tile    R2     ECO         +12.0      0         +8.7       0         0      4,310.9     Tile through routing at 888 ps
 top        R1     routed      -66.3      -1706.0   -31.5      0         0      see record  Top through routing at 888 ps
+cs_tile    R2     ECO 2       +60.3      0         +2.9       0         0      4,323.9     Tile through routing at 888 ps
+top        R2     placed      -3.6       -11.0     -12.1      --        --     see record  Top through routing at 888 ps
+top        R2     routed      -65.6      -65.6     -18.5      0         0      see record  Top through routing at 888 ps
+top        R2     sign-off    met        0         -12.4      0         0      4,486 *     Top through routing at 888 ps
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.
@@ -23,3 +27,5 @@ Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly a
 Routed rows read the flow's SPEF of the final report; the tile's ECO row is also what its whole sign-off run measured (setup +12.0 ps, hold +8.7 ps). The top's routed run predates RTL freeze and used the first routed tile's views.
 
 Cell counts at each synthesis are in "Tile cell counts" and "Top cell counts". The own checks' results on the routed levels are in "Own sign-off checks".
+
+The tile's "ECO 2" row is its second ECO stage, which balanced the gated branches; the tile's whole sign-off run passed on it. The top's run 2 is built from the frozen RTL against the hand-off views of that tile, with the spine clock tree. Its "routed" row reads the flow's SPEF and the flow's SDC, in which the scan inputs of the tiles were still timed in func mode; its "sign-off" row is the whole sign-off run with the committed SDC (* the sign-off run's cell area figure, in um2, from runs/signoff.csv).

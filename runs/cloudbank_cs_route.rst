@@ -10,6 +10,11 @@ Run    Change                                                 Stage           WN
 1      SRAM clock pins off the tree, stock tree, repair        clock tree      -22.0      --        -9.9       --        --
 1                                                             global route    -37.0      -673.1    -11.8      0         --
 1                                                             routed          -66.3      -1706.0   -31.5      0         0
+2      frozen RTL, balanced tile, spine clock tree            placed          -3.6       -11.0     -12.1      --        --
+2                                                             clock tree      +3.1       0         -38.3      --        --
+2                                                             global route    -0.5       -0.5      +6.2       0         --
+2                                                             routed          -65.6      -65.6     -18.5      0         0
+2      names mended (``ECO_RENAME_ONLY``), sign-off SDC       sign-off        met        0         -12.4      0         0
 =====  =====================================================  ==============  =========  ========  =========  ========  ======
 
 Clock tree
@@ -86,3 +91,41 @@ Try    Trunk and targets                                                    Resu
 Try 5 showed why a chain of taps does not serve: the trunk segment of one row is mostly wire (58 ps at SS, 42 ps at FF), and the ``BUFx4`` cells that evened the rows out at SS are mostly cell delay (25 ps at SS, 13 ps at FF), so rows evened out at SS came apart by up to 50 ps at FF. An SRAM of row 2 that had been hung on a leaf of row 3's tree was clocked 70 ps after its address register at FF, and hold repair could not mend it. The tree along the spine gives every row the same wire and the same cells; the taps then need only two ``BUFx4`` each at SS.
 
 The hold misses of try 7 sit on SRAM inputs where a mux joins a short path (the address or data register) and the long write select, fanned out through a chain of five ``load_slew`` buffers. ``repair_timing`` buffers the net into the endpoint, which delays both, so it stopped to keep setup (RSZ-0064). ``flow/scripts/mend_hold.tcl`` puts the buffers on the input nearest the endpoint that only paths with setup to spare pass. On a copy of the try-7 database it took hold from -38.3 to -9.4 ps with 298 buffers and kept setup at +1.7 ps. An earlier form of it, which added one buffer at a time and read the setup slack again after each, cost 64 ps of setup inside the clock tree stage; why the slack it read there stayed high was not found. The script therefore runs only in the ECO stage on the routed top, and was not run again inside the clock tree stage. The global route stage's repair then met hold on its own (+6.2 ps at FF, setup -0.5 ps at SS).
+
+Routing and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing took 57 minutes at 10 threads (7,190 violations after the first round, none after the last). Routed, with the flow's SPEF (``paths_final.rpt``), setup read -65.6 ps at SS on one path, ``scan_in[77]`` into ``u_tile7``: a single port buffer drove 430 um of wire to the tile's scan input, at 1.6 ns of slew. Every other group met setup, and hold read -18.5 ps at FF on SRAM inputs and receiver registers.
+
+The ECO stage (``make top-eco``) renamed 44 nets that shared a cell's name (the first clock tree runs named inserted buffers and nets from one counter), repaired 5 slew nets with 8 buffers, inserted 215 hold buffers and left the scan path at -21.3 ps. Its detailed route on 1,752 nets then stalled at 1,816 violations after three rounds (1,173 M1 and 608 M2 spacing), about 12 minutes a round, and was stopped. Its cause was not found in this session; the tile's ECO stage, on 737 nets, routed clean with the same script. The routed database was instead taken through the ECO stage with ``ECO_RENAME_ONLY=1``, which only mends the names, and through the final report and GDS again.
+
+The scan path is not repaired. In func mode ``scan_en`` is 0, and the ports ``scan_in[0]`` to ``scan_in[79]`` reach only the SI pins of the tiles' first scan flops, so the func SDC now declares them false into the tiles' scan inputs, and ``make check-scan-func`` proves the structure on the flat netlist (see "Own sign-off checks"). Shift mode still times them.
+
+Sign-off
+~~~~~~~~
+
+The whole run (``signoff run signoff/cloudbank_cs.toml -j 10 --record``) on the renamed database passed structure, crossings, equiv, rtl's comparison, gatesim, lvs, routing, grid, parasitics, power, ir, bench, coverage and mutants, and met setup at every corner. Open:
+
+* slack: hold -12.4 ps at FF on 19 endpoints, the stream inputs into the receivers' edge registers, ``u_rx1`` buffer data into ``u_ibuf1`` and ``ahb_hwdata`` into the AHB-Lite slave;
+* electrical: 11 pins over the 320 ps slew limit at SS, worst the north-edge port buffer ``output470`` (396 ps);
+* clocks: 14 register clock pins up to 127.7 ps of slew at TT against 60 ps, on the leaves of row 3's region tree, where the row's SRAM clock pins were hung 46 to 68 um from their drivers. Port registers lie within 18.2 ps of the mean arrival at SS.
+
+macros and rtl failed only on rows of the pending list from run 1 that no longer applied, which were removed; ``--only`` runs of those checks pass (below).
+
+Clock figures
+~~~~~~~~~~~~~
+
+``make top-clocks`` on the final database with the extracted SPEF:
+
+=====================================  ==============  ==============  ==============
+Figure                                 SS (ps)         TT (ps)         FF (ps)
+=====================================  ==============  ==============  ==============
+registers, mean arrival                551.6           422.6           348.1
+registers, earliest to latest          534.3-595.0     409.7-460.2     335.9-381.9
+port registers, furthest from mean     18.2            16.0            14.6
+tile clock pins                        342.5-353.3     266.6-276.2
+tile port registers (pin + view)       524.3-593.0     402.5-454.4
+top registers talking to each tile     549.9-563.6     419.2-431.8
+=====================================  ==============  ==============  ==============
+
+The spine is now clocked about 550 ps after the pin at SS, against about 860 ps in run 1. Cells after routing: 26,707 standard cells, of which 4,415 flops, 123 clock gates, 5,487 hold buffers (10,283 in run 1), 2,591 repair buffers, 794 port buffers, 32 trunk and tap buffers, 8 tap delay buffers, 315 balancing buffers below region roots and gates, 63 tree buffers and 389 dummy loads of the tree builder. The SRAM wrappers (``u_ibuf``, ``u_obuf``, ``u_grid``) hold 2,001 buffers, on the 708 SRAM inputs that need 50 ps of hold at every corner; the count by cause was not broken down further.

@@ -47,6 +47,20 @@ foreach net [$block getNets] {
 }
 utl::report "ECO: $renamed cells and nets renamed"
 
+# ECO_RENAME_ONLY writes the renamed database and stops: the top's first ECO
+# on its routed run 2 left 1,816 M1 and M2 spacing violations after three
+# rounds of detailed routing and was stopped, and the names still had to be
+# mended for sign-off.
+if {[env_var_equals ECO_RENAME_ONLY 1]} {
+  if {!$renamed} {
+    utl::report "ECO: nothing to repair, the routed database stands"
+    exit
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # CELLS BEFORE THE CHANGES
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -8,30 +8,33 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through clock tree, routing and GDS at full size, and each has had a whole sign-off run; what failed stands in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
+**`cs_tile` is signed off; `cloudbank_cs` is not.** The tile's whole sign-off run gives SIGNOFF PASS (27 checks) on its second routed run after the branch-balancing ECO stage. The top's second routed run, built from the frozen RTL against the tile's hand-off views with the spine clock tree, meets setup at every corner and passes drc, lvs, routing, ir, equivalence, gate-level simulation, crossings and the benches; it stays open on hold (-12.4 ps at FF), slew (11 pins) and clock-pin slew (14 pins), each in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
-Figures come from the commit that adds this README text, and from the runs that they name. The tile figures are from its second routed run after the ECO stage; the top figures are from its first routed run, which was built from the RTL before the idle-power gating and against the views of the tile's first routed run (see "What is open").
+Figures come from the commit that adds this README text and from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 ("Top through routing at 888 ps"), and the whole sign-off runs of both levels recorded in `runs/signoff.csv`.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 888 ps | tile routed: WNS +12.0 ps; top routed: WNS -66.3 ps | runs/cs_tile_route.rst run 2; runs/cloudbank_cs_route.rst run 1 |
-| Hold at FF | no violation | tile +8.7 ps; top -31.5 ps | as above |
-| Tile occupancy, worst case | at most 274 (234 at G = 12) | 194 cycles | `signoff run signoff/cs_tile.toml`, `bench_occupancy_max_cycles` |
-| Event latency | at most 360 cycles | 264 cycles | `signoff run signoff/cloudbank_cs.toml`, `bench_latency_max_cycles` |
+| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +60.3 ps; top: setup met at every corner | tile and top whole sign-off runs |
+| Hold at FF | no violation | tile +2.9 ps; top -12.4 ps on 19 endpoints (open) | as above |
+| Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 18.4 ps at SS; top 18.2 ps at SS | `make tile-clocks top-clocks`; sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | tile passes; top 127.7 ps on 14 pins (open) | sign-off `clocks` |
+| Tile occupancy, worst case | at most 234 cycles at G = 12 | 194 cycles | tile sign-off, `bench_occupancy_max_cycles` |
+| Event latency | at most 360 cycles | 264 cycles | top sign-off, `bench_latency_max_cycles` |
 | Event interval | at most 337 cycles | 337 cycles | same run, `bench_event_interval_cycles` |
 | Events dropped in the workload | 0 | 0 | same run, `bench_events_dropped` |
+| Die area | tile 7,612 um2, top 105,000 um2 | 7,611.5 and 104,998 um2 | `die_area_um2` of each sign-off run |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `--only coverage` at both levels, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 28 and 18 | `--only mutants`, in CI |
-| Tile cells | 26,000 planned | 31,488 synthesized; 32,472 routed | runs/tile_cell_counts.rst, runs/cs_tile_route.rst |
-| Top cells (tiles apart) | 15,000 planned | 31,492 routed, of which 10,283 hold buffers | runs/cloudbank_cs_route.rst |
+| Tile cells | 26,000 planned | 31,488 synthesized; 32,599 routed | runs/tile_cell_counts.rst, runs/cs_tile_route.rst |
+| Top cells (tiles apart) | 15,000 planned | 26,707 routed, of which 5,487 hold buffers (10,283 in run 1) | runs/cloudbank_cs_route.rst run 2 |
 | SLVT share | at most 25% | tile 0.1%; top 0% | `cells_final.rpt` of each level |
 | Tile outline | 2:3 at 58% | die 71.55 x 106.38 um, core 69.39 x 104.22 um, 60% after routing | runs/cs_tile_route.rst |
 | Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.4 um | runs/cloudbank_cs_place.rst |
-| Bit-slice registers | within two rows and 1 um after routing | all 3,522 on their slots (tile run 2) | `make check-bitslice-final` |
-| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own, longest 416, and the 80 tile chains | runs/own_checks.rst |
-| Idle power | at most 15% of full load | not met: tile 22.2% (0.282 of 1.275 mW, routed run 2); top 73.2% (6.903 of 9.425 mW, routed run 1, RTL before the idle gating); mean tile occupancy 161.8 cycles in the load window | `make check-power-tile check-power-top`, runs/own_checks.rst |
-| Static IR drop | 1.5% per level | pass at both levels (sign-off's `ir`, ideal supplies at the M6 or M7 pins); the top's flow report read 1.01% | `signoff run` at each level |
-| DRC, LVS, routing, antennas | clean | tile: drc, lvs and routing pass; top: drc (216 of 1,078 windows), lvs and routing pass; the kit has no antenna rules in sign-off | `signoff run` at each level |
+| Bit-slice registers | within two rows and 1 um after routing | all 3,522 and the 21 gates on their slots | `make check-bitslice-final`, runs/cs_tile_route.rst |
+| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own and the 80 tile chains | runs/own_checks.rst |
+| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW); top 49.1% (2.616 of 5.334 mW), from 73.2% in run 1 | `make check-power-tile check-power-top`, runs/own_checks.rst |
+| Static IR drop | 1.5% per level | pass at both levels; the top's analysis loads each tile with its own run's power | sign-off `ir` at each level |
+| DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | whole sign-off runs |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
 
@@ -43,13 +46,12 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- The top's routed run predates RTL freeze and the tile's second run: the next top run takes the frozen RTL, the second tile's views and the tree with a clock net per gated branch (committed in `flow/cloudbank_cs/cts_pre.tcl`, not yet run at the top). The top's `rtl` check therefore compares an older netlist with the frozen RTL.
-- Top timing: -66.3 ps setup at SS and -31.5 ps hold at FF after routing, with 10,283 hold buffers. The stock tree balanced the tiles' inner latency and the gated branches with 259 delay buffers and clocked the spine's registers about 860 ps after the pin. The ECO stage (`make top-eco`) has not run on the top.
-- Flat timing across the hierarchy (`make check-flat-timing`, top run 1 with tile run 1) fails: setup -243.5 ps into the tiles at SS, hold -65.0 ps at FF, for the same clock-balance cause as the top's slack.
-- The clock trunk up the spine that the plan describes is not built; both levels use the tree builder with our own clock-net lists and SRAM hookup.
-- Sign-off: the tile's whole run passed 26 checks and failed one, `clocks` (port registers of the subtract unit 58.6 ps from the mean arrival at SS, against 44.4 ps). The top's whole run passed 21 checks, drc and lvs among them, and failed slack, clocks, electrical, macros, rtl and levels, for the causes above (structure and crossings failed too, and pass with the entries since added to its configuration). Each failure has its row, figure and cause in `signoff/pending`; none is waived.
-- Idle power misses 15% at both levels: the tile at 22.2% after its delay buffers went (the clock at the root, the gates' clock pins, nine delay buffers and leakage remain), the top at 73.2% on a layout that predates the RTL's idle gating.
-- Review case S3 (the tiles' current in the top's IR-drop analysis) is not built.
+- Top hold: -12.4 ps at FF on 19 endpoints (stream inputs into the receivers' edge registers, `u_rx1` into `u_ibuf1`, `ahb_hwdata` into the AHB-Lite slave). The branches are balanced at SS only, and the gated receiver branches and the rows' delay chains come apart at FF.
+- Top slew: 11 pins over 320 ps at SS (north-edge port buffers and `u_tx0`), and clock-pin slew up to 127.7 ps at TT on the leaves of row 3's region tree, where the row's SRAM clock pins hang 46 to 68 um from their drivers.
+- The top's ECO stage, which repairs slew and hold on the routed database, left 1,816 M1 and M2 spacing violations after three rounds of detailed routing and was stopped; its cause is not found. The routed database only had its names mended.
+- Idle power misses 15% at both levels. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.327 mW) and the link data toggling into the receivers while TVALID is low (0.788 mW of other logic).
+- Flat timing across the hierarchy: see runs/own_checks.rst for the run on these layouts.
+- The README picture of the tile is a drawing of the scripted groups' slots, not a render of the routed layout; the hand-off release (views of the final top, release notes, the release run) is not done.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
 ## Layout of the repository
@@ -77,12 +79,16 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), O
 
 ```
 make tile                 # cs_tile: synthesis to GDS, with the ECO stage and checks
-make top-tile-abstract    # the tile's views for the top, one corner per session
-make top                  # cloudbank_cs: synthesis to GDS against those views
+make views-tile           # the tile's hand-off views, which the top is built against
+make top                  # cloudbank_cs: synthesis to GDS against those views, with its ECO stage
+make views                # hand-off views of both levels (below)
 make signoff              # all of the above, the sign-off command at each level, then the own checks
-make own-checks           # flat timing, scan shift, four-state reset, idle power, utilization, SLVT, channels, bit slices
+make own-checks           # flat timing, scan shift and func-mode scan proof, four-state reset, idle power, layout checks
+make tile-clocks top-clocks   # clock latency of every branch at SS, TT and FF
 make ci                   # the test command
 ```
+
+`make views` writes the hand-off views of each level to build/views/cs_tile and build/views/cloudbank_cs from its final database: the GDS (the top's includes the tile layout), an abstract LEF, Liberty timing models at SS, TT and FF, the final netlist and one with supply pins for LVS, SPEF at each corner, and the functional, shift and flow SDC. Each timing model is written in its own OpenROAD session with only that corner's cell libraries and the clocks loaded, so that each corner keeps its own clock-to-output. ASAP7 has a single extraction rule set, so the three SPEF files come from the same extraction. The top's models use the typical fakeram Liberty at every corner, so figures through the SRAMs are estimates. `make top-tile-abstract` writes early views of a placed tile into the same folder, for CI.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, `signoff run --only lock,design,bench,mutants,coverage` for both levels, the tile flow through placement with its flow and floorplan checks, `signoff run --early` on the placed tile and on the synthesized top.
 
