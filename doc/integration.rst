@@ -3,7 +3,7 @@ Cloudbank-CS integration notes
 
 Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
 
-The design is not signed off. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+The tile is signed off and the top is not. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
 
 Clocks and modes
 ----------------
@@ -86,6 +86,8 @@ Clock tree of the top
 
 The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row. ``hclk`` has its own tree at the south end of the spine.
 
+On top run 2 with its extracted SPEF, the tiles' clock pins see the clock 342.5 to 353.3 ps after the ``clk`` pin at SS (266.6 to 276.2 ps at TT), and the top's registers 551.6 ps on average at SS, 422.6 ps at TT and 348.1 ps at FF, with its port registers within 18.2 ps of that mean (``make top-clocks``). The mean arrival is the top's insertion delay for balancing at the chip.
+
 Resets
 ------
 
@@ -125,7 +127,7 @@ Level               Supply pins   Grid                                          
 
 The 3% static drop per rail is split evenly between the levels, because their drops add. That is 10.5 mV at each level at 0.7 V. The top joins the tiles' M6 straps from its M7 straps, with a 1.08 um halo around each tile and the M6 to M7 cuts at a 0.078 um pitch to keep the V6 spacing rule. The analysis takes 5 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_64x21``.
 
-Sign-off's IR check passed at both levels (tile run 2, top run 1), with ideal supplies at each level's pins. The top's analysis does not yet load the tiles' supply pins with their current (design review S3), so the drop of both levels together is not yet shown.
+Sign-off's IR check passed at both levels (tile run 2, top run 2), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.14 mW and read a drop of 1.19% (8.4 mV) on VDD. Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
 
 Macro views
 -----------
@@ -135,10 +137,10 @@ Macro                  Count  Views                                  Caveat
 =====================  =====  =====================================  =====================================================
 ``fakeram_256x64``     8      LEF, Liberty (typical only)            timing and power figures that rest on it are estimates
 ``fakeram7_64x21``     4      LEF, Liberty (typical only)            as above
-``cs_tile``            8      LEF, Liberty at SS, TT and FF, GDS     the routed top run 1 used the views of tile run 1
+``cs_tile``            8      LEF, Liberty at SS, TT and FF, GDS     from ``make views-tile``; top run 2 is built against them
 =====================  =====  =====================================  =====================================================
 
-The SRAM arcs carry a 10% derate in the SDC in place of slow and fast views. Every figure that involves an SRAM path or SRAM power is an estimate. ``make top-tile-abstract`` writes the tile's views from its routed database and SPEF, one corner per session. The tile's Liberty is written with no driving cell on its inputs, so its arcs hold the tile's own delay and the top's drivers are timed against them.
+The SRAM arcs carry a 10% derate in the SDC in place of slow and fast views. Every figure that involves an SRAM path or SRAM power is an estimate. ``make views-tile`` writes the tile's views from its routed database and SPEF, one corner per session, and ``make views`` writes the hand-off views of both levels. The tile's Liberty is written with no driving cell on its inputs, so its arcs hold the tile's own delay and the top's drivers are timed against them.
 
 Outline, pins and orientation
 -----------------------------
@@ -161,17 +163,15 @@ Instances                       Orientation  Place
 ``u_obuf{r}``, ``u_grid{r}``    R0           spine row r, pins toward the row controller
 ==============================  ===========  ==========================================================
 
-The channels between the tiles of a column are 5.36 to 5.41 um wide on the routed top run 1, against at most 12 um.
+The channels between the tiles of a column are 5.36 to 5.41 um wide (routed top run 1, same floorplan in run 2), against at most 12 um.
 
 Open items
 ----------
 
-These are the rows of ``signoff/pending``. None is waived.
+``cs_tile`` is signed off (whole sign-off run, tile run 2 after its branch-balancing ECO stage). ``cloudbank_cs`` is not. These are the rows of ``signoff/pending``, from the whole sign-off run of top run 2. None is waived.
 
-* Tile port skew. In tile run 2, 20 of the 836 port registers, all in the subtract unit on the compare gate's branch, are clocked at 146 ps at SS against a mean of 204 ps, 58.6 ps apart against 44.4 ps. That branch is not balanced to the others. TT and FF pass.
-* Top slack. The routed top run 1, built before RTL freeze against the first tile, has -80.4 ps setup at SS and -25.0 ps hold at FF (-8.9 ps at TT). The stock tree balanced the tiles' inner latency with 259 delay buffers and clocked the spine about 860 ps after the pin. The top's ECO stage has not run.
-* Top clocks. Port registers lie up to 92.5 ps from the mean arrival at SS, and 24 clock pins on one gated branch of a row controller see 208 ps of slew at TT against 60 ps. The cause is the same tree.
-* Top slew. 55 pins are over the 320 ps slew limit at SS. The ECO stage's slew repair has not run on the top.
-* Tile abstract. The top was floorplanned against the LEF of the placed tile, which differs in its obstructions from the routed tile's. The next top run starts from the final views.
-* Top RTL. The routed top was synthesized before the idle-power gating, so 340 registers differ from the frozen RTL. The next top run starts from the frozen RTL.
-* Levels. The top merges the first routed tile's GDS, while the tile's own sign-off judged its second. The next top run takes the second tile's views and GDS.
+* Top hold. -12.4 ps at FF on 19 endpoints: the stream inputs into the receivers' edge registers, ``u_rx1`` buffer data into ``u_ibuf1`` and ``ahb_hwdata`` into the AHB-Lite slave. The top's branches are balanced at SS only.
+* Top slew. 11 pins over the 320 ps limit at SS, worst the north-edge port buffer ``output470`` (396 ps).
+* Top clock-pin slew. 14 register clock pins up to 127.7 ps at TT against 60 ps, on the leaves of row 3's region tree, which also drive the row's SRAM clock pins 46 to 68 um away.
+
+The top's ECO stage, which repairs the first two, did not converge in detailed routing on this run. Idle power misses its 15% at both levels (tile 22.0%, top 49.1%; "Own sign-off checks").

@@ -19,7 +19,7 @@ top        R1     routed      -66.3      -1706.0   -31.5      0         0      s
 cs_tile    R2     ECO 2       +60.3      0         +2.9       0         0      4,323.9     Tile through routing at 888 ps
 top        R2     placed      -3.6       -11.0     -12.1      --        --     see record  Top through routing at 888 ps
 top        R2     routed      -65.6      -65.6     -18.5      0         0      see record  Top through routing at 888 ps
-top        R2     sign-off    met        0         -12.4      0         0      4,486 *     Top through routing at 888 ps
+top        R2     sign-off    +0.7       0         -12.4      0         0      4,090.8 *   Top through routing at 888 ps
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.

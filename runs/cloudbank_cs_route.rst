@@ -14,7 +14,7 @@ Run    Change                                                 Stage           WN
 2                                                             clock tree      +3.1       0         -38.3      --        --
 2                                                             global route    -0.5       -0.5      +6.2       0         --
 2                                                             routed          -65.6      -65.6     -18.5      0         0
-2      names mended (``ECO_RENAME_ONLY``), sign-off SDC       sign-off        met        0         -12.4      0         0
+2      names mended (``ECO_RENAME_ONLY``), sign-off SDC       sign-off        +0.7       0         -12.4      0         0
 =====  =====================================================  ==============  =========  ========  =========  ========  ======
 
 Clock tree
@@ -110,7 +110,7 @@ The whole run (``signoff run signoff/cloudbank_cs.toml -j 10 --record``) on the 
 * electrical: 11 pins over the 320 ps slew limit at SS, worst the north-edge port buffer ``output470`` (396 ps);
 * clocks: 14 register clock pins up to 127.7 ps of slew at TT against 60 ps, on the leaves of row 3's region tree, where the row's SRAM clock pins were hung 46 to 68 um from their drivers. Port registers lie within 18.2 ps of the mean arrival at SS.
 
-macros and rtl failed only on rows of the pending list from run 1 that no longer applied, which were removed; ``--only`` runs of those checks pass (below).
+The run's verdict was SIGNOFF FAIL: 23 checks passed, and macros, rtl and levels failed only on rows of the pending list from run 1 that no longer applied ("nothing fails under the pending row"). The rows were removed, and ``--only macros,rtl`` and ``--only levels``, each with its own ``--out``, then passed. Setup slack is +0.7 ps, hold -12.4 ps, power 106.4 mW (the eight tiles counted with their own run's 2.14 mW each, the SRAMs by their typical views), and the static drop 1.19% on VDD (8.4 mV) against 1.5%; drc ran on 216 of the 1,078 windows.
 
 Clock figures
 ~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ Figures come from the commit that adds this README text and from the runs that t
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +60.3 ps; top: setup met at every corner | tile and top whole sign-off runs |
+| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +60.3 ps; top: setup +0.7 ps, met at every corner | tile and top whole sign-off runs |
 | Hold at FF | no violation | tile +2.9 ps; top -12.4 ps on 19 endpoints (open) | as above |
 | Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 18.4 ps at SS; top 18.2 ps at SS | `make tile-clocks top-clocks`; sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps | tile passes; top 127.7 ps on 14 pins (open) | sign-off `clocks` |
@@ -33,7 +33,7 @@ Figures come from the commit that adds this README text and from the runs that t
 | Bit-slice registers | within two rows and 1 um after routing | all 3,522 and the 21 gates on their slots | `make check-bitslice-final`, runs/cs_tile_route.rst |
 | Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own and the 80 tile chains | runs/own_checks.rst |
 | Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW); top 49.1% (2.616 of 5.334 mW), from 73.2% in run 1 | `make check-power-tile check-power-top`, runs/own_checks.rst |
-| Static IR drop | 1.5% per level | pass at both levels; the top's analysis loads each tile with its own run's power | sign-off `ir` at each level |
+| Static IR drop | 1.5% per level | pass at both levels; top 1.19% (8.4 mV), with each tile loaded with its own run's 2.14 mW | sign-off `ir` at each level |
 | DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | whole sign-off runs |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
