@@ -44,27 +44,46 @@ Notes on what each reads and leaves out:
 Results on the routed levels
 ----------------------------
 
-The tile is its second routed run after the ECO stage; the top is its first routed run (before RTL freeze, against the first routed tile's views). The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power).
+The tile is its second routed run after both ECO stages (signed off); the top is its second routed run, on the frozen RTL with the spine clock tree, after its whole sign-off run. The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power). Flat timing and the func-mode scan proof read the netlists and SPEF of both levels' whole sign-off runs.
 
 =========================  ========  ==========================================================================================
 Target                     Verdict   Figures
 =========================  ========  ==========================================================================================
-``check-utilization``      PASS      tile 60.08% (ceiling 70%); top 12.89% of the core outside the macros (ceiling 60%)
-``check-slvt``             PASS      tile 32 of 32,472 cells (0.10%); top 0 of 31,504 (0%); top with its eight tiles 0.09%
-``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um); tiles to spine SRAMs 8.10 um
-``check-bitslice-final``   PASS      3,522 of 3,522 scripted registers and gates on their slots, none beyond two rows or 1 um
-``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
+``check-utilization``      PASS      tile 60.26% (ceiling 70%); top 11.81% of the core outside the macros (ceiling 60%)
+``check-slvt``             PASS      tile 32 of 32,599 cells (0.10%); top 0 of 26,719 (0%); top with its eight tiles 0.09%
+``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um)
+``check-bitslice-final``   PASS      3,522 scripted registers and 21 gates on their slots, every group at 0 rows and 0 um
+``check-scan-func``        PASS      80 ports reach only the SI pins of 80 scan flops whose SE is ``scan_en``
 ``check-scan-tile``        PASS      10 chains, 3,726 flops, lengths 369 to 373, 2 passes of 501 cycles
-``check-scan-top``         PASS      92 chains (12 of the top and 80 through the tiles), 34,515 flops, lengths 75 to 422
-``check-power-tile``       FAIL      idle 0.282 mW against 1.275 mW under load: 22.2% (at most 15%); registers clocked per cycle
+SCAN_TOP_ROW
+FOUR_STATE_ROW
+``check-power-tile``       FAIL      idle 0.282 mW against 1.282 mW under load: 22.0% (at most 15%); registers clocked per cycle
                                      0.7% idle and 8.0% under load; 31 events in the load window, mean occupancy 161.8 cycles
-``check-power-top``        FAIL      idle 6.903 mW against 9.425 mW under load: 73.2%; registers clocked per cycle 10.9% idle and
-                                     24.8% under load; the bench's mean tile occupancy 168.9 cycles
+``check-power-top``        FAIL      idle 2.616 mW against 5.334 mW under load: 49.1%; registers clocked per cycle 2.7% idle and
+                                     17.0% under load; the bench's mean tile occupancy 168.9 cycles
 ``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
-``check-flat-timing``      FAIL      func SS: setup -243.5 ps (worst into the tiles), hold -51.1 ps; func FF: setup -17.5 ps,
-                                     hold -65.0 ps; shift SS: hold -30.8 ps; shift FF: hold -31.2 ps
+``check-flat-timing``      FAIL      func SS: setup +0.7 ps, hold +9.0 ps; func FF: hold -6.3 ps (TNS -28.7 ps); shift SS: hold
+                                     +7.1 ps; shift FF: hold -6.2 ps. Paths across the tile edge: hold +37.5 ps into the tiles
+                                     and +48.0 ps out of them at FF, setup +423.5 ps and +315.0 ps
 =========================  ========  ==========================================================================================
 
-The load window is 10,369.6 to 19,646.6 ns and the idle window 19,870.3 to 21,646.3 ns of the top bench's ``workload`` run (TT, the flow's SPEF). At the tile, the idle figure fell from 0.63 mW (0.39 of load, first routed run, placement parasitics) to 0.282 mW once the delay buffers ahead of the gates went; what remains is the clock at the root and the gates' clock pins, the nine delay buffers on the enable registers' branch and leakage. The top's figure is that of the RTL before the idle-power gating and of a tree with 259 delay buffers and 10,283 hold buffers; it has not been measured on the frozen RTL.
+Idle power, by class, at TT (the flow's SPEF; mW; cell counts of each class):
 
-Flat timing read the top's routed netlist and SPEF from its whole sign-off run, and the tile's netlist and SPEF from the first routed tile's whole sign-off run, the tile against whose views the top was built (``make check-flat-timing FLAT_TILE_NETLIST=... FLAT_TILE_SPEF_SS=... FLAT_TILE_SPEF_FF=...``). The session found 1,221 drivers not fully annotated, none of them with a load, which the check allows. The worst paths run from the row controllers into the tiles at SS and from the tiles' candidate registers into the row controllers' capture registers at FF: the top's tree clocks its spine about 860 ps after the pin, against the tile's inner latency of 300 to 375 ps, and the tile's views at the top do not show all of that. The next top run, on the second tile and with a clock net per gated branch, is where this is to be judged again.
+==============================  =====  ======  ======  ======  ======  ======
+Class                           Tile   load    idle    Top     load    idle
+==============================  =====  ======  ======  ======  ======  ======
+clock root, ahead of the gates  12     0.131   0.131   95      1.327   1.327
+clock gates                     21     0.015   0.009   123     0.070   0.048
+balancing on ungated branches   9      0.070   0.070   50      0.161   0.161
+balancing below the gates       39     0.008   0.000   273     0.116   0.001
+tree below the gates            278    0.252   0.002   672     1.042   0.005
+tree dummy loads                102    0.031   0.008   389     0.151   0.031
+registers on ungated clocks     26     0.036   0.037   170     0.158   0.161
+registers on gated clocks       3,700  0.471   0.011   4,537   1.140   0.095
+other logic                            0.267   0.016           1.168   0.788
+total                                  1.282   0.282           5.334   2.616
+==============================  =====  ======  ======  ======  ======  ======
+
+At the tile, 74% of the idle power is the clock network ahead of its gates: a tree of 12 ``BUFx12f`` that the builder made for the 21 gate clock pins beside the clock pin, nine delay buffers on the enable registers' branch and 102 dummy loads. At the top, it is the trunk, taps, region roots and gate-root trees (1.327 mW), and the link data that the testbench toggles while TVALID is low, which reaches the port buffers, hold buffers and the D pins of the receivers' beat registers (other logic, 0.79 mW). Neither has been fixed yet: the fixes are a single small root buffer for the gates' clock pins, no delay chain on ungated branches, no dummy loads, and gating the tile's 18 setting registers (an RTL change this failing report would justify).
+
+Flat timing read the routed netlists and SPEF of both levels' whole sign-off runs (tile run 2 after both ECO stages, top run 2). The session found 1,229 drivers not fully annotated, none of them with a load, which the check allows. Across the tile edge every path now meets with margin, against -243.5 ps setup and -65.0 ps hold on the first routed top: the top's registers that talk to each tile are clocked within 10 ps of the tile's port registers. The remaining misses are the top's own hold at FF, the class that sign-off also reports (stream inputs into the receivers, receiver data into the input buffers).

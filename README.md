@@ -50,7 +50,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 - Top slew: 11 pins over 320 ps at SS (north-edge port buffers and `u_tx0`), and clock-pin slew up to 127.7 ps at TT on the leaves of row 3's region tree, where the row's SRAM clock pins hang 46 to 68 um from their drivers.
 - The top's ECO stage, which repairs slew and hold on the routed database, left 1,816 M1 and M2 spacing violations after three rounds of detailed routing and was stopped; its cause is not found. The routed database only had its names mended.
 - Idle power misses 15% at both levels. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.327 mW) and the link data toggling into the receivers while TVALID is low (0.788 mW of other logic).
-- Flat timing across the hierarchy: see runs/own_checks.rst for the run on these layouts.
+- Flat timing across both levels (`make check-flat-timing`) fails on the top's own hold at FF (-6.3 ps in func, -6.2 ps in shift), the class that sign-off also reports; every path across the tile edge now meets (hold +37.5 ps into the tiles, +48.0 ps out of them), against -243.5 ps setup and -65.0 ps hold on the first routed top.
 - The README picture of the tile is a drawing of the scripted groups' slots, not a render of the routed layout; the hand-off release (views of the final top, release notes, the release run) is not done.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
