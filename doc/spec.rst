@@ -247,22 +247,22 @@ Inside the tile every gated branch is brought the same way to one target, the la
 
 The port budgets of the tile leave 30 ps for the skew between a spine register and the tile's port registers (see "Tile port budgets"), and sign-off bounds every port register to 5% of the period (44.4 ps) from its level's mean. The targets above aim for zero skew across the tile edge, so the 30 ps covers the balancing tolerance of each level (10 ps each) and the spread of the tile's port registers around its mean.
 
-The figures below are the routed tile after its branch balancing (run 2 with its ECO stages), from ``make tile-clocks`` with the extracted SPEF, and the top after global routing of its run 2, from ``make top-clocks``.
+The figures below are the routed tile after its branch balancing (run 2 with its ECO stages), from ``make tile-clocks``, and the routed top of run 2, from ``make top-clocks``, both with the extracted SPEF.
 
-=====================================  ==========  ==========  ==========
-Figure                                 SS (ps)     TT (ps)     FF (ps)
-=====================================  ==========  ==========  ==========
-tile registers, mean arrival           234.7       171.8       136.9
-tile registers, earliest to latest     214.7-253.2 157.4-187.4 124.9-150.9
-tile port registers, furthest from     18.4        15.5        14.0
+=====================================  ===========  ===========  ===========
+Figure                                 SS (ps)      TT (ps)      FF (ps)
+=====================================  ===========  ===========  ===========
+tile registers, mean arrival           234.7        171.8        136.9
+tile registers, earliest to latest     214.7-253.2  157.4-187.4  124.9-150.9
+tile port registers, furthest from     18.4         15.5         14.0
 the mean
-top registers, mean arrival            592.5
-top port registers, furthest from      18.5
+top registers, mean arrival            551.6        422.6        348.1
+top port registers, furthest from      18.2         16.0         14.6
 the mean
-tile clock pins                        367.6-374.5
-top registers that talk to a tile      591.1-598.0
+tile clock pins                        342.5-353.3  266.6-276.2
+top registers that talk to a tile      549.9-563.6  419.2-431.8
 (mean, per tile)
-=====================================  ==========  ==========  ==========
+=====================================  ===========  ===========  ===========
 
 Inside the tile the clock pin feeds a root buffer and the clock gates beside it (ASAP7 ICG behind ``cs_clock_gate``). There are gates for the control, the candidate slices, the ghost slices and the fill pipeline, one for each array row, one for each tree stage and one for the compare stage, 21 at G = 12 (25 at G = 16). An array row is clocked only in its write cycle and a tree stage only in its phase of the iteration. The enables are registered from next-cycle state next to the root. Each enable then has a short path to its gate, the fanout sits on the gated clock, and the enables can reach all slices within one cycle without SLVT cells. Between events the gates hold the array and the tree still.
 

@@ -6,7 +6,7 @@ Both runs start from the synthesized G = 12 tile of "Tile through placement at 8
 =====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
 Run    Change                                               Stage           WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Sign-off
 =====  ===================================================  ==============  =========  ========  =========  ========  ====  ==================
-1      stock tree; clock gates (ICGx1) beside the clock pin  clock tree      +36.9      0         +10.1      --        --    --
+1      stock tree; ICGx1 gates beside the clock pin         clock tree      +36.9      0         +10.1      --        --    --
 1                                                           global route    +9.3       0         +10.0      0         --    --
 1                                                           routed          -50.6      -883.9    -35.1      0         0     FAIL, 21 passed
 2      ICGx4 gates, a tree for each gated branch            clock tree      +50.7      0         +9.7       --        --    --
