@@ -109,11 +109,11 @@ All flops are ``SDFH`` scan flops, stitched by location after placement with one
 Chains               Count   Ports                                     Flops per chain
 ===================  ======  ========================================  =================================
 tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (tile run 2)
-top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (top run 1)
-top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (top run 1)
+top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (top run 2)
+top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (top run 2)
 ===================  ======  ========================================  =================================
 
-Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of the routed top run 1, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
+Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of the routed top run 2, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
 
 Power grid and IR drop
 ----------------------

@@ -55,8 +55,8 @@ Target                     Verdict   Figures
 ``check-bitslice-final``   PASS      3,522 scripted registers and 21 gates on their slots, every group at 0 rows and 0 um
 ``check-scan-func``        PASS      80 ports reach only the SI pins of 80 scan flops whose SE is ``scan_en``
 ``check-scan-tile``        PASS      10 chains, 3,726 flops, lengths 369 to 373, 2 passes of 501 cycles
-SCAN_TOP_ROW
-FOUR_STATE_ROW
+``check-scan-top``         PASS      92 chains (12 of the top and 80 through the tiles), 34,515 flops, lengths 75 to 422
+``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
 ``check-power-tile``       FAIL      idle 0.282 mW against 1.282 mW under load: 22.0% (at most 15%); registers clocked per cycle
                                      0.7% idle and 8.0% under load; 31 events in the load window, mean occupancy 161.8 cycles
 ``check-power-top``        FAIL      idle 2.616 mW against 5.334 mW under load: 49.1%; registers clocked per cycle 2.7% idle and
