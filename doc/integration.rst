@@ -163,7 +163,7 @@ Instances                       Orientation  Place
 ``u_obuf{r}``, ``u_grid{r}``    R0           spine row r, pins toward the row controller
 ==============================  ===========  ==========================================================
 
-The channels between the tiles of a column are 5.36 to 5.41 um wide (routed top run 1, same floorplan in run 2), against at most 12 um.
+The channels between the tiles of a column are 5.364 to 5.412 um wide (routed top run 2), against at most 12 um.
 
 Open items
 ----------
