@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 **`cs_tile` is signed off; `cloudbank_cs` is not.** The tile's whole sign-off run gives SIGNOFF PASS (27 checks) on its second routed run after the branch-balancing ECO stage. The top's second routed run, built from the frozen RTL against the tile's hand-off views with the spine clock tree, meets setup at every corner and passes drc, lvs, routing, ir, equivalence, gate-level simulation, crossings and the benches; it stays open on hold (-12.4 ps at FF), slew (11 pins) and clock-pin slew (14 pins), each in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
-Figures come from the commit that adds this README text and from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 ("Top through routing at 888 ps"), and the whole sign-off runs of both levels recorded in `runs/signoff.csv`.
+Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The sign-off runs read the flow and constraints of commit c101d54; later commits change only documents and records. `make ci` passed from a clean clone with an empty HOME at 6f9acd3 (19.2 min).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
