@@ -177,6 +177,21 @@ tile-image:
 	IMAGE_BOXES=$(TILE_REPORTS)/layout_boxes.txt IMAGE_FILE=$(TILE_IMAGE_FILE) \
 		klayout -b -r flow/scripts/layout_picture.py
 
+# RENDERS OF THE ROUTED LAYOUTS
+# The GDS of each level drawn by KLayout: cells, macros and routing. The
+# SRAMs' GDS is empty (their views are abstracts), so their outlines come
+# from their LEF.
+RENDER = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -b -r flow/scripts/render_layout.py
+RENDER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
+.PHONY: tile-render top-render
+tile-render:
+	$(RENDER) -rd gds=$(TILE_RESULTS)/6_final.gds -rd top=cs_tile -rd width=900 \
+		-rd title="cs_tile, routed" -rd out=runs/cs_tile_layout.png
+
+top-render:
+	$(RENDER) -rd gds=$(TOP_RESULTS)/6_final.gds -rd top=cloudbank_cs -rd width=1200 \
+		-rd lef="$(RENDER_LEFS)" -rd title="cloudbank_cs, routed" -rd out=runs/cloudbank_cs_layout.png
+
 .PHONY: tile-clean-floorplan tile-clean-place
 tile-clean-floorplan:
 	$(TILE_ORFS) clean_floorplan

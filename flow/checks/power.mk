@@ -16,7 +16,9 @@ POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
 POWER_TOP_ODB ?= $(POWER_TOP_RESULTS)/6_final.odb
 POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
 POWER_TOP_SDC ?= constraints/cloudbank_cs_func.sdc
-POWER_TILE_VIEW ?= build/views/cs_tile/cs_tile_TT.lib
+POWER_CORNER ?= TT
+POWER_VIEW_DIR ?= build/views/cs_tile
+POWER_TILE_VIEW ?= $(POWER_VIEW_DIR)/cs_tile_$(POWER_CORNER).lib
 
 # Only this tile instance is simulated from its netlist. The other seven run
 # from RTL, which gives the same activity at their pins and keeps the build
@@ -27,21 +29,23 @@ POWER_LIMIT ?= 0.15
 POWER_THREADS = 2
 POWER_OUT ?= build/checks/power
 
-# Typical corner, every threshold voltage that the flow may use
+# Every threshold voltage that the flow may use, at one corner. The SRAMs
+# have a typical view only, which is read at every corner.
 POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-POWER_LIBS = $(foreach vt,R L SL,$(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*))
+power_libs = $(foreach vt,R L SL,$(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*))
+POWER_LIBS = $(call power_libs,$(POWER_CORNER))
 POWER_MACRO_LIBS = $(POWER_LIB_DIR)/fakeram_256x64.lib $(POWER_LIB_DIR)/fakeram7_64x21.lib
 
 POWER_BENCH = tb/cloudbank_cs_tb_pkg.sv tb/cloudbank_cs_tb.sv
 POWER_SRAM_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_64x21.v
 POWER_TILE_RTL = rtl/lib/cs_clock_gate.sv $(wildcard rtl/tile/*.sv)
 
-.PHONY: check-power-tile check-power-top
+.PHONY: check-power-tile check-power-top power-figures
 
 # CELL MODELS
-$(POWER_OUT)/cells.v: $(POWER_LIBS)
+$(POWER_OUT)/cells.v: $(call power_libs,TT)
 	mkdir -p $(POWER_OUT)
-	$(YOSYS) -q -l $(POWER_OUT)/cells.log -p '$(foreach lib,$(POWER_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+	$(YOSYS) -q -l $(POWER_OUT)/cells.log -p '$(foreach lib,$(call power_libs,TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
 
 # NETLISTS
 # The tile's netlist gets a module name of its own, so that the RTL tile can
@@ -82,8 +86,10 @@ $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd &: $(POWER_OUT)/workload.log flow/ch
 		$(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd
 
 # POWER AT EACH LEVEL
-POWER_SESSION = FLOW_HOME=$(FLOW_HOME) POWER_LIBS='$(POWER_LIBS)' POWER_MACRO_LIBS='$(POWER_MACRO_LIBS)' POWER_LIMIT=$(POWER_LIMIT) \
+power_session = FLOW_HOME=$(FLOW_HOME) POWER_CORNER=$(1) POWER_LIBS='$(call power_libs,$(1))' \
+	POWER_MACRO_LIBS='$(POWER_MACRO_LIBS)' POWER_LIMIT=$(POWER_LIMIT) \
 	POWER_BENCH_LOG=$(POWER_OUT)/workload.log POWER_LOAD_VCD=$(POWER_OUT)/load.vcd POWER_IDLE_VCD=$(POWER_OUT)/idle.vcd
+POWER_SESSION = $(call power_session,$(POWER_CORNER))
 
 check-power-tile: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TILE_ODB)
 	$(POWER_SESSION) POWER_LEVEL=tile POWER_ODB=$(POWER_TILE_ODB) POWER_SPEF=$(POWER_TILE_SPEF) \
@@ -96,3 +102,40 @@ check-power-top: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TOP_ODB) $(
 		POWER_SDC=$(POWER_TOP_SDC) POWER_SCOPE=cloudbank_cs_tb/dut POWER_TILE_VIEW=$(POWER_TILE_VIEW) \
 		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl \
 		> $(POWER_OUT)/top.rpt 2>&1; status=$$?; grep -v -e STA-1212 -e '^  [A-Za-z0-9]*_ASAP7_75t_[RLS]*$$' $(POWER_OUT)/top.rpt; exit $$status
+
+# FIGURES
+# Both levels at TT and SS. A report keeps the session's exit status, so a
+# missed idle limit still gives figures, and the generator fails on a report
+# that does not end in a verdict.
+POWER_FIGURES_OUT = $(POWER_OUT)/figures
+POWER_TILE_RUN ?= tile run 2 after ECO
+POWER_TOP_RUN ?= top run 2
+POWER_FIGURE_REPORTS = $(foreach corner,TT SS,$(POWER_FIGURES_OUT)/tile_$(corner).rpt $(POWER_FIGURES_OUT)/top_$(corner).rpt)
+
+$(POWER_FIGURES_OUT)/tile_%.rpt: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TILE_ODB) $(POWER_TILE_SPEF) \
+		flow/checks/power/power.tcl
+	mkdir -p $(@D)
+	$(call power_session,$*) POWER_LEVEL=tile POWER_ODB=$(POWER_TILE_ODB) POWER_SPEF=$(POWER_TILE_SPEF) \
+		POWER_SDC=$(POWER_TILE_SDC) POWER_SCOPE=cloudbank_cs_tb/dut/$(POWER_TILE_INSTANCE) \
+		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl > $@.log 2>&1; \
+		echo "power: exit status $$?" >> $@.log
+	mv $@.log $@
+
+$(POWER_FIGURES_OUT)/top_%.rpt: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TOP_ODB) $(POWER_TOP_SPEF) \
+		$(POWER_VIEW_DIR)/cs_tile_%.lib flow/checks/power/power.tcl
+	mkdir -p $(@D)
+	$(call power_session,$*) POWER_LEVEL=top POWER_ODB=$(POWER_TOP_ODB) POWER_SPEF=$(POWER_TOP_SPEF) \
+		POWER_SDC=$(POWER_TOP_SDC) POWER_SCOPE=cloudbank_cs_tb/dut POWER_TILE_VIEW=$(POWER_VIEW_DIR)/cs_tile_$*.lib \
+		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl > $@.log 2>&1; \
+		echo "power: exit status $$?" >> $@.log
+	mv $@.log $@
+
+$(POWER_OUT)/figures.rst: $(POWER_FIGURE_REPORTS) $(POWER_OUT)/workload.log $(POWER_OUT)/load.vcd flow/checks/power/power_figures.py
+	$(PYTHON) flow/checks/power/power_figures.py --workload $(POWER_OUT)/workload.log --load-vcd $(POWER_OUT)/load.vcd \
+		--tile-run '$(POWER_TILE_RUN)' --tile-odb $(POWER_TILE_ODB) --top-run '$(POWER_TOP_RUN)' --top-odb $(POWER_TOP_ODB) \
+		--reports $(POWER_FIGURE_REPORTS) --output $@
+
+# The record in runs/ is a copy of the generated table.
+power-figures: $(POWER_OUT)/figures.rst
+	cp $< runs/power_figures.rst
+	cat $<

@@ -2,6 +2,23 @@ set level $::env(POWER_LEVEL)
 set limit $::env(POWER_LIMIT)
 set failures {}
 
+# The idle limit is judged at TT. Other corners print their figures only.
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+if {$corner ni {TT SS}} {
+  puts "power: FAIL unknown corner $corner"
+  exit 1
+}
+foreach lib $::env(POWER_LIBS) {
+  if {![string match "*_${corner}_*" [file tail $lib]]} {
+    puts "power: FAIL $lib is not a $corner library"
+    exit 1
+  }
+}
+if {[llength $::env(POWER_LIBS)] == 0} {
+  puts "power: FAIL no standard-cell library for $corner"
+  exit 1
+}
+
 # LIBRARIES
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
@@ -40,6 +57,7 @@ if {$::env(POWER_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 puts "power: $level, database $::env(POWER_ODB), parasitics $parasitics, clocks $clocks"
+puts "power: corner $corner, [llength $::env(POWER_LIBS)] standard-cell libraries"
 
 # BENCH FIGURES
 set figures [dict create]
@@ -259,6 +277,31 @@ proc window_power {window vcd} {
   puts "FIGURE register_clock_rate_${window}_${level} [format %.4f [expr {[mean_toggle_rate $register_clocks $period] / 2.0}]]"
   report_power
 
+  # MACROS
+  # Lines read MACRO window level master instances internal switching
+  # leakage total, in mW.
+  set macro_power [dict create]
+  foreach macro $macros {
+    set master [get_property $macro ref_name]
+    if {![dict exists $macro_power $master]} {
+      dict set macro_power $master {0 0.0 0.0 0.0 0.0}
+    }
+    set row [dict get $macro_power $master]
+    set updated [list [expr {[lindex $row 0] + 1}]]
+    foreach sum [lrange $row 1 end] value [sta::instance_power $macro $scene] {
+      lappend updated [expr {$sum + $value}]
+    }
+    dict set macro_power $master $updated
+  }
+  foreach master [lsort [dict keys $macro_power]] {
+    set row [dict get $macro_power $master]
+    set line "MACRO $window $level $master [lindex $row 0]"
+    foreach value [lrange $row 1 end] {
+      append line " [format %.5f [expr {$value * 1e3}]]"
+    }
+    puts $line
+  }
+
   # BREAKDOWN
   # Lines read BREAKDOWN window level category cells internal switching
   # leakage total, in mW; the table below them repeats the figures.
@@ -348,7 +391,7 @@ if {$load <= 0.0} {
 }
 set ratio [expr {$idle / $load}]
 puts "FIGURE idle_ratio_${level} [format %.4f $ratio]"
-if {$ratio > $limit} {
+if {$corner eq "TT" && $ratio > $limit} {
   lappend failures "idle power is [format %.1f [expr {100.0 * $ratio}]]% of full load, above [format %.0f [expr {100.0 * $limit}]]%"
 }
 
@@ -357,5 +400,9 @@ foreach failure $failures {
 }
 if {[llength $failures] > 0} {
   exit 1
+}
+if {$corner ne "TT"} {
+  puts "power: figures at $corner, idle at [format %.1f [expr {100.0 * $ratio}]]% of full load; the limit is judged at TT"
+  exit 0
 }
 puts "power: PASS, idle at [format %.1f [expr {100.0 * $ratio}]]% of full load"
