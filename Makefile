@@ -37,7 +37,7 @@ TILE_SESSION = $(TILE_ORFS) --eval='tile-session-%: ; @$$(OPENROAD_CMD) -no_spla
 # Each stage target restarts from the saved database of the stage before it;
 # 'tile' checks the whole chain from the RTL and redoes what is out of date.
 .PHONY: tile tile-placed tile-synth tile-floorplan tile-floorplan-check tile-place tile-cells tile-cells-place tile-timing tile-check tile-flow-check tile-early tile-image
-.PHONY: tile-cts tile-grt tile-route tile-finish tile-cells-final tile-timing-cts tile-timing-grt tile-timing-final tile-eco
+.PHONY: tile-cts tile-grt tile-route tile-finish tile-cells-final tile-timing-cts tile-timing-grt tile-timing-final tile-eco tile-eco-round
 tile: tile-placed
 	$(TILE_ORFS) cts
 	$(MAKE) --no-print-directory tile-timing-cts
@@ -82,13 +82,23 @@ tile-timing-grt:
 		| tee $(TILE_REPORTS)/paths_grt.rpt
 
 # ECO on the routed tile: repair on the extracted wires, route the touched
-# nets again, then the final report and the GDS once more.
+# nets again, then the final report and the GDS once more. Two rounds, as
+# at the top: the first round's balancing buffers and their nets have no
+# extracted wires while it repairs hold (on a copy of tile run 2 it left
+# +0.0 ps at FF against a 10 ps margin), and the second repairs on the
+# first round's extraction.
 tile-eco:
-	$(TILE_SESSION) tile-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cs_tile_func.sdc \
-		2>&1 | tee $(TILE_LOGS)/7_eco.log
-	@if grep -q "nothing to repair" $(TILE_LOGS)/7_eco.log; then true; else \
-		$(TILE_ORFS) do-6_report do-gds; fi
+	$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=1
+	@if grep -q "nothing to repair" $(TILE_LOGS)/7_eco_1.log; then true; else \
+		$(TILE_ORFS) do-6_report && \
+		$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=2 && \
+		if grep -q "nothing to repair" $(TILE_LOGS)/7_eco_2.log; then true; else $(TILE_ORFS) do-6_report; fi && \
+		$(TILE_ORFS) do-gds; fi
 	$(MAKE) --no-print-directory tile-cells-final tile-timing-final
+
+tile-eco-round:
+	$(TILE_SESSION) tile-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cs_tile_func.sdc \
+		2>&1 | tee $(TILE_LOGS)/7_eco_$(ECO_ROUND).log
 
 # CLOCK BRANCHES
 # The latency of each gated branch at SS, TT and FF, one session a corner,

@@ -35,7 +35,7 @@ top-place: top-floorplan
 	$(MAKE) --no-print-directory top-flow-check top-timing top-cells-place top-check
 
 # Clock tree to GDS, each stage from the saved database of the stage before it
-.PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final top-eco top-timing-final
+.PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final top-eco top-eco-round top-timing-final
 top: top-place
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory top-timing-cts
@@ -61,13 +61,24 @@ top-finish:
 	$(TOP_ORFS) do-gds
 	$(MAKE) --no-print-directory top-cells-final top-timing-final
 
-# ECO on the routed top, as for the tile
+# ECO on the routed top, as for the tile, in two rounds. The first round's
+# new clock buffers and nets have no extracted wires while it repairs, and
+# on top run 2 the SRAMs that they feed came out clocked later than it saw
+# (hold -23.0 ps at FF into u_grid0's ce_in). The second round repairs on
+# the extraction of the first; where it finds nothing, it changes nothing.
+ECO_ROUND ?= 1
 top-eco:
-	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cloudbank_cs_func.sdc \
-		2>&1 | tee $(TOP_LOGS)/7_eco.log
-	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco.log; then true; else \
-		$(TOP_ORFS) do-6_report do-gds; fi
+	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=1
+	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_1.log; then true; else \
+		$(TOP_ORFS) do-6_report && \
+		$(MAKE) --no-print-directory top-eco-round ECO_ROUND=2 && \
+		if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_2.log; then true; else $(TOP_ORFS) do-6_report; fi && \
+		$(TOP_ORFS) do-gds; fi
 	$(MAKE) --no-print-directory top-cells-final top-timing-final
+
+top-eco-round:
+	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cloudbank_cs_func.sdc \
+		2>&1 | tee $(TOP_LOGS)/7_eco_$(ECO_ROUND).log
 
 top-timing-final:
 	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \

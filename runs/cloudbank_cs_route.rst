@@ -97,7 +97,7 @@ Routing and the ECO stage
 
 Detailed routing took 57 minutes at 10 threads (7,190 violations after the first round, none after the last). Routed, with the flow's SPEF (``paths_final.rpt``), setup read -65.6 ps at SS on one path, ``scan_in[77]`` into ``u_tile7``: a single port buffer drove 430 um of wire to the tile's scan input, at 1.6 ns of slew. Every other group met setup, and hold read -18.5 ps at FF on SRAM inputs and receiver registers.
 
-The ECO stage (``make top-eco``) renamed 44 nets that shared a cell's name (the first clock tree runs named inserted buffers and nets from one counter), repaired 5 slew nets with 8 buffers, inserted 215 hold buffers and left the scan path at -21.3 ps. Its detailed route on 1,752 nets then stalled at 1,816 violations after three rounds (1,173 M1 and 608 M2 spacing), about 12 minutes a round, and was stopped. Its cause was not found in this session; the tile's ECO stage, on 737 nets, routed clean with the same script. The routed database was instead taken through the ECO stage with ``ECO_RENAME_ONLY=1``, which only mends the names, and through the final report and GDS again.
+The ECO stage (``make top-eco``) renamed 44 nets that shared a cell's name (the first clock tree runs named inserted buffers and nets from one counter), repaired 5 slew nets with 8 buffers, inserted 215 hold buffers and left the scan path at -21.3 ps. Its detailed route on 1,752 nets then stalled at 1,816 violations after three rounds (1,173 M1 and 608 M2 spacing), about 12 minutes a round, and was stopped. The tile's ECO stage, on 737 nets, routed clean with the same script. The routed database was then taken through the ECO stage with ``ECO_RENAME_ONLY=1``, which only mends the names, and through the final report and GDS again; the sign-off run below is on that database. The cause of the stall and the ECO stage that repaired this database are in "ECO stage in two rounds" further down.
 
 The scan path is not repaired. In func mode ``scan_en`` is 0, and the ports ``scan_in[0]`` to ``scan_in[79]`` reach only the SI pins of the tiles' first scan flops, so the func SDC now declares them false into the tiles' scan inputs, and ``make check-scan-func`` proves the structure on the flat netlist (see "Own sign-off checks"). Shift mode still times them.
 

@@ -7,19 +7,19 @@ cloudbank_cs,bench_latency_max_cycles,264
 cloudbank_cs,bench_load_end_ns,19646.6
 cloudbank_cs,bench_load_start_ns,10369.6
 cloudbank_cs,bench_mean_tile_occupancy_cycles,168.9
-cloudbank_cs,cell_area_um2,4090.83
+cloudbank_cs,cell_area_um2,4119.43
 cloudbank_cs,core_area_um2,103483
 cloudbank_cs,die_area_um2,104999
 cloudbank_cs,excepted_endpoints,9796
 cloudbank_cs,exceptions,18
-cloudbank_cs,hold_slack_ns,-0.012359
+cloudbank_cs,hold_slack_ns,0.005448
 cloudbank_cs,max_delays_ns,26.776
 cloudbank_cs,period_ns,0.888
-cloudbank_cs,power_mw,106.436
-cloudbank_cs,setup_slack_ns,0.000687
+cloudbank_cs,power_mw,106.539
+cloudbank_cs,setup_slack_ns,0.010415
 cloudbank_cs,synth_cells,17988
 cloudbank_cs,timed_endpoints,27861
-cloudbank_cs,wire_length_um,457046
+cloudbank_cs,wire_length_um,457431
 cs_tile,bench_occupancy_max_cycles,194
 cs_tile,cell_area_um2,4323.86
 cs_tile,core_area_um2,7231.83

@@ -101,6 +101,11 @@ export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 # endpoint (mend_hold.tcl), in the ECO stage on the routed top
 export MEND_HOLD_TCL = flow/scripts/mend_hold.tcl
 export MEND_HOLD_CELL = BUFx2_ASAP7_75t_R
+# ECO stage: SRAM clock pins on a leaf whose pins pass more than 60 ps get
+# their own buffer (eco.tcl); slew repaired with a 15% margin
+export ECO_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_PIN_SLEW = 60
+export ECO_SLEW_MARGIN = 15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

@@ -61,10 +61,28 @@ if {[env_var_equals ECO_RENAME_ONLY 1]} {
   exit
 }
 
-# CELLS BEFORE THE CHANGES
+# CELLS AND CONNECTIONS BEFORE THE CHANGES
+# Repair also changes nets without touching a cell on them (a buffer
+# removed, pins swapped, loads split): every net whose pins differ
+# afterwards is routed again as well.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # CLOCK BRANCHES
@@ -89,11 +107,79 @@ if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
   }
 }
 
+# SRAM CLOCK PINS
+# An SRAM's clock pin was hung on the nearest leaf of its row's register
+# tree after the tree was built, up to 68 um from that leaf's driver, and
+# the leaf that took three of them passed 127.7 ps of slew to its 14 clock
+# pins (top run 2). Where a leaf with an SRAM on it passes more than
+# ECO_CLOCK_PIN_SLEW ps at the slow corner, each SRAM on it gets a buffer of its
+# own, fed from the net above that leaf and placed at the SRAM's clock pin:
+# the leaf then drives its registers only, and the SRAM sees the same depth
+# of tree.
+# Fill cells go first so that new and resized cells find room.
+if {!$balanced} {
+  remove_fillers
+  global_route -start_incremental
+}
+set sram_buffers 0
+if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_CELL]} {
+  set units [expr {double([$block getDefUnits])}]
+  set cell_master [[ord::get_db] findMaster $::env(ECO_SRAM_CLOCK_CELL)]
+  set slow_leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+    set iterm [$inst findITerm clk]
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL"} continue
+    set worst 0
+    foreach sink [$leaf getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $::env(ECO_CLOCK_PIN_SLEW)} {
+      dict lappend slow_leaves [$leaf getName] $iterm
+      utl::report [format "ECO: %s/clk on %s, whose clock pins see %.1f ps" [$inst getName] [$leaf getName] $worst]
+    }
+  }
+  dict for {leaf_name iterms} $slow_leaves {
+    set leaf [$block findNet $leaf_name]
+    set driver [[$leaf getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    foreach iterm $iterms {
+      set sram [$iterm getInst]
+      set name "[string map {/ _} [$sram getName]]_clk_buf"
+      set buffer [odb::dbInst_create $block $cell_master $name]
+      set net [odb::dbNet_create $block "${name}_out"]
+      $net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm A] connect $above
+      [$buffer findITerm Y] connect $net
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      # beside the pin, outside the macro; the placer legalises it
+      set bbox [$sram getBBox]
+      set x [expr {$pin_x < ([$bbox xMin] + [$bbox xMax]) / 2 ? [$bbox xMin] - int(3 * $units) : [$bbox xMax] + int(1 * $units)}]
+      $buffer setLocation $x $pin_y
+      $buffer setPlacementStatus PLACED
+      incr sram_buffers
+    }
+  }
+  utl::report "ECO: $sram_buffers SRAM clock buffers"
+  if {$sram_buffers} {
+    global_connect
+  }
+}
+
 lassign [worst_slacks] setup_before hold_before
 set slew_misses [sta::max_slew_violation_count]
 utl::report [format "ECO before: setup %.1f ps, hold %.1f ps, %d slew misses" \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slew_misses]
-if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced && !$sram_buffers} {
   if {!$renamed} {
     utl::report "ECO: nothing to repair, the routed database stands"
     exit
@@ -105,11 +191,11 @@ if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced} {
 
 # REPAIR
 # Slew first (sign-off found 39 pins over 320 ps on the first routed tile),
-# then setup and hold at both corners, on the extracted wires. Fill cells go
-# first so that new and resized cells find room.
-if {!$balanced} {
-  remove_fillers
-  global_route -start_incremental
+# then setup and hold at both corners, on the extracted wires.
+# ECO_SLEW_MARGIN: sign-off's extraction read 11 pins over the limit where
+# this session's read 5 (top run 2), so slew is repaired with a margin here.
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 }
 repair_design_helper
 repair_timing_helper
@@ -119,9 +205,23 @@ if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
   mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
     $::env(HOLD_SLACK_MARGIN) 12
 }
+# Only new and resized cells move: the cells that stand as they were are
+# locked while the placer legalises (a free placer shifted 582 um of cells
+# on the top's first ECO).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -139,15 +239,53 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+set by_cells [dict size $changed]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  dict set changed $name $net
+}
+# ECO_ROUTE_ALL: every signal net loses its wires and is routed again along
+# its global route. The top's ECO that rerouted only the touched nets left
+# 1,173 M1 spacing violations after each round, the same count whatever the
+# edits were (top run 2), while its first detailed route had converged.
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO: [dict size $changed] nets to route again"
+utl::report "ECO: [dict size $changed] nets to route again, [expr {[dict size $changed] - $by_cells}] of them for their pins alone"
+# The tree builder gave every clock net a non-default rule of double
+# spacing. Read back from a routed database, the access vias of those nets
+# count against it, beside the cells' own M1 pins and the rails: the top's
+# first ECO stopped at the same 1,173 M1 and about 600 M2 spacing
+# violations after every round, all on clock nets. The rule only guided the
+# first route; the ECO's router keeps the default rules.
+set rules_off 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_off
+  }
+}
+utl::report "ECO: non-default rule taken off $rules_off clock nets"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set end_iter 64
+if {[env_var_exists_and_non_empty ECO_DROUTE_END_ITER]} {
+  set end_iter $::env(ECO_DROUTE_END_ITER)
+}
+# the violations are written after each round, so that a round that does
+# not converge can be read while it runs
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $end_iter -verbose 1
 
 # FILL
 filler_placement $::env(FILL_CELLS)
