@@ -20,6 +20,7 @@ cs_tile    R2     ECO 2       +60.3      0         +2.9       0         0      4
 top        R2     placed      -3.6       -11.0     -12.1      --        --     see record  Top through routing at 888 ps
 top        R2     routed      -65.6      -65.6     -18.5      0         0      see record  Top through routing at 888 ps
 top        R2     sign-off    +0.7       0         -12.4      0         0      4,090.8 *   Top through routing at 888 ps
+top        R2     ECO 2       +10.4      0         +5.4       0         0      4,119.4 *   Top through routing at 888 ps
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.
@@ -29,3 +30,5 @@ Routed rows read the flow's SPEF of the final report; the tile's ECO row is also
 Cell counts at each synthesis are in "Tile cell counts" and "Top cell counts". The own checks' results on the routed levels are in "Own sign-off checks".
 
 The tile's "ECO 2" row is its second ECO stage, which balanced the gated branches; the tile's whole sign-off run passed on it. The top's run 2 is built from the frozen RTL against the hand-off views of that tile, with the spine clock tree. Its "routed" row reads the flow's SPEF and the flow's SDC, in which the scan inputs of the tiles were still timed in func mode; its "sign-off" row is the whole sign-off run with the committed SDC (* the sign-off run's cell area figure, in um2, from runs/signoff.csv).
+
+The top's "ECO 2" row is its whole sign-off run after the two rounds of the ECO stage (SIGNOFF PASS); the flow's own final report read hold +6.5 ps at FF there.

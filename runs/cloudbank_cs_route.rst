@@ -15,6 +15,9 @@ Run    Change                                                 Stage           WN
 2                                                             global route    -0.5       -0.5      +6.2       0         --
 2                                                             routed          -65.6      -65.6     -18.5      0         0
 2      names mended (``ECO_RENAME_ONLY``), sign-off SDC       sign-off        +0.7       0         -12.4      0         0
+2      ECO round 1: SRAM clock buffers, slew, setup, hold     ECO 1           -87.7 *    see text  -23.0      0         0
+2      ECO round 2: repair on round 1's extraction            ECO 2           -87.7 *    see text  +6.5       0         0
+2      after both ECO rounds, sign-off SDC                    sign-off        +10.4      0         +5.4       0         0
 =====  =====================================================  ==============  =========  ========  =========  ========  ======
 
 Clock tree
@@ -129,3 +132,30 @@ top registers talking to each tile     549.9-563.6     419.2-431.8
 =====================================  ==============  ==============  ==============
 
 The spine is now clocked about 550 ps after the pin at SS, against about 860 ps in run 1. Cells after routing: 26,707 standard cells, of which 4,415 flops, 123 clock gates, 5,487 hold buffers (10,283 in run 1), 2,591 repair buffers, 794 port buffers, 32 trunk and tap buffers, 8 tap delay buffers, 315 balancing buffers below region roots and gates, 63 tree buffers and 389 dummy loads of the tree builder. The SRAM wrappers (``u_ibuf``, ``u_obuf``, ``u_grid``) hold 2,001 buffers, on the 708 SRAM inputs that need 50 ps of hold at every corner; the count by cause was not broken down further.
+
+ECO stage in two rounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause of the stall. The ECO's detailed route was run again on a copy of the renamed database with its violations written after each round (``-drc_report_iter_step 1``). It stopped at the same 1,173 M1 and about 600 M2 spacing violations whatever the edits were, and 530 of the 607 nets named in them were clock nets. The tree builder gives every clock net a non-default rule of double spacing (587 nets, rules ``CTS_NDR_*``). Read back from a routed database, those nets' access vias count against it, beside the cells' own M1 pins and the rails, which the first route had not counted. The ECO stage (``flow/scripts/eco.tcl``) now takes the rule off every net before its route; the rule had only guided the first route. With that, the first round's route had no violation after its first pass.
+
+Further changes to the ECO stage, each from this run:
+
+* Cells that stand as they were are locked while the placer legalises, so that only new and resized cells move (the stopped ECO had shifted 582 um of cells); nets whose pins changed without a cell moving (a buffer removed, pins swapped) are routed again as well.
+* SRAM clock pins: where a leaf with an SRAM on it passes more than 60 ps at SS (``ECO_CLOCK_PIN_SLEW``), each SRAM on it gets a ``BUFx12f`` of its own at its clock pin, fed from the net above that leaf. Ten of the twelve SRAMs qualified (leaves at 101.9 to 200.2 ps at SS; ``u_obuf0`` and ``u_obuf1`` at 58.1 and 56.6 ps did not).
+* Slew is repaired with a 15% margin (``ECO_SLEW_MARGIN``): this session's extraction found 5 of the 11 pins that sign-off found.
+* Two rounds (``make top-eco``, also ``make tile-eco``). The first round repairs before its new clock nets have extracted wires, and the SRAMs that they feed came out clocked later than it saw: the final report after round 1 read hold -23.0 ps at FF, ``u_row0/served_q`` into ``u_grid0``'s ``ce_in``. The second round repairs on the first round's extraction.
+
+=====  ====================================================================================  ==========================================
+Round  Repair                                                                                Detailed route
+=====  ====================================================================================  ==========================================
+1      10 SRAM clock buffers; slew: 37 buffers on 23 nets, 12 resized; setup: 23 resized;    518 nets, 672 violations after the first
+       hold: 1 buffer by ``repair_timing`` and 16 by ``mend_hold.tcl``; 269 cells placed     pass, none after the fourth; 15 minutes
+2      slew: 2 buffers on 3 nets; setup: 12 resized; hold: 45 buffers                         105 nets, 65 and then none; 16 minutes
+=====  ====================================================================================  ==========================================
+
+Both rounds ran at 10 threads on a copy of the routed database (flow variant ``eco3``); the results were then copied into the run's own folder, so the final report, views and sign-off read them from there. In ``make``, ``top-eco`` runs the same two rounds on the flow's own database, after the name repair. The rows marked * are the scan path ``scan_in[77]`` into ``u_tile7``, which the report reads through the flow's SDC; the func SDC declares it false, and sign-off does not time it in func mode. The ECO's own view of setup before each round (-75.0 and -90.0 ps) is not sign-off's either; the final report after round 2 read hold +6.5 ps at FF and every other setup group met. Cells after the ECO stage: 26,988 standard cells (26,707 before).
+
+Sign-off after the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run signoff/cloudbank_cs.toml -j 8 --record``, 29 checks) gave SIGNOFF PASS, with the pending list empty for this level. Figures: setup +10.4 ps at SS and hold +5.4 ps at FF (func and shift alike), clock skew 38.8 ps, port skew 21.5 ps, clock-pin slew 48.8 ps at TT, power 106.5 mW with each tile counted with its own run's 2.14 mW and the SRAMs by their typical views (an estimate), static drop 1.19% (8.4 mV), cell area 4,119 um2, wire length 457,431 um. The SRAMs are clocked 562 to 605 ps after the pin at SS, against the registers' mean of 551.6 ps; the port registers lie within 18.6 ps of that mean at SS, 16.3 ps at TT and 14.8 ps at FF (``make top-clocks``).

@@ -213,11 +213,14 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "setup %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $setup_wns $setup_tns]
 puts [format "hold  %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $hold_wns $hold_tns]
+# a miss names its worst endpoints
 if {$setup_wns < 0} {
   fail [format "setup WNS %.1f ps in %s at %s" $setup_wns $mode $corner]
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 }
 if {$hold_wns < 0} {
   fail [format "hold WNS %.1f ps in %s at %s" $hold_wns $mode $corner]
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 }
 
 # TILE CROSSINGS

@@ -2,22 +2,22 @@
 
 Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow trigger correlator ASIC. For each event it estimates the pileup from the median region pT, spreads it over a grid of ghosts and subtracts it from the particle-flow candidates, pair by pair in order of distance. It is built in ASAP7 at 1.125 GHz (888 ps) as eight hardened `cs_tile` partitions around a `cloudbank_cs` top that holds the link receivers and transmitters, the median unit, twelve SRAMs and an AHB-Lite register block. A new event arrives every 337 cycles.
 
-![cs_tile routed at G = 12](runs/cs_tile_route.png)
+<img src="runs/cs_tile_layout.png" alt="cs_tile routed" height="520"> <img src="runs/cloudbank_cs_layout.png" alt="cloudbank_cs routed" height="520">
 
-*The routed tile (run 2 of "Tile through routing at 888 ps"): the ghost slices on the west side (green) with the 21 root clock gates beside the clock pin (white), the distance array with its tree-stage registers (orange and red), the distance units (purple) and the candidate slices (blue), with the subtract unit in the south-west corner.*
+*Renders of the routed GDS (`make tile-render top-render`): left, the tile of tile run 2 after both ECO stages (71.55 x 106.38 um); right, the top of top run 2 after its two ECO rounds (214.38 x 489.78 um), with the eight tiles' GDS merged in two columns of four, the twelve SRAMs (white outlines, from their LEF, since their GDS is empty) on the spine between them, and the north and south port bands. M2 blue, M3 green, M4 yellow, M5 magenta, M6 cyan, M7 red. The scripted bit-slice groups of the tile are drawn by slot in runs/cs_tile_route.png.*
 
 ## Status
 
-**`cs_tile` is signed off; `cloudbank_cs` is not.** The tile's whole sign-off run gives SIGNOFF PASS (27 checks) on its second routed run after the branch-balancing ECO stage. The top's second routed run, built from the frozen RTL against the tile's hand-off views with the spine clock tree, meets setup at every corner and passes drc, lvs, routing, ir, equivalence, gate-level simulation, crossings and the benches; it stays open on hold (-12.4 ps at FF), slew (11 pins) and clock-pin slew (14 pins), each in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
+**Both levels are signed off by the sign-off command: `cs_tile` and `cloudbank_cs` each give SIGNOFF PASS** on their whole sign-off runs, the tile (27 checks) on its second routed run after its ECO stages, the top (29 checks) on its second routed run after the two rounds of its ECO stage, built from the frozen RTL against the tile's hand-off views with the spine clock tree. The pending list is empty. **The design is not complete against the specification:** the project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%), and the hand-off release (release run from a clean checkout, release notes, `--release`) is not done; see "What is open".
 
-Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The sign-off runs read the flow and constraints of commit c101d54; later commits change only documents and records. `make ci` passed from a clean clone with an empty HOME at 6f9acd3 (19.2 min).
+Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The tile's sign-off run read the flow of commit c101d54; the top's ECO stage and sign-off run read the flow and constraints of commit 2350a5f. `make ci` passed from a clean clone with an empty HOME at 6f9acd3 (19.2 min).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +60.3 ps; top: setup +0.7 ps, met at every corner | tile and top whole sign-off runs |
-| Hold at FF | no violation | tile +2.9 ps; top -12.4 ps on 19 endpoints (open) | as above |
-| Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 18.4 ps at SS; top 18.2 ps at SS | `make tile-clocks top-clocks`; sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | tile passes; top 127.7 ps on 14 pins (open) | sign-off `clocks` |
+| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +60.3 ps; top: setup +10.4 ps, met at every corner | tile and top whole sign-off runs |
+| Hold at FF | no violation | tile +2.9 ps; top +5.4 ps (-12.4 ps before its ECO stage) | as above |
+| Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 18.4 ps at SS; top 18.6 ps at SS (sign-off `port_skew_ns` 21.5 ps) | `make tile-clocks top-clocks`; sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | tile passes; top 48.8 ps (127.7 ps before the SRAM clock buffers of its ECO stage) | sign-off `clocks` |
 | Tile occupancy, worst case | at most 234 cycles at G = 12 | 194 cycles | tile sign-off, `bench_occupancy_max_cycles` |
 | Event latency | at most 360 cycles | 264 cycles | top sign-off, `bench_latency_max_cycles` |
 | Event interval | at most 337 cycles | 337 cycles | same run, `bench_event_interval_cycles` |
@@ -26,14 +26,14 @@ Figures come from the runs that they name: tile run 2 with both ECO stages ("Til
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `--only coverage` at both levels, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 28 and 18 | `--only mutants`, in CI |
 | Tile cells | 26,000 planned | 31,488 synthesized; 32,599 routed | runs/tile_cell_counts.rst, runs/cs_tile_route.rst |
-| Top cells (tiles apart) | 15,000 planned | 26,707 routed, of which 5,487 hold buffers (10,283 in run 1) | runs/cloudbank_cs_route.rst run 2 |
+| Top cells (tiles apart) | 15,000 planned | 26,988 after the ECO stage (26,707 routed, of which 5,487 hold buffers; 10,283 in run 1) | runs/cloudbank_cs_route.rst run 2 |
 | SLVT share | at most 25% | tile 0.1%; top 0% | `cells_final.rpt` of each level |
 | Tile outline | 2:3 at 58% | die 71.55 x 106.38 um, core 69.39 x 104.22 um, 60% after routing | runs/cs_tile_route.rst |
 | Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.4 um | runs/cloudbank_cs_place.rst |
 | Bit-slice registers | within two rows and 1 um after routing | all 3,522 and the 21 gates on their slots | `make check-bitslice-final`, runs/cs_tile_route.rst |
 | Scan chains | at most 500 flops | tile 10 of 369 to 373; top 12 of its own and the 80 tile chains | runs/own_checks.rst |
-| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW); top 49.1% (2.616 of 5.334 mW), from 73.2% in run 1 | `make check-power-tile check-power-top`, runs/own_checks.rst |
-| Static IR drop | 1.5% per level | pass at both levels; top 1.19% (8.4 mV), with each tile loaded with its own run's 2.14 mW | sign-off `ir` at each level |
+| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW); top 50.0% (2.717 mW idle) after its ECO stage, 73.2% in run 1 | `make check-power-tile check-power-top`, runs/own_checks.rst; all figures in runs/power_figures.rst |
+| Static IR drop | 1.5% per level | pass at both levels; top 1.19% (8.4 mV) after its ECO stage, with each tile loaded with its own run's 2.14 mW | sign-off `ir` at each level |
 | DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | whole sign-off runs |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
