@@ -3,7 +3,7 @@ Cloudbank-CS integration notes
 
 Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
 
-The tile is signed off and the top is not. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+Both levels are signed off by the sign-off command; the project's own idle-power and flat-timing checks still fail. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
 
 Clocks and modes
 ----------------
@@ -84,7 +84,7 @@ Clock tree of the top
 * a ``BUFx12f`` region root for the ungated registers of that row of the spine, whose tree the tree builder makes;
 * a ``BUFx4`` gate root for the clock pins of that row's clock gates, so that balancing delay goes below each gate.
 
-The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row. ``hclk`` has its own tree at the south end of the spine.
+The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row; where that leaf passes more than 60 ps of slew at SS, the ECO stage gives each SRAM on it a ``BUFx12f`` of its own at its clock pin, fed from the net above the leaf (ten of the twelve in top run 2). The SRAMs are clocked 562 to 605 ps after the pin at SS, against a register mean of 551.6 ps. ``hclk`` has its own tree at the south end of the spine.
 
 On top run 2 with its extracted SPEF, the tiles' clock pins see the clock 342.5 to 353.3 ps after the ``clk`` pin at SS (266.6 to 276.2 ps at TT), and the top's registers 551.6 ps on average at SS, 422.6 ps at TT and 348.1 ps at FF, with its port registers within 18.2 ps of that mean (``make top-clocks``). The mean arrival is the top's insertion delay for balancing at the chip.
 
@@ -168,10 +168,8 @@ The channels between the tiles of a column are 5.364 to 5.412 um wide (routed to
 Open items
 ----------
 
-``cs_tile`` is signed off (whole sign-off run, tile run 2 after its branch-balancing ECO stage). ``cloudbank_cs`` is not. These are the rows of ``signoff/pending``, from the whole sign-off run of top run 2. None is waived.
+Both levels give SIGNOFF PASS in their whole sign-off runs: ``cs_tile`` on tile run 2 after its branch-balancing ECO stage, ``cloudbank_cs`` on top run 2 after the two rounds of its ECO stage (setup +10.4 ps at SS, hold +5.4 ps at FF, clock-pin slew 48.8 ps at TT). ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
-* Top hold. -12.4 ps at FF on 19 endpoints: the stream inputs into the receivers' edge registers, ``u_rx1`` buffer data into ``u_ibuf1`` and ``ahb_hwdata`` into the AHB-Lite slave. The top's branches are balanced at SS only.
-* Top slew. 11 pins over the 320 ps limit at SS, worst the north-edge port buffer ``output470`` (396 ps).
-* Top clock-pin slew. 14 register clock pins up to 127.7 ps at TT against 60 ps, on the leaves of row 3's region tree, which also drive the row's SRAM clock pins 46 to 68 um away.
-
-The top's ECO stage, which repairs the first two, did not converge in detailed routing on this run. Idle power misses its 15% at both levels (tile 22.0%, top 49.1%; "Own sign-off checks").
+* Idle power misses its 15% at both levels: tile 22.0%, top 50.0%. Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
+* Flat timing across both levels misses setup by 1.8 ps at SS in func mode on one path inside the top (``u_tx1/m_tlast``), which sign-off's run times at no worse than +10.4 ps; hold meets in all four sessions.
+* The hand-off release (a clean rebuild signed off, release notes) is not made; the views in ``build/views`` are from the databases named above.

@@ -1,7 +1,7 @@
 Cloudbank-CS power figures
 ==========================
 
-Cloudbank-CS draws its power in three parts: the standard cells of the eight ``cs_tile`` partitions, the standard cells of the ``cloudbank_cs`` top (links, buffers, median unit, register block and the spine clock tree), and the twelve SRAMs. Idle and full-load power of each part is given at TT, and at SS for reference, from the routed databases of tile run 2 after both ECO stages ("Tile through routing at 888 ps") and top run 2 ("Top through routing at 888 ps"). The figures themselves are in the generated table *Power figures* (``runs/power_figures.rst``), where every figure names its run. This note gives the activity behind them, how they are computed and what they leave out.
+Cloudbank-CS draws its power in three parts: the standard cells of the eight ``cs_tile`` partitions, the standard cells of the ``cloudbank_cs`` top (links, buffers, median unit, register block and the spine clock tree), and the twelve SRAMs. Idle and full-load power of each part is given at TT, and at SS for reference, from the routed databases of tile run 2 after both ECO stages ("Tile through routing at 888 ps") and top run 2 after its two ECO rounds ("Top through routing at 888 ps"). The figures themselves are in the generated table *Power figures* (``runs/power_figures.rst``), where every figure names its run. This note gives the activity behind them, how they are computed and what they leave out.
 
 Workload
 --------
@@ -22,7 +22,7 @@ The testbench fails the run if any stream beat goes in or out during the idle wi
 Simulation and activity
 -----------------------
 
-The power targets build a Verilator model of the top netlist of top run 2, with ``u_tile0`` replaced by the tile's final netlist and the other seven tiles in RTL, which gives the same activity at their pins. The SRAMs run from the project's write-correct models. The run has no cell delays, so glitches are not counted. ``flow/checks/power/vcd_windows.py`` cuts the dump into one VCD per window, each starting from the values held at its start.
+The power targets build a Verilator model of the top netlist of top run 2 after its ECO stage, with ``u_tile0`` replaced by the tile's final netlist and the other seven tiles in RTL, which gives the same activity at their pins. The SRAMs run from the project's write-correct models. The run has no cell delays, so glitches are not counted. ``flow/checks/power/vcd_windows.py`` cuts the dump into one VCD per window, each starting from the values held at its start.
 
 ``flow/checks/power/power.tcl`` reads each window into ``report_power`` on the level's final database, its SPEF and the functional SDC, with propagated clocks. At the tile the scope is ``u_tile0``. The VCD covers 99.9% of the tile's standard-cell pins and 95.9% of the top's. The pins that it misses keep the timer's propagated or default activity. The table in *Power figures* gives, for each level and window, the registers that see a clock edge at all, the mean share of registers clocked in a cycle and the mean toggles of a register output in a cycle. Under load the tile clocks 8.0% of its registers in an average cycle and 0.7% when idle. The top clocks 17.0% and 2.7%.
 
@@ -36,7 +36,7 @@ TT uses the typical Liberty files of all three threshold voltages. SS uses the s
 SRAMs
 -----
 
-The ``fakeram_256x64`` and ``fakeram7_64x21`` macros have a single typical view (0.7 V, 25 C), which is read at both corners. Every figure that includes them is an estimate. The view charges 1.345 pJ on every clock edge whatever the enables, and 128.9 uW of leakage, for both sizes. Each macro therefore comes to 3.16 mW, busy or idle, because its clock runs in both windows. That is below the 5 mW per ``fakeram_256x64`` and above the 1.5 mW per ``fakeram7_64x21`` that the IR budget in the specification takes. On this model the SRAMs are about 71% of the block's power under load and 89% when idle at TT. An SRAM whose clock energy depends on its enables would draw less in the idle window.
+The ``fakeram_256x64`` and ``fakeram7_64x21`` macros have a single typical view (0.7 V, 25 C), which is read at both corners. Every figure that includes them is an estimate. The view charges 1.345 pJ on every clock edge whatever the enables, and 128.9 uW of leakage, for both sizes. Each macro therefore comes to 3.16 mW, busy or idle, because its clock runs in both windows. That is below the 5 mW per ``fakeram_256x64`` and above the 1.5 mW per ``fakeram7_64x21`` that the IR budget in the specification takes. On this model the SRAMs are about 71% of the block's power under load and 88% when idle at TT. An SRAM whose clock energy depends on its enables would draw less in the idle window.
 
 Whole block
 -----------

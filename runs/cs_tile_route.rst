@@ -112,3 +112,10 @@ Bit-slice placement after routing
     bitslice: PASS
 
 The script places the registers and gates FIRM (FIXED in DEF), so the tree, repair, routing and both ECO stages left every one on its slot. The scan shift check passed on the same netlist (10 chains of 369 to 373 flops).
+
+The ECO stage after run 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off database above came from two ECO stages run one at a time (repair, then branch balancing with repair) and a pass that only mended names. ``flow/scripts/eco.tcl`` has changed since, for the top's ECO stage (see "Top through routing at 888 ps"): unchanged cells are locked while new ones are legalised, nets whose pins changed are routed again, clock nets lose their non-default rule before the route, and ``make tile-eco`` runs two rounds, the second on the first round's extraction. A clean ``make tile`` therefore builds a tile that differs from the signed-off one.
+
+As a trial of the changed stage, the database after the first ECO stage of run 2 went through the new ``make tile-eco`` (flow variant ``ecochk``, 4 threads). Round 1 balanced 20 of 22 branches and inserted 88 hold buffers; its final report read hold +0.0 ps at FF, and the ECO's own view -3.7 ps. Round 2 repaired on that extraction; both rounds routed clean (round 1: 310, 21, 7, then no violations). The final report read setup +63.7 ps at SS and hold +0.8 ps at FF. A whole sign-off run on that database, through a copy of the configuration that names its files (``--out`` of its own), passed all 27 of its checks (setup +63.7 ps, hold +0.8 ps, power 2.14 mW); it failed only ``record``, since the copy's name has no row in ``runs/signoff.csv``, and is not a sign-off of the tile.

@@ -44,13 +44,13 @@ Notes on what each reads and leaves out:
 Results on the routed levels
 ----------------------------
 
-The tile is its second routed run after both ECO stages (signed off); the top is its second routed run, on the frozen RTL with the spine clock tree, after its whole sign-off run. The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power). Flat timing and the func-mode scan proof read the netlists and SPEF of both levels' whole sign-off runs.
+The tile is its second routed run after both ECO stages (signed off); the top is its second routed run, on the frozen RTL with the spine clock tree, after the two rounds of its ECO stage (signed off), checked after its whole sign-off run. The tile's figures are unchanged from the runs before the top's ECO stage; the top's rows, flat timing and the func-mode scan proof were run again on it. The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power). Flat timing and the func-mode scan proof read the netlists and SPEF of both levels' whole sign-off runs.
 
 =========================  ========  ==========================================================================================
 Target                     Verdict   Figures
 =========================  ========  ==========================================================================================
-``check-utilization``      PASS      tile 60.26% (ceiling 70%); top 11.81% of the core outside the macros (ceiling 60%)
-``check-slvt``             PASS      tile 32 of 32,599 cells (0.10%); top 0 of 26,719 (0%); top with its eight tiles 0.09%
+``check-utilization``      PASS      tile 60.26% (ceiling 70%); top 11.89% of the core outside the macros (ceiling 60%)
+``check-slvt``             PASS      tile 32 of 32,599 cells (0.10%); top 0 of 27,000 (0%); top with its eight tiles 0.09%
 ``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um)
 ``check-bitslice-final``   PASS      3,522 scripted registers and 21 gates on their slots, every group at 0 rows and 0 um
 ``check-scan-func``        PASS      80 ports reach only the SI pins of 80 scan flops whose SE is ``scan_en``
@@ -59,15 +59,16 @@ Target                     Verdict   Figures
 ``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
 ``check-power-tile``       FAIL      idle 0.282 mW against 1.282 mW under load: 22.0% (at most 15%); registers clocked per cycle
                                      0.7% idle and 8.0% under load; 31 events in the load window, mean occupancy 161.8 cycles
-``check-power-top``        FAIL      idle 2.616 mW against 5.334 mW under load: 49.1%; registers clocked per cycle 2.7% idle and
-                                     17.0% under load; the bench's mean tile occupancy 168.9 cycles
+``check-power-top``        FAIL      idle 2.717 mW against 5.437 mW under load: 50.0% (49.1% before the ECO stage); registers
+                                     clocked per cycle 2.7% idle and 17.0% under load; the bench's mean tile occupancy 168.9 cycles
 ``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
-``check-flat-timing``      FAIL      func SS: setup +0.7 ps, hold +9.0 ps; func FF: hold -6.3 ps (TNS -28.7 ps); shift SS: hold
-                                     +7.1 ps; shift FF: hold -6.2 ps. Paths across the tile edge: hold +37.5 ps into the tiles
-                                     and +48.0 ps out of them at FF, setup +423.5 ps and +315.0 ps
+``check-flat-timing``      FAIL      func SS: setup -1.8 ps on ``u_tx1/m_tlast`` inside the top (sign-off: +10.4 ps), hold +16.8 ps;
+                                     func FF: hold +2.8 ps; shift SS: hold +14.0 ps; shift FF: hold +2.8 ps. Paths across the tile
+                                     edge: setup +120.6 ps into the tiles and +63.0 ps out of them at SS, hold +37.5 ps and
+                                     +48.0 ps at FF. Before the top's ECO stage: hold -6.3 ps at FF
 =========================  ========  ==========================================================================================
 
-Idle power, by class, at TT (the flow's SPEF; mW; cell counts of each class):
+Idle power, by class, at TT (the flow's SPEF; mW; cell counts of each class), top run 2 before its ECO stage; after it the top reads 5.437 mW under load and 2.717 mW idle, its clock root 1.419 mW with the ten SRAM clock buffers (105 cells) and other logic 0.800 mW idle:
 
 ==============================  =====  ======  ======  ======  ======  ======
 Class                           Tile   load    idle    Top     load    idle
@@ -86,4 +87,4 @@ total                                  1.282   0.282           5.334   2.616
 
 At the tile, 74% of the idle power is the clock network ahead of its gates: a tree of 12 ``BUFx12f`` that the builder made for the 21 gate clock pins beside the clock pin, nine delay buffers on the enable registers' branch and 102 dummy loads. At the top, it is the trunk, taps, region roots and gate-root trees (1.327 mW), and the link data that the testbench toggles while TVALID is low, which reaches the port buffers, hold buffers and the D pins of the receivers' beat registers (other logic, 0.79 mW). Neither has been fixed yet: the fixes are a single small root buffer for the gates' clock pins, no delay chain on ungated branches, no dummy loads, and gating the tile's 18 setting registers (an RTL change this failing report would justify).
 
-Flat timing read the routed netlists and SPEF of both levels' whole sign-off runs (tile run 2 after both ECO stages, top run 2). The session found 1,229 drivers not fully annotated, none of them with a load, which the check allows. Across the tile edge every path now meets with margin, against -243.5 ps setup and -65.0 ps hold on the first routed top: the top's registers that talk to each tile are clocked within 10 ps of the tile's port registers. The remaining misses are the top's own hold at FF, the class that sign-off also reports (stream inputs into the receivers, receiver data into the input buffers).
+Flat timing read the routed netlists and SPEF of both levels' whole sign-off runs (tile run 2 after both ECO stages, top run 2). The session found 1,229 drivers not fully annotated, none of them with a load, which the check allows. Across the tile edge every path now meets with margin, against -243.5 ps setup and -65.0 ps hold on the first routed top: the top's registers that talk to each tile are clocked within 10 ps of the tile's port registers. Before the top's ECO stage the remaining misses were the top's own hold at FF, the class that sign-off also reported (stream inputs into the receivers, receiver data into the input buffers). After it, hold meets in all four sessions (+2.8 ps at FF), and one setup miss of -1.8 ps at SS in func mode remains on ``u_tx1/m_tlast``, a path inside the top that sign-off's whole run times at no worse than +10.4 ps; what makes the two timers differ on it was not found.

@@ -433,7 +433,7 @@ def main():
         rows.append(["twelve SRAMs", corner, "12", mw(sram(corner, "load")), mw(sram(corner, "idle")),
                      mw(sram(corner, "load", "leakage")), percent(sram(corner, "load") / block_load),
                      percent(sram(corner, "idle") / block_idle)])
-    lines += ["The SRAMs' share of the block (estimate, from top run 2):", ""]
+    lines += ["The SRAMs' share of the block (estimate, from %s):" % runs["top"], ""]
     lines += table(["Macro", "Corner", "Count", "Load", "Idle", "Leakage", "Share, load", "Share, idle"],
                    rows) + [""]
 

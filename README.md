@@ -46,12 +46,10 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- Top hold: -12.4 ps at FF on 19 endpoints (stream inputs into the receivers' edge registers, `u_rx1` into `u_ibuf1`, `ahb_hwdata` into the AHB-Lite slave). The branches are balanced at SS only, and the gated receiver branches and the rows' delay chains come apart at FF.
-- Top slew: 11 pins over 320 ps at SS (north-edge port buffers and `u_tx0`), and clock-pin slew up to 127.7 ps at TT on the leaves of row 3's region tree, where the row's SRAM clock pins hang 46 to 68 um from their drivers.
-- The top's ECO stage, which repairs slew and hold on the routed database, left 1,816 M1 and M2 spacing violations after three rounds of detailed routing and was stopped; its cause is not found. The routed database only had its names mended.
-- Idle power misses 15% at both levels. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.327 mW) and the link data toggling into the receivers while TVALID is low (0.788 mW of other logic).
-- Flat timing across both levels (`make check-flat-timing`) fails on the top's own hold at FF (-6.3 ps in func, -6.2 ps in shift), the class that sign-off also reports; every path across the tile edge now meets (hold +37.5 ps into the tiles, +48.0 ps out of them), against -243.5 ps setup and -65.0 ps hold on the first routed top.
-- The README picture of the tile is a drawing of the scripted groups' slots, not a render of the routed layout; the hand-off release (views of the final top, release notes, the release run) is not done.
+- Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic). A fix changes the tile's clock tree, and so its views and the top built against them; it was not started.
+- Flat timing across both levels (`make check-flat-timing`) fails in one of its four sessions: setup -1.8 ps at SS in func mode on one endpoint inside the top, `u_tx1/m_tlast` (the worst path out of a tile there has +63.0 ps), where sign-off's whole run reads the top's worst setup at +10.4 ps. What makes the two timers differ by 12 ps on that path was not found. Func FF (hold +2.8 ps), shift SS and shift FF pass; every path across the tile edge meets.
+- The tile's ECO stage script has changed since the tile was signed off (two rounds, locked cells, clock nets' rule taken off): a clean `make tile` builds a tile that is not the signed-off one. A trial on the database after run 2's first ECO stage passed all 27 technical checks of a sign-off run (hold +0.8 ps at FF), recorded in "Tile through routing at 888 ps"; the clean rebuild itself has not been run.
+- Release 1.0 is not made: `make signoff` from a clean checkout (about six hours of flow and sign-off), the release notes and `signoff run --release` at each level. The power figures (`make power-figures`, doc/power.rst) and the integration notes are written.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
 ## Layout of the repository
