@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 **Both levels are signed off by the sign-off command: `cs_tile` and `cloudbank_cs` each give SIGNOFF PASS** on their whole sign-off runs, the tile (27 checks) on its second routed run after its ECO stages, the top (29 checks) on its second routed run after the two rounds of its ECO stage, built from the frozen RTL against the tile's hand-off views with the spine clock tree. The pending list is empty. **The design is not complete against the specification:** the project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%), and the hand-off release (release run from a clean checkout, release notes, `--release`) is not done; see "What is open".
 
-Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The tile's sign-off run read the flow of commit c101d54; the top's ECO stage and sign-off run read the flow and constraints of commit 2350a5f. `make ci` passed from a clean clone with an empty HOME at 6f9acd3 (19.2 min).
+Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The tile's sign-off run read the flow of commit c101d54; the top's ECO stage and sign-off run read the flow and constraints of commit 2350a5f. `make ci` passed from a clean clone with an empty HOME at 8229d01 (16.7 min); later commits change only documents, records and the power-figures generator.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
