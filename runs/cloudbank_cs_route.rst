@@ -159,3 +159,5 @@ Sign-off after the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole run (``signoff run signoff/cloudbank_cs.toml -j 8 --record``, 29 checks) gave SIGNOFF PASS, with the pending list empty for this level. Figures: setup +10.4 ps at SS and hold +5.4 ps at FF (func and shift alike), clock skew 38.8 ps, port skew 21.5 ps, clock-pin slew 48.8 ps at TT, power 106.5 mW with each tile counted with its own run's 2.14 mW and the SRAMs by their typical views (an estimate), static drop 1.19% (8.4 mV), cell area 4,119 um2, wire length 457,431 um. The SRAMs are clocked 562 to 605 ps after the pin at SS, against the registers' mean of 551.6 ps; the port registers lie within 18.6 ps of that mean at SS, 16.3 ps at TT and 14.8 ps at FF (``make top-clocks``).
+
+The release bars (``signoff run signoff/cloudbank_cs.toml --release -j 8`` with an ``--out`` of its own, on the same database) gave SIGNOFF PASS with 30 checks passed; the tile's (``-j 4``) gave SIGNOFF PASS with 28. Neither is a release: the release run is a ``make signoff`` from a clean checkout.
