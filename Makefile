@@ -216,22 +216,30 @@ tile-clean-place:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the tile's views for the top, the
-# sign-off command at each level (the tile first: the top's 'levels' check
-# reads its run), then the project's own checks. Every step runs; the target
-# fails at the end if any of them failed.
+# sign-off command at each level, then the project's own checks. The tile's
+# sign-off runs beside the top's flow (it reads only the tile's run); the
+# top's 'levels' check reads the tile's run, so the top's sign-off waits for
+# it. The own checks that read only the flow's results run beside the top's
+# sign-off; the layout checks read the sign-off runs' netlists and
+# extraction, so they come last. Each background step writes its log into
+# build/, shown when it ends. Every step runs; the target fails at the end
+# if any of them failed.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-layout check-scan-tile check-scan-top check-four-state check-power-tile check-power-top
+OWN_CHECKS_BESIDE = $(filter-out check-layout,$(OWN_CHECKS))
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks own-checks-beside
 signoff:
 	$(MAKE) --no-print-directory -j1 tile
 	$(MAKE) --no-print-directory -j1 views-tile
-	$(MAKE) --no-print-directory -j1 top
-	$(MAKE) --no-print-directory -j1 views-top
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	( $(MAKE) --no-print-directory signoff-tile > build/signoff_tile.log 2>&1 ) & tile_pid=$$!; \
+	top_built=1; $(MAKE) --no-print-directory -j1 top && $(MAKE) --no-print-directory -j1 views-top || { status=1; top_built=0; }; \
+	wait $$tile_pid || status=1; cat build/signoff_tile.log; \
+	( $(MAKE) --no-print-directory -k own-checks-beside > build/own_checks.log 2>&1 ) & own_pid=$$!; \
+	if [ $$top_built = 1 ]; then $(MAKE) --no-print-directory signoff-top || status=1; fi; \
+	wait $$own_pid || status=1; cat build/own_checks.log; \
+	$(MAKE) --no-print-directory -k check-layout || status=1; \
 	exit $$status
 
 signoff-tile:
@@ -241,6 +249,8 @@ signoff-top:
 	$(SIGNOFF) run signoff/cloudbank_cs.toml -j $(SIGNOFF_JOBS)
 
 own-checks: $(OWN_CHECKS)
+
+own-checks-beside: $(OWN_CHECKS_BESIDE)
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the tile's flow through
