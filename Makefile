@@ -250,6 +250,24 @@ signoff-top:
 
 own-checks: $(OWN_CHECKS)
 
+# RELEASE
+# The sign-off command's release bars at each level, after 'make signoff',
+# each run in a folder of its own (a run empties its folder). Nothing may be
+# open: a pending row fails it.
+RELEASE_OUT = build/signoff_release
+.PHONY: release release-tile release-top
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory release-tile || status=1; \
+	$(MAKE) --no-print-directory release-top || status=1; \
+	exit $$status
+
+release-tile:
+	$(SIGNOFF) run signoff/cs_tile.toml --release --out $(RELEASE_OUT)/cs_tile -j $(SIGNOFF_JOBS)
+
+release-top:
+	$(SIGNOFF) run signoff/cloudbank_cs.toml --release --out $(RELEASE_OUT)/cloudbank_cs -j $(SIGNOFF_JOBS)
+
 own-checks-beside: $(OWN_CHECKS_BESIDE)
 
 # CONTINUOUS INTEGRATION

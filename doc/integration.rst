@@ -3,7 +3,7 @@ Cloudbank-CS integration notes
 
 Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
 
-Both levels are signed off by the sign-off command; the project's own idle-power and flat-timing checks still fail. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+Both levels are signed off by the sign-off command; the project's own idle-power check still fails. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
 
 Clocks and modes
 ----------------
@@ -171,5 +171,4 @@ Open items
 Both levels give SIGNOFF PASS in their whole sign-off runs: ``cs_tile`` on tile run 2 after its branch-balancing ECO stage, ``cloudbank_cs`` on top run 2 after the two rounds of its ECO stage (setup +10.4 ps at SS, hold +5.4 ps at FF, clock-pin slew 48.8 ps at TT). ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
 * Idle power misses its 15% at both levels: tile 22.0%, top 50.0%. Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
-* Flat timing across both levels misses setup by 1.8 ps at SS in func mode on one path inside the top (``u_tx1/m_tlast``), which sign-off's run times at +11.6 ps: the flat session counts the input budget from the mean clock arrival of the tiles' registers as well, 13.4 ps later at that reference. Hold meets in all four sessions.
 * The hand-off release (a clean rebuild signed off, release notes) is not made; the views in ``build/views`` are from the databases named above.

@@ -29,6 +29,7 @@ Target                      Bad input                                           
 ``check-bitslice-final``    one array register moved 5 um east (group summary)            group ``array`` 1151 of 1152 on slot, 5.000 um; FAIL
 ``check-bitslice-final``    the clock gates' 21 slots removed                             group ``clock_gate`` no slots found; FAIL
 ``check-power-tile``        an empty idle VCD (breakdown)                                 0.0% of the pins annotated; FAIL
+``check-flat-timing``       an SDC copy without ``source .../sdc.tcl`` (port reference)   ``does not source sdc.tcl``; FAIL
 ==========================  ============================================================  =============================================================
 
 Notes on what each reads and leaves out:
@@ -62,10 +63,10 @@ Target                     Verdict   Figures
 ``check-power-top``        FAIL      idle 2.717 mW against 5.437 mW under load: 50.0% (49.1% before the ECO stage); registers
                                      clocked per cycle 2.7% idle and 17.0% under load; the bench's mean tile occupancy 168.9 cycles
 ``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
-``check-flat-timing``      FAIL      func SS: setup -1.8 ps on ``u_tx1/m_tlast`` (port budget reference, see below), hold +16.8 ps;
-                                     func FF: hold +2.8 ps; shift SS: hold +14.0 ps; shift FF: hold +2.8 ps. Paths across the tile
-                                     edge: setup +120.6 ps into the tiles and +63.0 ps out of them at SS, hold +37.5 ps and
-                                     +48.0 ps at FF. Before the top's ECO stage: hold -6.3 ps at FF
+``check-flat-timing``      PASS      func SS: setup +10.4 ps, hold +9.8 ps; func FF: hold +2.8 ps; shift SS: hold +17.6 ps;
+                                     shift FF: hold +2.8 ps. Paths across the tile edge: setup +120.6 ps into the tiles and
+                                     +49.6 ps out of them at SS, hold +37.5 ps and +48.0 ps at FF. With the reference over
+                                     every level's registers (before the fix below): setup -1.8 ps at SS on ``u_tx1/m_tlast``
 =========================  ========  ==========================================================================================
 
 Idle power, by class, at TT (the flow's SPEF; mW; cell counts of each class), top run 2 before its ECO stage; after it the top reads 5.437 mW under load and 2.717 mW idle, its clock root 1.419 mW with the ten SRAM clock buffers (105 cells) and other logic 0.800 mW idle:
@@ -87,4 +88,6 @@ total                                  1.282   0.282           5.334   2.616
 
 At the tile, 74% of the idle power is the clock network ahead of its gates: a tree of 12 ``BUFx12f`` that the builder made for the 21 gate clock pins beside the clock pin, nine delay buffers on the enable registers' branch and 102 dummy loads. At the top, it is the trunk, taps, region roots and gate-root trees (1.327 mW), and the link data that the testbench toggles while TVALID is low, which reaches the port buffers, hold buffers and the D pins of the receivers' beat registers (other logic, 0.79 mW). Neither has been fixed yet: the fixes are a single small root buffer for the gates' clock pins, no delay chain on ungated branches, no dummy loads, and gating the tile's 18 setting registers (an RTL change this failing report would justify).
 
-Flat timing read the routed netlists and SPEF of both levels' whole sign-off runs (tile run 2 after both ECO stages, top run 2). The session found 1,229 drivers not fully annotated, none of them with a load, which the check allows. Across the tile edge every path now meets with margin, against -243.5 ps setup and -65.0 ps hold on the first routed top: the top's registers that talk to each tile are clocked within 10 ps of the tile's port registers. Before the top's ECO stage the remaining misses were the top's own hold at FF, the class that sign-off also reported (stream inputs into the receivers, receiver data into the input buffers). After it, hold meets in all four sessions (+2.8 ps at FF), and one setup miss of -1.8 ps at SS in func mode remains on ``u_tx1/m_tlast``, the input ``m_axis1_tready`` into the transmitter, which sign-off's whole run times at +11.6 ps. Read with the full clock path in a session of its own, the cells, wires and clock arrivals of the path agree with sign-off's to the picosecond; what differs is the input budget's reference. The SDC counts port budgets from the registers' mean clock arrival, and in the flat session that mean takes in the tiles' registers (561.8 ps at SS, against the top's 551.6 ps), so the 400 ps input delay starts at a register inside ``u_tile0``, 13.4 ps later than sign-off's reference. The miss stands until the check counts the top's ports from the top's own registers.
+Flat timing read the routed netlists and SPEF of both levels' whole sign-off runs (tile run 2 after both ECO stages, top run 2). The session found 1,229 drivers not fully annotated, none of them with a load, which the check allows. Across the tile edge every path now meets with margin, against -243.5 ps setup and -65.0 ps hold on the first routed top: the top's registers that talk to each tile are clocked within 10 ps of the tile's port registers. Before the top's ECO stage the remaining misses were the top's own hold at FF, the class that sign-off also reported (stream inputs into the receivers, receiver data into the input buffers). After it, hold met in all four sessions (+2.8 ps at FF), and one setup miss of -1.8 ps at SS in func mode remained on ``u_tx1/m_tlast``, the input ``m_axis1_tready`` into the transmitter, which sign-off's whole run times at +11.6 ps. Read with the full clock path in a session of its own, the cells, wires and clock arrivals of the path agreed with sign-off's to the picosecond; what differed was the input budget's reference. The SDC counts port budgets from the registers' mean clock arrival, and in the flat session that mean took in the tiles' registers (561.8 ps at SS, against the top's 551.6 ps), so the 400 ps input delay started at a register inside ``u_tile0``, 13.4 ps later than sign-off's reference.
+
+The check now takes the reference as the top's own session does (PORT-BUDGET REFERENCE in ``flow/checks/flat_timing.tcl``): each time the SDC sources the sign-off command's ``sdc.tcl``, the measurement of the registers' arrivals is wrapped so that it leaves out the clock pins inside a tile and the SRAMs', which are blocks at the top's sign-off. The session prints how many entries it left out and stops if it left out none, or if the SDC does not source ``sdc.tcl``. Run on the same netlists and SPEF (top run 2 after its ECO stage, tile run 2), all four sessions pass: func SS setup +10.4 ps, the figure of the top's whole sign-off run.

@@ -75,7 +75,8 @@ if {$parasitics} {
 
 # CONSTRAINTS
 # The committed SDC with the tree taken as built, so that the port budgets
-# count from the mean clock arrival over the registers of every level.
+# count from the mean clock arrival, taken as at the top (PORT-BUDGET
+# REFERENCE below).
 # A placed netlist has no tree yet: FLAT_IDEAL_CLOCKS keeps its clocks ideal.
 set ideal_clocks [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
 set ::clock_tree_built [expr {!$ideal_clocks}]
@@ -93,7 +94,57 @@ proc set_max_transition {args} {
   }
   sdc_set_max_transition {*}$args
 }
-source $::env(FLAT_SDC)
+
+# PORT-BUDGET REFERENCE
+# The SDC counts the top's port budgets from the mean clock arrival at the
+# registers (at_mean_arrival, from sign-off's sdc.tcl). At the top's own
+# sign-off the tiles and SRAMs are blocks and their registers are not among
+# them; on the flat netlist they would be, which moved the reference 10 ps
+# later than the top's. The flat session takes the mean over the registers
+# that the top's own session sees: the measurement is wrapped, each time the
+# SDC sources sdc.tcl, to drop the clock pins inside a tile and the SRAMs'.
+set block_prefixes [lmap tile $tiles {string cat [get_name $tile] /}]
+set reference_dropped 0
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    error "sdc.tcl defines no ::clock_arrival::latencies: the port-budget reference can't be set as at the top"
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [::clock_arrival::every_latency $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set in_block [string match fakeram* [[[$pin instance] cell] name]]
+        foreach prefix $::block_prefixes {
+          if {[string first $prefix $name] == 0} { set in_block 1; break }
+        }
+        if {$in_block} {
+          incr ::reference_dropped
+        } else {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+}
+set sdc_file [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set reference_line {^(\s*source\s+\S*/sdc\.tcl\s*)$}
+if {![regexp -line $reference_line $sdc_text]} {
+  error "$::env(FLAT_SDC) does not source sdc.tcl: no port-budget reference to set as at the top"
+}
+regsub -all -line $reference_line $sdc_text "\\1; top_registers_only" sdc_text
+uplevel #0 $sdc_text
+if {!$ideal_clocks && !$reference_dropped} {
+  error "the port-budget reference dropped no tile or SRAM register: the wrapper measured nothing"
+}
+puts "port-budget reference: mean clock arrival over the top's own registers ($reference_dropped entries of tile and SRAM clock pins left out)"
 
 # TEST MODE IN SHIFT
 # OpenSTA passes no clock edge through an ASAP7 ICG whose SE pin is held at

@@ -47,7 +47,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 ## What is open
 
 - Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic). A fix changes the tile's clock tree, and so its views and the top built against them; it was not started.
-- Flat timing across both levels (`make check-flat-timing`) fails in one of its four sessions: setup -1.8 ps at SS in func mode on one endpoint inside the top, `u_tx1/m_tlast` (the worst path out of a tile there has +63.0 ps), where sign-off's whole run reads +11.6 ps on the same path. The path is `m_axis1_tready` into the transmitter, and the cells and clock arrivals agree to the picosecond; the difference is the input budget's reference. The SDC counts port budgets from the registers' mean clock arrival, which in the flat session takes in the tiles' registers (561.8 ps at SS, against the top's own 551.6 ps), so the 400 ps input delay starts at a register inside `u_tile0` 13.4 ps later. The check, not the layout, needs the top's own reference there; it stays a listed miss until it has one. Func FF (hold +2.8 ps), shift SS and shift FF pass; every path across the tile edge meets.
+- Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on the same netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
 - The tile's ECO stage script has changed since the tile was signed off (two rounds, locked cells, clock nets' rule taken off): a clean `make tile` builds a tile that is not the signed-off one. A trial on the database after run 2's first ECO stage passed all 27 technical checks of a sign-off run (hold +0.8 ps at FF), recorded in "Tile through routing at 888 ps"; the clean rebuild itself has not been run.
 - Release 1.0 is not made: `make signoff` from a clean checkout (about six to seven hours of flow and sign-off at the default thread counts) and its release notes. The `--release` runs above read the databases of this checkout's runs, not of a clean rebuild. The power figures (`make power-figures`, doc/power.rst) and the integration notes are written.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
