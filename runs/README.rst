@@ -32,3 +32,5 @@ Cell counts at each synthesis are in "Tile cell counts" and "Top cell counts". T
 The tile's "ECO 2" row is its second ECO stage, which balanced the gated branches; the tile's whole sign-off run passed on it. The top's run 2 is built from the frozen RTL against the hand-off views of that tile, with the spine clock tree. Its "routed" row reads the flow's SPEF and the flow's SDC, in which the scan inputs of the tiles were still timed in func mode; its "sign-off" row is the whole sign-off run with the committed SDC (* the sign-off run's cell area figure, in um2, from runs/signoff.csv).
 
 The top's "ECO 2" row is its whole sign-off run after the two rounds of the ECO stage (SIGNOFF PASS); the flow's own final report read hold +6.5 ps at FF there.
+
+Trials of the tile's clock root for idle power, at the clock tree and global route stages from tile run 2's placement, are in "Tile idle power: clock root trials"; they are not runs of the design as built.

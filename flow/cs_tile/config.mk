@@ -68,6 +68,16 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # stay on the enable registers' branch. Without the macro insertion delay
 # they went too, but setup after the tree fell from +50.7 to +19.6 ps.
 TILE_DELAY_BUFFER_DERATE ?= 0
+# The root net's own tree (tree), or one buffer for the gates and one for the
+# enable registers with delay cells ahead of the latter (hand, cts_pre.tcl).
+# hand brought idle power from 22.1% to 12.4% at global route in a trial
+# ("Tile idle power: clock root trials"), for about 30 ps of setup.
+export TILE_CLOCK_ROOT ?= tree
+export TILE_GATE_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
+export TILE_REGISTER_ROOT_CELL ?= BUFx8_ASAP7_75t_L
+export TILE_REGISTER_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+export TILE_REGISTER_DELAY_MAX ?= 24
+export TILE_REGISTER_DELAY_STOP ?= 8
 export PRE_CTS_TCL = flow/cs_tile/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
 	-delay_buffer_derate $(TILE_DELAY_BUFFER_DERATE)
