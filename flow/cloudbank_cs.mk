@@ -108,9 +108,14 @@ top-cells-place:
 		REPORT_DB=$(TOP_RESULTS)/3_place.odb | tee $(TOP_REPORTS)/cells_place.rpt
 
 # The flow's SDC on the placed top, then the sign-off modes for names that match nothing.
+# The tiles' scan inputs are unconstrained on purpose: the func SDC declares
+# false every path into them from the scan_in ports, their only start points
+# (the proof is make check-scan-func).
+TOP_UNCONSTRAINED_ALLOW = u_tile*/scan_in*
 top-flow-check:
 	$(TOP_SESSION) top-session-flow ROOT_SCRIPT=flow/scripts/check_flow.tcl \
 		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=constraints/cloudbank_cs_func.sdc CHECK_UNCONSTRAINED=1 \
+		CHECK_UNCONSTRAINED_ALLOW='$(TOP_UNCONSTRAINED_ALLOW)' \
 		CHECK_LOGS="$(wildcard $(TOP_LOGS)/2_*.log $(TOP_LOGS)/3_*.log)" | tee $(TOP_REPORTS)/flow_check_place.rpt
 	$(TOP_SESSION) top-session-func ROOT_SCRIPT=flow/scripts/check_flow.tcl TEST_PINS_FREE=0 \
 		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=constraints/cloudbank_cs_func.sdc | tee $(TOP_REPORTS)/flow_check_func.rpt

@@ -42,15 +42,46 @@ foreach log [env_var_or_empty CHECK_LOGS] {
 }
 
 # CONSTRAINED ENDPOINTS
+# CHECK_UNCONSTRAINED_ALLOW lists endpoints, as glob patterns, that the SDC
+# leaves unconstrained on purpose: an endpoint whose every path the SDC
+# declares false counts as unconstrained. Each listed endpoint must match;
+# any other, an unparsed line, or a count that disagrees with the list fails.
 if {[env_var_equals CHECK_UNCONSTRAINED 1]} {
   estimate_parasitics -placement
+  set allowed_patterns {}
+  if {[env_var_exists_and_non_empty CHECK_UNCONSTRAINED_ALLOW]} {
+    set allowed_patterns $::env(CHECK_UNCONSTRAINED_ALLOW)
+  }
   sta::redirect_string_begin
   check_setup -verbose
   set text [sta::redirect_string_end]
-  foreach line [split $text "\n"] {
-    if {[string match "Warning:*" $line]} {
-      fail "check_setup: [string trim $line]"
+  set lines [split $text "\n"]
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {![string match "Warning:*" $line]} continue
+    if {[llength $allowed_patterns] && [regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+      set listed 0
+      set allowed 0
+      while {$i + 1 < [llength $lines] && [regexp {^\s+(\S+)\s*$} [lindex $lines [expr {$i + 1}]] -> endpoint]} {
+        incr i
+        incr listed
+        set match 0
+        foreach pattern $allowed_patterns {
+          if {[string match $pattern $endpoint]} { set match 1; break }
+        }
+        if {$match} {
+          incr allowed
+        } else {
+          fail "check_setup: unconstrained endpoint $endpoint"
+        }
+      }
+      if {$listed != $count} {
+        fail "check_setup: $count unconstrained endpoints announced, $listed listed"
+      }
+      puts "check_setup: $allowed of $count unconstrained endpoints match CHECK_UNCONSTRAINED_ALLOW ($allowed_patterns)"
+      continue
     }
+    fail "check_setup: [string trim $line]"
   }
   puts $text
 }

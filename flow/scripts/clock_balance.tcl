@@ -10,6 +10,17 @@
 # Needs a timed session with the clock propagated and clock_branch_procs.tcl.
 
 namespace eval clock_balance {
+  # Without targets: "latest" brings every gate's branch to the latest
+  # branch's mean less the tolerance; "mean" only raises branches more than
+  # the tolerance below the mean arrival over all registers, against which
+  # the port budgets count. The ECO stage measures its new buffers without
+  # wires (its extraction is of the routed nets only), so they come out later
+  # once routed: on the release build of the tile, "latest" in two ECO rounds
+  # raised the latest branch from 248 to 277 ps at SS and every other gated
+  # branch after it, while the ungated enable registers stayed at 220 ps,
+  # 50.2 ps from the mean against the 44.4 ps port-skew limit.
+  variable target_rule latest
+
   # {branch {ps ...}}, with parasitics estimated again for new nets
   proc measure {clock} {
     clock_branches::reset_cache
@@ -58,10 +69,19 @@ namespace eval clock_balance {
     set branches [measure $clock]
     set means [dict map {branch times} $branches {clock_branches::mean $times}]
     if {![dict size $targets]} {
-      set latest [expr {[tcl::mathfunc::max {*}[dict values $means]] - $tolerance}]
+      variable target_rule
+      if {$target_rule eq "latest"} {
+        set common [expr {[tcl::mathfunc::max {*}[dict values $means]] - $tolerance}]
+      } elseif {$target_rule eq "mean"} {
+        set every {}
+        dict for {branch times} $branches { lappend every {*}$times }
+        set common [clock_branches::mean $every]
+      } else {
+        error "clock_balance: target rule '$target_rule', latest or mean"
+      }
       dict for {branch mean} $means {
         if {![string match "* (*" $branch]} {
-          dict set targets $branch $latest
+          dict set targets $branch $common
         }
       }
     }

@@ -93,6 +93,9 @@ if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
   source $::env(CLOCK_BRANCH_PROCS)
   source $::env(CLOCK_BALANCE_TCL)
   set clock_branches::corner [lindex $::env(CORNERS) 0]
+  if {[env_var_exists_and_non_empty CLOCK_BALANCE_ECO_TARGET]} {
+    set clock_balance::target_rule $::env(CLOCK_BALANCE_ECO_TARGET)
+  }
   # the top's roots and targets come from its clock trunk
   set targets {}
   if {[env_var_exists_and_non_empty TOP_CLOCK_TRUNK_TCL]} {
