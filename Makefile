@@ -86,12 +86,14 @@ tile-timing-grt:
 # at the top: the first round's balancing buffers and their nets have no
 # extracted wires while it repairs hold (on a copy of tile run 2 it left
 # +0.0 ps at FF against a 10 ps margin), and the second repairs on the
-# first round's extraction.
+# first round's extraction. Only the first round balances the clock
+# branches: balanced again, the second round's new buffers were as
+# unmeasured as the first's, and the tile ended at -3.2 ps of hold at FF.
 tile-eco:
 	$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=1
 	@if grep -q "nothing to repair" $(TILE_LOGS)/7_eco_1.log; then true; else \
 		$(TILE_ORFS) do-6_report && \
-		$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=2 && \
+		$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=2 ECO_BALANCE_CLOCK=0 && \
 		if grep -q "nothing to repair" $(TILE_LOGS)/7_eco_2.log; then true; else $(TILE_ORFS) do-6_report; fi && \
 		$(TILE_ORFS) do-gds; fi
 	$(MAKE) --no-print-directory tile-cells-final tile-timing-final

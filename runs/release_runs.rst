@@ -33,3 +33,14 @@ Causes, both in scripts that the signed-off runs had not exercised from a clean 
 
 * Tile port skew. The ECO stage balanced every gated branch to the latest branch's mean less 10 ps. Its new buffers are measured before they have wires (the stage's extraction covers the routed nets only), so once routed they came out 15 to 30 ps later than measured: the latest branch rose from 248 ps to 277 ps at SS between the rounds, the second round raised every other gated branch after it, and the ungated enable registers, which no gate's buffers can move, stayed at 220 ps. Clock nets' non-default rules were ruled out: extracted with and without them, the routed tile's branch means agree to 0.1 ps. Fix (commit bdf335e): in the ECO stage only branches more than the tolerance early against the mean arrival over all registers are raised (``CLOCK_BALANCE_ECO_TARGET = mean``).
 * Top flow check. The func SDC declares false every path from the ``scan_in`` ports into the tiles' scan inputs, their only start points (proved by ``check-scan-func``), so the tiles' ``scan_in`` pins are endpoints without a constraint. The top's runs that were signed off were placed before that exception was written. Fix (commit bdf335e): the flow check takes a list of endpoints that the SDC leaves unconstrained on purpose (``TOP_UNCONSTRAINED_ALLOW = u_tile*/scan_in*``) and fails on any other; on this run's placed top it passes with 80 of 80 endpoints matched, and with a pattern that matches none it fails on all 80.
+
+Rehearsal of the fixes on run 1's tile
+--------------------------------------
+
+A clone at commit bdf335e, its ``build/`` seeded with release run 1's tile through detailed route (``5_route.odb``, the stages before it unchanged by the fixes), then ``make signoff NUM_CORES=8 TOP_CORES=10 SIGNOFF_JOBS=8``: the tile's finish and ECO stage, its views, the top from synthesis, the sign-off runs and the own checks. Not a release (the tile's earlier stages were not rerun).
+
+* Tile ECO stage, round 1: 4 of 22 gated branches more than 10 ps early against the mean arrival (228.0 ps at SS) raised; setup +53.0 ps, hold -0.8 ps before. Round 2, on round 1's extraction: the mean had risen to 241.4 ps, 12 branches raised again; setup +62.6 ps, hold -8.6 ps before.
+* Tile sign-off: **FAIL**, 26 checks passed. ``clocks`` passes (port skew within 44.4 ps at every corner); ``slack`` fails on hold at FF, -3.2 ps on 3 of 7,435 endpoints (``u_weight/sum_q[17]`` into the scan input of ``u_dist_array/g_ghost[6].g_cand[0].dist_q[5]``), in func and shift mode. Setup +63.9 ps at SS, 2.15 mW, cell area 4,305.3 um2.
+* Cause: round 2 balanced again, and its new buffers were as unmeasured (no wires) as round 1's while it repaired hold. Fix: only round 1 balances (``tile-eco``, ``ECO_BALANCE_CLOCK=0`` for round 2), so that round 2 repairs on round 1's extraction alone.
+
+Trial of the second-round fix. The same seed (release run 1's tile through ``5_route.odb``) with the round-2 fix, finish and ECO stage at 3 threads, in a folder of its own; then the sign-off command with ``--only slack,clocks`` on a trial configuration naming that database. Round 1 as in the rehearsal (4 branches raised); round 2 balanced nothing and repaired hold from -12.9 ps to +10.2 ps in its session (24 hold buffers). Sign-off: ``slack`` PASS (setup +58.4 ps at SS, hold +5.2 ps at FF) and ``clocks`` PASS (port skew within 44.4 ps at every corner). The flow's own final report read -3.1 ps of hold at FF on the same database: it reads one SPEF for both corners, as noted for the flow's stock report, and sign-off's figure stands. Only those two checks ran, on a tile whose ECO route ran at 3 threads rather than the flow's 8.

@@ -94,7 +94,7 @@ export CLOCK_BALANCE_TCL = flow/scripts/clock_balance.tcl
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_MAX = 8
-export ECO_BALANCE_CLOCK = 1
+export ECO_BALANCE_CLOCK ?= 1
 # In the ECO stage only branches early against the mean arrival are raised
 # (clock_balance.tcl, target_rule); the latest-branch rule ratcheted.
 export CLOCK_BALANCE_ECO_TARGET ?= mean

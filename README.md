@@ -8,9 +8,9 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 ## Status
 
-**Both levels are signed off by the sign-off command: `cs_tile` and `cloudbank_cs` each give SIGNOFF PASS** on their whole sign-off runs, the tile (27 checks) on its second routed run after its ECO stages, the top (29 checks) on its second routed run after the two rounds of its ECO stage, built from the frozen RTL against the tile's hand-off views with the spine clock tree. The pending list is empty, and `signoff run --release` on the same databases, each with its own `--out`, gives SIGNOFF PASS at both levels (tile 28 checks, top 30). **The design is not complete against the specification:** the project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%), and the hand-off release (release run from a clean checkout, release notes, `--release`) is not done; see "What is open".
+**Not released, and not signed off from a clean checkout.** The databases of tile run 2 and top run 2 give SIGNOFF PASS at both levels (27 and 29 checks; `signoff run --release` on them 28 and 30), and their figures fill the table below. They were built stage by stage with the flow as it stood then (the tile's sign-off read the flow of commit c101d54, the top's ECO stage and sign-off that of 2350a5f); the flow has changed since, so a clean build is a new design. The first `make signoff` from a clean clone (release run 1, commit f3cdac2, "Release runs") built the tile, whose sign-off failed on port skew (50.2 ps against 44.4 ps), and stopped the top at its placement's flow check. Both causes are fixed (commit bdf335e). A rehearsal that reuses release run 1's routed tile then passed the tile's port skew but missed hold by 3.2 ps at FF on 3 scan endpoints, which the ECO stage's second round caused by balancing the clock again; the second round now only repairs, and a trial of that on the same routed tile passed sign-off's slack and clocks checks (setup +58.4 ps, hold +5.2 ps). See "What is open". The project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%).
 
-Figures come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. The tile's sign-off run read the flow of commit c101d54; the top's ECO stage and sign-off run read the flow and constraints of commit 2350a5f. `make ci` passed from a clean clone with an empty HOME at 8229d01 (16.7 min); later commits change only documents, records and the power-figures generator.
+Figures in the table come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. `make ci` passed from a clean clone with an empty HOME at 8229d01 (16.7 min); it runs the flow only through the tile's placement and the top's synthesis, which the later commits leave as they were.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -46,10 +46,9 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). The top's is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic). A fix changes the tile's clock tree, and so its views and the top built against them; it was not started.
-- Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on the same netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
-- The tile's ECO stage script has changed since the tile was signed off (two rounds, locked cells, clock nets' rule taken off): a clean `make tile` builds a tile that is not the signed-off one. A trial on the database after run 2's first ECO stage passed all 27 technical checks of a sign-off run (hold +0.8 ps at FF), recorded in "Tile through routing at 888 ps"; the clean rebuild itself has not been run.
-- Release 1.0 is not made: `make signoff` from a clean checkout (about six to seven hours of flow and sign-off at the default thread counts) and its release notes. The `--release` runs above read the databases of this checkout's runs, not of a clean rebuild. The power figures (`make power-figures`, doc/power.rst) and the integration notes are written.
+- **Release 1.0.** `make signoff` from a clean checkout has not given SIGNOFF PASS. Release run 1 (commit f3cdac2) and a rehearsal of its fixes are recorded in "Release runs" with their figures and causes: the tile's ECO stage balanced its gated branches to the latest branch, ratcheting them 50.2 ps away from the ungated enable registers (port skew), and in the rehearsal its second round balanced again and left hold at -3.2 ps at FF; the top's placement flow check counted the tiles' scan inputs, which the func SDC's proven false path leaves unconstrained. All three are fixed in the flow. The release run, its release notes and `make release` (the sign-off command's `--release` at each level) are still to do; `make signoff` with the tile's flow at 8 threads took 2 h 12 min to the tile's sign-off.
+- Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
+- Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on top run 2's netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
 ## Layout of the repository
@@ -81,6 +80,7 @@ make views-tile           # the tile's hand-off views, which the top is built ag
 make top                  # cloudbank_cs: synthesis to GDS against those views, with its ECO stage
 make views                # hand-off views of both levels (below)
 make signoff              # all of the above, the sign-off command at each level, then the own checks
+make release              # after make signoff: the sign-off command's --release at each level
 make own-checks           # flat timing, scan shift and func-mode scan proof, four-state reset, idle power, layout checks
 make tile-clocks top-clocks   # clock latency of every branch at SS, TT and FF
 make ci                   # the test command
