@@ -34,3 +34,5 @@ The tile's "ECO 2" row is its second ECO stage, which balanced the gated branche
 The top's "ECO 2" row is its whole sign-off run after the two rounds of the ECO stage (SIGNOFF PASS); the flow's own final report read hold +6.5 ps at FF there.
 
 Trials of the tile's clock root for idle power, at the clock tree and global route stages from tile run 2's placement, are in "Tile idle power: clock root trials"; they are not runs of the design as built.
+
+Whole builds from a clean clone (``make signoff``) and the rehearsal of their fixes are in "Release runs".
