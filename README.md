@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 **Not released, and not signed off from a clean checkout.** The databases of tile run 2 and top run 2 give SIGNOFF PASS at both levels (27 and 29 checks; `signoff run --release` on them 28 and 30), and their figures fill the table below. They were built stage by stage with the flow as it stood then (the tile's sign-off read the flow of commit c101d54, the top's ECO stage and sign-off that of 2350a5f); the flow has changed since, so a clean build is a new design. The first `make signoff` from a clean clone (release run 1, commit f3cdac2, "Release runs") built the tile, whose sign-off failed on port skew (50.2 ps against 44.4 ps), and stopped the top at its placement's flow check. Both causes are fixed (commit bdf335e). A rehearsal that reuses release run 1's routed tile then passed the tile's port skew but missed hold by 3.2 ps at FF on 3 scan endpoints, which the ECO stage's second round caused by balancing the clock again; the second round now only repairs, and a trial of that on the same routed tile passed sign-off's slack and clocks checks (setup +58.4 ps, hold +5.2 ps). See "What is open". The project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%).
 
-Figures in the table come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. `make ci` passed from a clean clone with an empty HOME at 8229d01 (16.7 min); it runs the flow only through the tile's placement and the top's synthesis, which the later commits leave as they were.
+Figures in the table come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. `make ci` passed from a clean clone with an empty HOME at 305eb71 (21.3 min, beside a flow run); later commits change only documents and records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
