@@ -44,3 +44,9 @@ A clone at commit bdf335e, its ``build/`` seeded with release run 1's tile throu
 * Cause: round 2 balanced again, and its new buffers were as unmeasured (no wires) as round 1's while it repaired hold. Fix: only round 1 balances (``tile-eco``, ``ECO_BALANCE_CLOCK=0`` for round 2), so that round 2 repairs on round 1's extraction alone.
 
 Trial of the second-round fix. The same seed (release run 1's tile through ``5_route.odb``) with the round-2 fix, finish and ECO stage at 3 threads, in a folder of its own; then the sign-off command with ``--only slack,clocks`` on a trial configuration naming that database. Round 1 as in the rehearsal (4 branches raised); round 2 balanced nothing and repaired hold from -12.9 ps to +10.2 ps in its session (24 hold buffers). Sign-off: ``slack`` PASS (setup +58.4 ps at SS, hold +5.2 ps at FF) and ``clocks`` PASS (port skew within 44.4 ps at every corner). The flow's own final report read -3.1 ps of hold at FF on the same database: it reads one SPEF for both corners, as noted for the flow's stock report, and sign-off's figure stands. Only those two checks ran, on a tile whose ECO route ran at 3 threads rather than the flow's 8.
+
+The rehearsal's top, built from synthesis against the views of the rehearsal's tile (the one that missed hold by 3.2 ps; its interface timing is the one the top sees):
+
+* Placement: the flow checks pass, the tiles' 80 scan inputs matched by ``TOP_UNCONSTRAINED_ALLOW``. Setup -1.3 ps at SS and hold -12.5 ps at FF with ideal clocks; after the tree +5.1 ps and -77.0 ps before hold repair; at global route -0.2 ps and +10.0 ps.
+* Detailed route: 1 h 3 min at 10 threads, 0 violations. Routed: setup -54.2 ps at SS, hold -7.1 ps at FF, 12 slew misses (the flow's final report), as top run 2's -65.6 and -18.5 ps before its ECO stage.
+* ECO round 1: 10 SRAM clock buffers, 32 slew buffers, 126 hold buffers. Round 2 started from setup -13.5 ps, hold -17.0 ps and 4 slew misses on round 1's extraction; its repair left hold short (RSZ-0064) and the project's hold mend put 169 buffers on inputs whose paths have setup to spare, with no endpoint left short in its session.
