@@ -46,7 +46,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- **Release 1.0.** `make signoff` from a clean checkout has not given SIGNOFF PASS. Release run 1 (commit f3cdac2) and a rehearsal of its fixes are recorded in "Release runs" with their figures and causes: the tile's ECO stage balanced its gated branches to the latest branch, ratcheting them 50.2 ps away from the ungated enable registers (port skew), and in the rehearsal its second round balanced again and left hold at -3.2 ps at FF; the top's placement flow check counted the tiles' scan inputs, which the func SDC's proven false path leaves unconstrained. All three are fixed in the flow. The release run, its release notes and `make release` (the sign-off command's `--release` at each level) are still to do; `make signoff` with the tile's flow at 8 threads took 2 h 12 min to the tile's sign-off.
+- **Release 1.0.** `make signoff` from a clean checkout has not given SIGNOFF PASS. Release run 1 (commit f3cdac2) and a rehearsal of its fixes are recorded in "Release runs" with their figures and causes: the tile's ECO stage balanced its gated branches to the latest branch, ratcheting them 50.2 ps away from the ungated enable registers (port skew), and in the rehearsal its second round balanced again and left hold at -3.2 ps at FF; the top's placement flow check counted the tiles' scan inputs, which the func SDC's proven false path leaves unconstrained. All three are fixed in the flow. The rehearsal's top, built from synthesis, passed its placement checks and routed clean, but after its two ECO rounds the flow's final report reads setup -93.4 ps at SS on port-to-flop paths (a repair_timing hold buffer of 199 ps at SS on `m_axis0_tready`'s path, and the port budgets' reference pin behind four balancing buffers added across both rounds); its sign-off had not run. The top's ECO stage therefore needs the same look as the tile's (balancing in one round only, and the reference re-read before repair) before the release run. The release run, its release notes and `make release` (the sign-off command's `--release` at each level) are still to do; `make signoff` with the tile's flow at 8 threads took 2 h 12 min to the tile's sign-off.
 - Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
 - Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on top run 2's netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
