@@ -201,13 +201,46 @@ if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 }
 repair_design_helper
-repair_timing_helper
+# ECO_HOLD_SETUP_MARGIN: the cells that this session adds have no extracted
+# wires until the round has been routed, so their delay at SS is read short.
+# On the rehearsal's top the second round's hold repair put an HB4xp67 on
+# m_axis0_tready's path, which took 199 ps at SS once routed, and setup fell
+# from +5.4 ps to -93.4 ps at SS. Where the margin is set, setup is repaired
+# first, and hold repair then keeps this much setup slack on every path that
+# it delays (mend_hold.tcl likewise).
+# ECO_HOLD_DONT_USE: cells that the hold repair may not insert. That
+# HB4xp67 read 120.8 ps at SS without its wires and 199.1 ps routed, where
+# the path needed about 13 ps at FF: a slow cell with a weak drive gains the
+# most delay from the wires that it will get. The ECO's misses are small,
+# and plain buffers mend them.
+set hold_setup_margin 0
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+  set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  repair_timing_helper -setup
+  if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
+    set barred [get_lib_cells $::env(ECO_HOLD_DONT_USE)]
+    utl::report "ECO: hold repair without [llength [lsort -unique [get_property $barred name]]] cell types ($::env(ECO_HOLD_DONT_USE))"
+    set_dont_use $barred
+  }
+  set setup_margin_saved [env_var_or_empty SETUP_SLACK_MARGIN]
+  set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
+  repair_timing_helper -hold
+  set ::env(SETUP_SLACK_MARGIN) $setup_margin_saved
+  if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
+    unset_dont_use $barred
+  }
+} else {
+  repair_timing_helper
+}
 # hold misses where a short and a long path share an endpoint (mend_hold.tcl)
 if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
   source $::env(MEND_HOLD_TCL)
   mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
-    $::env(HOLD_SLACK_MARGIN) 12
+    $::env(HOLD_SLACK_MARGIN) 12 [expr {max(10, $hold_setup_margin)}]
 }
+lassign [worst_slacks] setup_after hold_after
+utl::report [format "ECO after repair, new wires unextracted: setup %.1f ps, hold %.1f ps, %d slew misses" \
+  [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] [sta::max_slew_violation_count]]
 # Only new and resized cells move: the cells that stand as they were are
 # locked while the placer legalises (a free placer shifted 582 um of cells
 # on the top's first ECO).

@@ -39,7 +39,8 @@ namespace eval mend_hold {
     return $found
   }
 
-  proc run {fast slow cell margin max_cells} {
+  # setup_extra: setup slack, in ps, kept beyond the buffers' own delay
+  proc run {fast slow cell margin max_cells {setup_extra 10}} {
     # names first: path objects do not outlive a change to the netlist
     set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -corner $fast -group_path_count 2000 \
@@ -65,7 +66,7 @@ namespace eval mend_hold {
         # buffers go on the input nearest the endpoint whose setup slack
         # covers them all
         set count [expr {min($max_cells - $cells, int(ceil(($margin - $hold) / 12.0)))}]
-        set budget [expr {40.0 * $count + 10}]
+        set budget [expr {40.0 * $count + $setup_extra}]
         set load ""
         foreach pin_name [path_inputs $path] {
           if {[setup_through [sta::find_pin $pin_name] $slow] >= $budget} {
