@@ -50,4 +50,10 @@ The rehearsal's top, built from synthesis against the views of the rehearsal's t
 * Placement: the flow checks pass, the tiles' 80 scan inputs matched by ``TOP_UNCONSTRAINED_ALLOW``. Setup -1.3 ps at SS and hold -12.5 ps at FF with ideal clocks; after the tree +5.1 ps and -77.0 ps before hold repair; at global route -0.2 ps and +10.0 ps.
 * Detailed route: 1 h 3 min at 10 threads, 0 violations. Routed: setup -54.2 ps at SS, hold -7.1 ps at FF, 12 slew misses (the flow's final report), as top run 2's -65.6 and -18.5 ps before its ECO stage.
 * ECO round 1: 10 SRAM clock buffers, 32 slew buffers, 126 hold buffers. Round 2 started from setup -13.5 ps, hold -17.0 ps and 4 slew misses on round 1's extraction; its repair left hold short (RSZ-0064) and the project's hold mend put 169 buffers on inputs whose paths have setup to spare, with no endpoint left short in its session.
-* After round 2 (the flow's final report, which reads the SDC that the ECO stage wrote, with the port delays' reference pin fixed where the stage chose it): hold +9.1 ps at FF, but setup -93.4 ps at SS (TNS -1,545 ps) on port-to-flop paths, worst ``m_axis0_tready`` into ``u_tx0/issue_q[1]`` through the port buffer and a ``HB4xp67`` hold buffer of repair_timing (``u_tx0/hold18508``, 199 ps at SS). The reference pin, ``u_tx1/m_tdata[24]``, sits behind four balancing buffers on its gate (two from each round) at 590.6 ps, so every input budget counts from there. Flop-to-flop +9.9 ps, into and out of the tiles +146.8 and +371.0 ps. Sign-off reads the committed SDC and chooses its reference anew; the top's sign-off run had not started when this record was written, so whether the miss stands there is not known. Not traced further: whether the hold buffer went in while the reference was earlier, and why the top's balancing, which targets the trunk's taps, added buffers to the same gate in both rounds.
+* After round 2 (the flow's final report, which reads the SDC that the ECO stage wrote, with the port delays' reference pin fixed where the stage chose it): hold +9.1 ps at FF, but setup -93.4 ps at SS (TNS -1,545 ps) on port-to-flop paths, worst ``m_axis0_tready`` into ``u_tx0/issue_q[1]`` through the port buffer and a ``HB4xp67`` hold buffer of repair_timing (``u_tx0/hold18508``, 199 ps at SS). The reference pin, ``u_tx1/m_tdata[24]``, sits behind four balancing buffers on its gate at 590.6 ps, so every input budget counts from there. Flop-to-flop +9.9 ps, into and out of the tiles +146.8 and +371.0 ps. Sign-off reads the committed SDC and chooses its reference anew; the top's sign-off run had not started when this record was written, so whether the miss stands there is not known.
+
+Traced afterwards on the same database (one OpenROAD session with the flow's SPEF, one without parasitics):
+
+* The four balancing buffers on the reference pin's gate, like every ``clock_balance`` cell of this top (405), are in the clock tree stage's database already (``4_cts.odb``): the top's ECO stage balances nothing (``ECO_BALANCE_CLOCK`` is not set for the top). An earlier line of this record said two came from each ECO round; that was wrong.
+* The hold buffer is the cause. Without wires ``u_tx0/hold18508`` (``HB4xp67``) reads 120.8 ps at SS and the port buffer ahead of it 27.4 ps; routed, they read 199.1 and 48.8 ps. At FF the path keeps +76.5 ps of hold with it, so the path needed a delay of about 13 ps at FF and got 89.5 ps. The ECO stage's second round began at setup +5.4 ps after its setup repair, so its hold repair and the hold mend, measuring new cells without wires, took setup to -93.4 ps.
+* Fix (commit bfd0285): the top's ECO stage repairs setup first, then repairs hold keeping 40 ps of setup slack (``ECO_HOLD_SETUP_MARGIN``) without HB delay cells (``ECO_HOLD_DONT_USE``); the hold mend keeps the same margin. The tile's ECO stage is unchanged.

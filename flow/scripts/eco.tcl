@@ -219,7 +219,7 @@ if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   repair_timing_helper -setup
   if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
     set barred [get_lib_cells $::env(ECO_HOLD_DONT_USE)]
-    utl::report "ECO: hold repair without [llength [lsort -unique [get_property $barred name]]] cell types ($::env(ECO_HOLD_DONT_USE))"
+    utl::report "ECO: hold repair without [llength $barred] library cells ($::env(ECO_HOLD_DONT_USE))"
     set_dont_use $barred
   }
   set setup_margin_saved [env_var_or_empty SETUP_SLACK_MARGIN]
