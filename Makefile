@@ -255,20 +255,22 @@ own-checks: $(OWN_CHECKS)
 # RELEASE
 # The sign-off command's release bars at each level, after 'make signoff',
 # each run in a folder of its own (a run empties its folder). Nothing may be
-# open: a pending row fails it.
+# open: a pending row fails it. Both levels run whatever the other's
+# verdict, side by side. RELEASE_FLAGS=--record also writes the runs' figures
+# to runs/signoff.csv, for when the design's figures have moved more than the
+# record check allows since they were last recorded; the levels then run one
+# after the other, since both write that file.
 RELEASE_OUT = build/signoff_release
+RELEASE_FLAGS ?=
 .PHONY: release release-tile release-top
 release:
-	@status=0; \
-	$(MAKE) --no-print-directory release-tile || status=1; \
-	$(MAKE) --no-print-directory release-top || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k $(if $(RELEASE_FLAGS),,-j2) release-tile release-top
 
 release-tile:
-	$(SIGNOFF) run signoff/cs_tile.toml --release --out $(RELEASE_OUT)/cs_tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cs_tile.toml --release $(RELEASE_FLAGS) --out $(RELEASE_OUT)/cs_tile -j $(SIGNOFF_JOBS)
 
 release-top:
-	$(SIGNOFF) run signoff/cloudbank_cs.toml --release --out $(RELEASE_OUT)/cloudbank_cs -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cloudbank_cs.toml --release $(RELEASE_FLAGS) --out $(RELEASE_OUT)/cloudbank_cs -j $(SIGNOFF_JOBS)
 
 own-checks-beside: $(OWN_CHECKS_BESIDE)
 

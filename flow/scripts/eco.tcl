@@ -217,6 +217,17 @@ set hold_setup_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   repair_timing_helper -setup
+  # The hold mend goes first: its buffers sit at the endpoint's own input,
+  # on the short path, where their new wires are short. With repair_timing
+  # first, the rehearsal's second round put two BUFx2 on the net after
+  # m_axis3_tready's port buffer, ahead of the 64 data registers' enables
+  # as well as the short paths that needed them: 126 ps at SS once routed,
+  # and setup -47.3 ps at SS (the flow's final report).
+  if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
+    source $::env(MEND_HOLD_TCL)
+    mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
+      $::env(HOLD_SLACK_MARGIN) 12 $hold_setup_margin
+  }
   if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
     set barred [get_lib_cells $::env(ECO_HOLD_DONT_USE)]
     utl::report "ECO: hold repair without [llength $barred] library cells ($::env(ECO_HOLD_DONT_USE))"
