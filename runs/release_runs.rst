@@ -57,3 +57,23 @@ Traced afterwards on the same database (one OpenROAD session with the flow's SPE
 * The four balancing buffers on the reference pin's gate, like every ``clock_balance`` cell of this top (405), are in the clock tree stage's database already (``4_cts.odb``): the top's ECO stage balances nothing (``ECO_BALANCE_CLOCK`` is not set for the top). An earlier line of this record said two came from each ECO round; that was wrong.
 * The hold buffer is the cause. Without wires ``u_tx0/hold18508`` (``HB4xp67``) reads 120.8 ps at SS and the port buffer ahead of it 27.4 ps; routed, they read 199.1 and 48.8 ps. At FF the path keeps +76.5 ps of hold with it, so the path needed a delay of about 13 ps at FF and got 89.5 ps. The ECO stage's second round began at setup +5.4 ps after its setup repair, so its hold repair and the hold mend, measuring new cells without wires, took setup to -93.4 ps.
 * Fix (commit bfd0285): the top's ECO stage repairs setup first, then repairs hold keeping 40 ps of setup slack (``ECO_HOLD_SETUP_MARGIN``) without HB delay cells (``ECO_HOLD_DONT_USE``); the hold mend keeps the same margin. The tile's ECO stage is unchanged.
+
+Trials of the top's ECO stage on the rehearsal's routed top
+-----------------------------------------------------------
+
+Each trial restores the rehearsal's routed top (``do-finish`` from its ``5_route.odb``, which the ECO stage never writes) and runs ``make top-eco`` with the trial's flow in the rehearsal's clone, at 6 and then 5 threads; the figures are the flow's final report after both rounds, which reads the flow's SPEF. Not a release: the rehearsal's top and its tile views are the ones described above.
+
+=======  ==========================================  ===================================  ===================
+Trial    ECO hold repair                             Buffers (round 1, round 2)           Setup SS / hold FF
+=======  ==========================================  ===================================  ===================
+before   repair_timing on both, HB cells allowed,    126 hold, then 169 mended after      -93.4 / +9.1 ps
+         then the hold mend                          repair_timing's hold repair
+1        setup repair first; hold repair keeping     155 and 87 (repair_timing)           -47.3 / +8.8 ps
+         40 ps of setup, no HB cells (bfd0285)
+2        as 1, with the hold mend before             127 + 36, and 565 + 11               +7.8 / +9.3 ps
+         repair_timing's hold repair (8ce0dda)       (mended + repair_timing)
+=======  ==========================================  ===================================  ===================
+
+* Trial 1 left setup at -47.3 ps at SS, on ``m_axis3_tready`` into ``u_tx3/m_tdata[14]``: repair_timing put two ``BUFx2`` on the net after the port buffer, ahead of the enables of the 64 data registers as well as the short paths that needed the delay, and they read 68.6 and 57.3 ps at SS once routed. In its session the round had read setup +6.2 ps with the new wires unextracted.
+* Trial 2 mends hold at each endpoint's own input on the short path, where a new wire is short, before repair_timing sees what is left. Round 2 began from setup -12.8 ps and hold -17.0 ps at FF, as in trial 1. After both rounds: setup +7.8 ps at SS (port to flop +25.6 ps, flop to SRAM +7.8 ps, flop to flop +10.8 ps), hold +9.3 ps at FF, 28,097 standard cells. Sign-off's ``slack``, ``clocks`` and ``electrical`` on that database: see below.
+* Sign-off on trial 2's database, ``signoff run signoff/cloudbank_cs.toml --only slack,clocks,electrical`` (PARTIAL by its own rule, since only those checks ran): all three PASS, setup +7.8 ps at SS, hold +9.3 ps at FF, 36 of 36 slack items and 16 of 16 clock items.

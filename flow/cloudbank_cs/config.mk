@@ -107,11 +107,12 @@ export ECO_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_PIN_SLEW = 60
 export ECO_SLEW_MARGIN = 15
 # Hold repair in the ECO stage keeps 40 ps of setup slack on the paths that
-# it delays and inserts no HB delay cells: their new wires are not extracted
-# until the round is routed (eco.tcl). The rehearsal's second round put an
-# HB4xp67 on a port path that read 120.8 ps at SS there and 199.1 ps routed.
+# it delays, and no repair of the stage inserts or sizes to HB delay cells:
+# their new wires are not extracted until the round is routed (eco.tcl).
+# The rehearsal's second round put an HB4xp67 on a port path that read
+# 120.8 ps at SS there and 199.1 ps routed.
 export ECO_HOLD_SETUP_MARGIN = 40
-export ECO_HOLD_DONT_USE = */HB*
+export ECO_DONT_USE = */HB*
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

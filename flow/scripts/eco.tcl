@@ -200,6 +200,15 @@ if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced && !$
 if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 }
+# ECO_DONT_USE: cells that no repair of this stage may insert or size to.
+# Release run 2's top reached sign-off with three HB1xp67 wire buffers of the
+# placement's repair on s_axis3_tdata[62]'s path, 99 to 108 ps each at SS
+# (setup -41.6 ps); barred here, setup repair may size them to buffers.
+if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
+  set barred [get_lib_cells $::env(ECO_DONT_USE)]
+  utl::report "ECO: repair without [llength $barred] library cells ($::env(ECO_DONT_USE))"
+  set_dont_use $barred
+}
 repair_design_helper
 # ECO_HOLD_SETUP_MARGIN: the cells that this session adds have no extracted
 # wires until the round has been routed, so their delay at SS is read short.
@@ -208,11 +217,11 @@ repair_design_helper
 # from +5.4 ps to -93.4 ps at SS. Where the margin is set, setup is repaired
 # first, and hold repair then keeps this much setup slack on every path that
 # it delays (mend_hold.tcl likewise).
-# ECO_HOLD_DONT_USE: cells that the hold repair may not insert. That
-# HB4xp67 read 120.8 ps at SS without its wires and 199.1 ps routed, where
-# the path needed about 13 ps at FF: a slow cell with a weak drive gains the
-# most delay from the wires that it will get. The ECO's misses are small,
-# and plain buffers mend them.
+# The HB delay cells are barred (ECO_DONT_USE): that HB4xp67 read 120.8 ps
+# at SS without its wires and 199.1 ps routed, where the path needed about
+# 13 ps at FF; a slow cell with a weak drive gains the most delay from the
+# wires that it will get. The ECO's misses are small, and plain buffers
+# mend them.
 set hold_setup_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
@@ -228,18 +237,10 @@ if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
     mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
       $::env(HOLD_SLACK_MARGIN) 12 $hold_setup_margin
   }
-  if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
-    set barred [get_lib_cells $::env(ECO_HOLD_DONT_USE)]
-    utl::report "ECO: hold repair without [llength $barred] library cells ($::env(ECO_HOLD_DONT_USE))"
-    set_dont_use $barred
-  }
   set setup_margin_saved [env_var_or_empty SETUP_SLACK_MARGIN]
   set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
   repair_timing_helper -hold
   set ::env(SETUP_SLACK_MARGIN) $setup_margin_saved
-  if {[env_var_exists_and_non_empty ECO_HOLD_DONT_USE]} {
-    unset_dont_use $barred
-  }
 } else {
   repair_timing_helper
 }
