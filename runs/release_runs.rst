@@ -77,3 +77,51 @@ before   repair_timing on both, HB cells allowed,    126 hold, then 169 mended a
 * Trial 1 left setup at -47.3 ps at SS, on ``m_axis3_tready`` into ``u_tx3/m_tdata[14]``: repair_timing put two ``BUFx2`` on the net after the port buffer, ahead of the enables of the 64 data registers as well as the short paths that needed the delay, and they read 68.6 and 57.3 ps at SS once routed. In its session the round had read setup +6.2 ps with the new wires unextracted.
 * Trial 2 mends hold at each endpoint's own input on the short path, where a new wire is short, before repair_timing sees what is left. Round 2 began from setup -12.8 ps and hold -17.0 ps at FF, as in trial 1. After both rounds: setup +7.8 ps at SS (port to flop +25.6 ps, flop to SRAM +7.8 ps, flop to flop +10.8 ps), hold +9.3 ps at FF, 28,097 standard cells. Sign-off's ``slack``, ``clocks`` and ``electrical`` on that database: see below.
 * Sign-off on trial 2's database, ``signoff run signoff/cloudbank_cs.toml --only slack,clocks,electrical`` (PARTIAL by its own rule, since only those checks ran): all three PASS, setup +7.8 ps at SS, hold +9.3 ps at FF, 36 of 36 slack items and 16 of 16 clock items.
+
+Run 2: commit 8ce0dda
+---------------------
+
+Command ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, started at 10:28 at commit bfd0285. The clone was fast-forwarded twice while it ran, each time before the stage that reads the changed lines: to 5877c56 during the tile's placement (one report line of the top ECO stage's hold repair stopped that stage with STA-2201 in the rehearsal's trial), and to 8ce0dda during the top's detailed route (the hold mend before repair_timing's hold repair). Between bfd0285 and 8ce0dda the flow differs only inside the top ECO stage's hold repair, in the branch that ``ECO_HOLD_SETUP_MARGIN`` selects and the tile does not set, and in the Makefile's ``release`` targets; the tile's ECO stage read ``eco.tcl`` at 5877c56, whose lines on the tile's path equal 8ce0dda's. The run is therefore the build of commit 8ce0dda. Wall time to the top's sign-off verdict about 5 h 15 min. Not a release: the top's sign-off failed.
+
+=====================  ========================================================================================
+Step                   Result
+=====================  ========================================================================================
+``make tile``          complete; detailed route 52 min at 8 threads, 0 violations. ECO round 1 raised 4 of 22
+                       gated branches (as in the rehearsal); round 2 started at setup +58.4 ps, hold -12.9 ps,
+                       and added 24 hold buffers
+sign-off ``cs_tile``   **SIGNOFF PASS**, 27 checks (lock, frozen, macros, antenna, rebuilt, levels and faults not
+                       applicable; lock has nothing to compare in a clone). Setup +58.4 ps at SS, hold +5.2 ps at
+                       FF, 2.141 mW, cell area 4,303.4 um2, record within 2% of runs/signoff.csv
+``--release`` tile     ``make release-tile``: **SIGNOFF PASS**, 27 checks, the same figures (14 min at 5 jobs)
+``make top``           complete; detailed route 57 min at 9 threads, 0 violations; routed setup -11.9 ps, hold
+                       -6.1 ps in the ECO stage's session. Round 1: 10 SRAM clock buffers, 70 mended and 31
+                       repair_timing hold buffers; round 2 from setup -7.5 ps, hold -18.6 ps: 135 mended and 12
+                       repair_timing hold buffers
+sign-off top           **SIGNOFF FAIL**, 27 passed, ``slack`` and ``record`` failed. Setup -41.6 ps at SS in
+                       func mode (14 of 11,153 endpoints, worst ``s_axis3_tdata[62]`` into
+                       ``u_rx3/edge_data_q[62]``); output setup -5.3 ps (``u_tile1/scan_out[8]`` to
+                       ``scan_out[18]``); hold -6.1 ps at FF (65 endpoints in func mode, 73 in shift, worst
+                       ``s_axis3_tdata[30]`` into ``u_rx3/edge_data_q[30]``). Record: only ``setup_slack_ns``
+                       outside 2% (-41.6 ps against +10.4 ps recorded). Clocks PASS (port skew 34.7 ps, clock-pin
+                       slew 46.2 ps), electrical PASS, IR drop 1.19%, DRC and LVS PASS, 3.04 mW clock power
+own checks             ``check-scan-tile`` and ``check-scan-top`` PASS (92 chains, 34,515 flops, 75 to 422);
+                       ``check-four-state`` PASS at both levels; ``check-utilization``, ``check-slvt``,
+                       ``check-channels`` (5.364 to 5.412 um) and ``check-bitslice-final`` PASS;
+                       ``check-clock-slew`` not applicable (the SDC sets no clock-path limit; sign-off's clocks
+                       check holds clock pins at TT); ``check-power-tile`` FAIL 22.0%, ``check-power-top`` FAIL
+                       51.2% idle against 15%
+=====================  ========================================================================================
+
+Causes of the top's misses, read from sign-off's and the flow's path reports:
+
+* The setup miss is the wire repair of the ECO stage: three ``HB1xp67`` delay cells as wire buffers (``wire16790``, ``wire16893``, ``wire16894``) on the net from the south port buffer of ``s_axis3_tdata[62]`` to the receiver in row 3, 99 to 108 ps each at SS. The stage barred HB cells from hold repair only.
+* The input-port hold misses come from the skew between the port budgets' reference and the receivers' edge registers. The reference pin (``u_tx1/m_tdata[63]``, north) arrives at 659.5 ps at SS and 360.7 ps at FF, the receivers' edge registers in row 3 at 588.8 ps at SS and 433.2 ps at FF, so their input paths lose about 70 ps to setup at SS and must be about 84 ps long at FF. OCV derates apply in full on the non-common part of the two clock paths, since the path from an input port gets no reconvergence credit from the reference pin.
+* The output miss (``u_tile1/scan_out[8]`` to ``scan_out[18]``, 5.3 ps) is a tile-output-to-port path in func mode that no ECO round repaired: the tile's clock-to-output and the top's wire to the north edge.
+* The three tools disagree on this database: the flow's final report read setup -28.5 ps and hold -13.7 ps, the ECO stage's session (which reads the committed SDC and chooses the reference again) -63.8 ps and +5.1 ps, and sign-off -41.6 ps and -6.1 ps. Only sign-off's figures are the design's.
+
+Trial of a third ECO round on run 2's top
+-----------------------------------------
+
+A copy of run 2's top and tile views in a folder of its own, the flow of commit 4347480 (HB cells barred from every repair of the ECO stage, ``ECO_DONT_USE``), one more round (``make top-eco-round ECO_ROUND=3`` at 6 threads), the flow's final report, and ``signoff run signoff/cloudbank_cs.toml --only slack,clocks,electrical``. The round started at setup -63.8 ps and hold +5.1 ps in its session, repaired setup to +5.3 ps, mended 8 endpoints and rerouted 25 nets.
+
+Sign-off (PARTIAL by its own rule): clocks and electrical PASS; slack FAIL with func setup at SS met, output setup -5.3 ps (the same tile-to-port path), hold -3.3 ps at FF in func mode (57 endpoints, ``s_axis2_tdata[51]`` into ``u_rx2/edge_data_q[51]``) and -5.5 ps in shift mode (65 endpoints, ``scan_in[0]`` into ``u_tile0/scan_in[0]``). The ECO's session saw none of these hold misses (+5.1 ps before the round): it reads one SPEF for both corners and chooses the port reference again, so it cannot repair what only sign-off sees. Not a release, and not part of any build.

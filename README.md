@@ -8,9 +8,9 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 ## Status
 
-**Not released, and not signed off from a clean checkout.** The databases of tile run 2 and top run 2 give SIGNOFF PASS at both levels (27 and 29 checks; `signoff run --release` on them 28 and 30), and their figures fill the table below. They were built stage by stage with the flow as it stood then (the tile's sign-off read the flow of commit c101d54, the top's ECO stage and sign-off that of 2350a5f); the flow has changed since, so a clean build is a new design. The first `make signoff` from a clean clone (release run 1, commit f3cdac2, "Release runs") built the tile, whose sign-off failed on port skew (50.2 ps against 44.4 ps), and stopped the top at its placement's flow check. Both causes are fixed (commit bdf335e). A rehearsal that reuses release run 1's routed tile then passed the tile's port skew but missed hold by 3.2 ps at FF on 3 scan endpoints, which the ECO stage's second round caused by balancing the clock again; the second round now only repairs, and a trial of that on the same routed tile passed sign-off's slack and clocks checks (setup +58.4 ps, hold +5.2 ps). See "What is open". The project's own idle-power check fails at both levels (tile 22.0%, top 50.0% against 15%).
+**Not released, and the top is not signed off from a clean checkout.** Release run 2 (`make signoff` from a clean clone, the build of commit 8ce0dda, "Release runs") gave SIGNOFF PASS for `cs_tile`, and `--release` on it passed too (setup +58.4 ps at SS, hold +5.2 ps at FF). Its `cloudbank_cs` failed sign-off on `slack` (setup -41.6 ps at SS on 14 stream-input endpoints, output setup -5.3 ps on one scan output, hold -6.1 ps at FF on 65) and on `record`, which follows from it; every other check passed, clocks and electrical included. Both are listed in `signoff/pending` with their causes. The databases of tile run 2 and top run 2, built stage by stage with an earlier flow, gave SIGNOFF PASS at both levels, and the table below still gives their figures; the flow has changed since, so they do not stand for a clean build. The project's own idle-power check fails at both levels (release run 2: tile 22.0%, top 51.2% against 15%).
 
-Figures in the table come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. `make ci` passed from a clean clone with an empty HOME at 305eb71 (21.3 min, beside a flow run); later commits change only documents and records.
+Figures in the table come from the runs that they name: tile run 2 with both ECO stages ("Tile through routing at 888 ps"), top run 2 with its ECO stage ("Top through routing at 888 ps"), the whole sign-off runs of both levels recorded in `runs/signoff.csv`, and the own checks in `runs/own_checks.rst`. `make ci` passed from a clean clone with an empty HOME at 4347480 (24.0 min, beside sign-off runs); later commits change only documents and records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -46,8 +46,8 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- **Release 1.0.** `make signoff` from a clean checkout has not given SIGNOFF PASS. Release run 1 (commit f3cdac2) and a rehearsal of its fixes are recorded in "Release runs" with their figures and causes: the tile's ECO stage balanced its gated branches to the latest branch, ratcheting them 50.2 ps away from the ungated enable registers (port skew), and in the rehearsal its second round balanced again and left hold at -3.2 ps at FF; the top's placement flow check counted the tiles' scan inputs, which the func SDC's proven false path leaves unconstrained. All three are fixed in the flow. The rehearsal's top, built from synthesis, passed its placement checks and routed clean, but after its two ECO rounds the flow's final report reads setup -93.4 ps at SS on port-to-flop paths (a repair_timing hold buffer of 199 ps at SS on `m_axis0_tready`'s path, and the port budgets' reference pin behind four balancing buffers added across both rounds); its sign-off had not run. The top's ECO stage therefore needs the same look as the tile's (balancing in one round only, and the reference re-read before repair) before the release run. The release run, its release notes and `make release` (the sign-off command's `--release` at each level) are still to do; `make signoff` with the tile's flow at 8 threads took 2 h 12 min to the tile's sign-off.
-- Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage. The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
+- **Release 1.0.** Not made: the top fails sign-off from a clean checkout ("Release runs", run 2). Its setup miss came from three `HB1xp67` delay cells that the ECO stage's slew repair used as wire buffers (99 to 108 ps each at SS); the stage now bars HB cells from every repair (commit 4347480, not yet in a full build). The hold misses at FF are stream inputs into the receivers' edge registers, which arrive about 70 ps from the port budgets' reference pin at both corners; the ECO stage's own session reads one SPEF for both corners and chooses the reference again, and did not see them. A third ECO round on a copy of run 2's top, with HB cells barred, met setup at SS but left hold -3.3 ps at FF and the 5.3 ps output miss. What the next attempt needs: the ECO stage's timing read per corner with sign-off's reference (or repair driven from sign-off's own path reports), and the receivers' edge-register branches brought nearer the reference in the top's tree. The release notes, and `make release` at the top, wait for a top that passes.
+- Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage (51.2% in release run 2). The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
 - Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on top run 2's netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
@@ -86,7 +86,7 @@ make tile-clocks top-clocks   # clock latency of every branch at SS, TT and FF
 make ci                   # the test command
 ```
 
-`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 1 used 8, 9 and 8 and reached the tile's sign-off in 2 h 12 min ("Release runs").
+`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 2 used 8, 9 and 8: the tile's sign-off verdict came after 2 h 12 min, the top's after about 5 h 15 min ("Release runs"). `make release` runs both levels side by side; `make release RELEASE_FLAGS=--record` runs them one after the other and writes their figures to `runs/signoff.csv`.
 
 `make views` writes the hand-off views of each level to build/views/cs_tile and build/views/cloudbank_cs from its final database: the GDS (the top's includes the tile layout), an abstract LEF, Liberty timing models at SS, TT and FF, the final netlist and one with supply pins for LVS, SPEF at each corner, and the functional, shift and flow SDC. Each timing model is written in its own OpenROAD session with only that corner's cell libraries and the clocks loaded, so that each corner keeps its own clock-to-output. ASAP7 has a single extraction rule set, so the three SPEF files come from the same extraction. The top's models use the typical fakeram Liberty at every corner, so figures through the SRAMs are estimates. `make top-tile-abstract` writes early views of a placed tile into the same folder, for CI.
 
