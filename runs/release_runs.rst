@@ -109,7 +109,9 @@ own checks             ``check-scan-tile`` and ``check-scan-top`` PASS (92 chain
                        ``check-channels`` (5.364 to 5.412 um) and ``check-bitslice-final`` PASS;
                        ``check-clock-slew`` not applicable (the SDC sets no clock-path limit; sign-off's clocks
                        check holds clock pins at TT); ``check-power-tile`` FAIL 22.0%, ``check-power-top`` FAIL
-                       51.2% idle against 15%
+                       51.2% idle against 15%; ``check-flat-timing`` FAIL in func at SS (setup -41.6 ps, the
+                       top's paths above; out of the tiles -15.7 ps flat) and in func at FF (hold -6.1 ps); its
+                       shift sessions and ``check-scan-func`` had not finished when this record was written
 =====================  ========================================================================================
 
 Causes of the top's misses, read from sign-off's and the flow's path reports:
@@ -125,3 +127,5 @@ Trial of a third ECO round on run 2's top
 A copy of run 2's top and tile views in a folder of its own, the flow of commit 4347480 (HB cells barred from every repair of the ECO stage, ``ECO_DONT_USE``), one more round (``make top-eco-round ECO_ROUND=3`` at 6 threads), the flow's final report, and ``signoff run signoff/cloudbank_cs.toml --only slack,clocks,electrical``. The round started at setup -63.8 ps and hold +5.1 ps in its session, repaired setup to +5.3 ps, mended 8 endpoints and rerouted 25 nets.
 
 Sign-off (PARTIAL by its own rule): clocks and electrical PASS; slack FAIL with func setup at SS met, output setup -5.3 ps (the same tile-to-port path), hold -3.3 ps at FF in func mode (57 endpoints, ``s_axis2_tdata[51]`` into ``u_rx2/edge_data_q[51]``) and -5.5 ps in shift mode (65 endpoints, ``scan_in[0]`` into ``u_tile0/scan_in[0]``). The ECO's session saw none of these hold misses (+5.1 ps before the round): it reads one SPEF for both corners and chooses the port reference again, so it cannot repair what only sign-off sees. Not a release, and not part of any build.
+
+A fourth round on the same copy, with the setup and hold margins raised to 20 and 25 ps on the command line, found nothing to repair: its session read setup +4.4 ps and hold +8.9 ps where sign-off reads the misses above. The ECO stage's own timing is about 10 ps kinder than sign-off's on this top, which is the next thing to mend.
