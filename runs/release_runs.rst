@@ -129,3 +129,5 @@ A copy of run 2's top and tile views in a folder of its own, the flow of commit 
 Sign-off (PARTIAL by its own rule): clocks and electrical PASS; slack FAIL with func setup at SS met, output setup -5.3 ps (the same tile-to-port path), hold -3.3 ps at FF in func mode (57 endpoints, ``s_axis2_tdata[51]`` into ``u_rx2/edge_data_q[51]``) and -5.5 ps in shift mode (65 endpoints, ``scan_in[0]`` into ``u_tile0/scan_in[0]``). The ECO's session saw none of these hold misses (+5.1 ps before the round): it reads one SPEF for both corners and chooses the port reference again, so it cannot repair what only sign-off sees. Not a release, and not part of any build.
 
 A fourth round on the same copy, with the setup and hold margins raised to 20 and 25 ps on the command line, found nothing to repair: its session read setup +4.4 ps and hold +8.9 ps where sign-off reads the misses above. The ECO stage's own timing is about 10 ps kinder than sign-off's on this top, which is the next thing to mend.
+
+Why they disagree, read from sign-off's effective SDC of each corner and its hold report: sign-off times one corner per session, and ``at_mean_arrival`` then picks the register nearest that corner's mean, a different pin at each corner (func: ``u_median/carry_q[31]`` at SS, ``u_rx1/buffer_wdata[14]`` at TT, ``u_regs/g_count[4].value_q[18]`` at FF). The flow's sessions load SS and FF together, and the same helper then picks one pin for both, the register with the smallest deviation over the two corners (``u_tx1/m_tdata[63]`` here). At FF sign-off's reference arrives at 368.4 ps and the flow's at 360.7 ps, so every stream input's hold is 7.7 ps worse at sign-off than in the ECO stage's session. Also seen: the stage's "nothing to repair" test compares slack with 0, not with the margins, so raising the margins alone cannot start a round. Next: repair hold in a session that has only FF loaded (and setup with only SS), so that the reference is sign-off's, and test the margins.

@@ -46,7 +46,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- **Release 1.0.** Not made: the top fails sign-off from a clean checkout ("Release runs", run 2). Its setup miss came from three `HB1xp67` delay cells that the ECO stage's slew repair used as wire buffers (99 to 108 ps each at SS); the stage now bars HB cells from every repair (commit 4347480, not yet in a full build). The hold misses at FF are stream inputs into the receivers' edge registers, which arrive about 70 ps from the port budgets' reference pin at both corners; the ECO stage's own session reads one SPEF for both corners and chooses the reference again, and did not see them. A third ECO round on a copy of run 2's top, with HB cells barred, met setup at SS but left hold -3.3 ps at FF and the 5.3 ps output miss. What the next attempt needs: the ECO stage's timing read per corner with sign-off's reference (or repair driven from sign-off's own path reports), and the receivers' edge-register branches brought nearer the reference in the top's tree. The release notes, and `make release` at the top, wait for a top that passes.
+- **Release 1.0.** Not made: the top fails sign-off from a clean checkout ("Release runs", run 2). Its setup miss came from three `HB1xp67` delay cells that the ECO stage's slew repair used as wire buffers (99 to 108 ps each at SS); the stage now bars HB cells from every repair (commit 4347480, not yet in a full build). The hold misses at FF are stream inputs into the receivers' edge registers, which arrive about 70 ps from the port budgets' reference pin at both corners; the ECO stage's own session loads both corners, so its port reference is one pin for both, 7.7 ps earlier at FF than the pin that sign-off picks with FF alone, and it did not see them. A third ECO round on a copy of run 2's top, with HB cells barred, met setup at SS but left hold -3.3 ps at FF and the 5.3 ps output miss. What the next attempt needs: the ECO stage's hold repair in a session with only FF loaded (and setup with only SS), so that its reference is sign-off's, and the receivers' edge-register branches brought nearer the reference in the top's tree. The release notes, and `make release` at the top, wait for a top that passes.
 - Idle power misses 15% at both levels (own check `check-power-tile`, `check-power-top`): tile 22.0% (0.282 of 1.282 mW), top 50.0% (2.717 of 5.437 mW) after its ECO stage (51.2% in release run 2). The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
 - Flat timing across both levels (`make check-flat-timing`) failed in one session (setup -1.8 ps at SS in func mode on `u_tx1/m_tlast`) because the flat session took the port budgets' reference over the tiles' registers too, 13.4 ps later than the top's own. The check now takes it over the top's own registers, as the top's sign-off session does, and passes all four sessions on top run 2's netlists (func SS +10.4 ps, sign-off's figure); runs/own_checks.rst.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
