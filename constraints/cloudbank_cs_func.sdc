@@ -78,7 +78,15 @@ set tile_scan_ports {}
 for {set chain 0} {$chain < 80} {incr chain} {
   lappend tile_scan_ports [get_ports [format {scan_in[%d]} $chain]]
 }
-set_false_path -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
+# The top's ECO stage (ECO_SCAN_HOLD) keeps their hold check: the shift
+# mode times them, and at FF a third ECO round on release run 2's top left
+# hold 5.5 ps short there, from scan_in[0] into u_tile0, on paths that the
+# stage, reading this mode, had not seen.
+if {[info exists ::env(ECO_SCAN_HOLD)] && $::env(ECO_SCAN_HOLD)} {
+  set_false_path -setup -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
+} else {
+  set_false_path -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
+}
 
 if {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)} {
   set test_pins [get_ports {scan_en test_mode}]

@@ -66,8 +66,14 @@ top-finish:
 # on top run 2 the SRAMs that they feed came out clocked later than it saw
 # (hold -23.0 ps at FF into u_grid0's ce_in). The second round repairs on
 # the extraction of the first; where it finds nothing, it changes nothing.
+# Round 0 only mends names that the SPEF reader misreads (eco.tcl), and the
+# flow's final report extracts the database again under the new names.
+# ECO_SCAN_HOLD: the stage also repairs hold from the tiles' scan inputs,
+# which only the shift mode times at sign-off (the func SDC).
 ECO_ROUND ?= 1
 top-eco:
+	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=0 ECO_RENAME_ONLY=1
+	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_0.log; then true; else $(TOP_ORFS) do-6_report; fi
 	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=1
 	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_1.log; then true; else \
 		$(TOP_ORFS) do-6_report && \
@@ -78,7 +84,7 @@ top-eco:
 
 top-eco-round:
 	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cloudbank_cs_func.sdc \
-		2>&1 | tee $(TOP_LOGS)/7_eco_$(ECO_ROUND).log
+		ECO_SCAN_HOLD=1 2>&1 | tee $(TOP_LOGS)/7_eco_$(ECO_ROUND).log
 
 top-timing-final:
 	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \

@@ -113,6 +113,11 @@ export ECO_SLEW_MARGIN = 15
 # 120.8 ps at SS there and 199.1 ps routed.
 export ECO_HOLD_SETUP_MARGIN = 40
 export ECO_DONT_USE = */HB*
+# The ECO session reads the parasitics before the SDC, and counts each port
+# bound from the reference register that sign-off chooses at the bound's
+# corner (eco.tcl, port_reference.tcl); it repairs to the slack margins.
+export ECO_SIGNOFF_VIEW = 1
+export PORT_REFERENCE_TCL = flow/scripts/port_reference.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for
 # the SDC to be read again after the tree is built.

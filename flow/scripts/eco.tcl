@@ -1,14 +1,99 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# PLAIN NAMES
+# Cells and nets named after a bit of a bus port, such as scan_in[3]_scan,
+# are read by SPEF readers as bus bits, and their pins were left without
+# parasitics at sign-off. Scan stitching now names them plainly; older
+# databases are renamed here.
+# A net that shares its name with a cell stops the gate-level netlist's
+# reader and loses its parasitics: the first balancing buffers of the tile
+# were named from one counter with their nets.
+proc plain_names {block} {
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^(\w+)\[([0-9]+)\](_\w+)$} [$object getName] -> base bit rest]} {
+      $object rename ${base}_${bit}${rest}
+      incr renamed
+    }
+  }
+  set cell_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set cell_names [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $cell_names [$net getName]]} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  utl::report "ECO: $renamed cells and nets renamed"
+  return $renamed
+}
 
 # EXTRACTED PARASITICS
 # The flow's SPEF of the routed layout, read for each corner, so that repair
 # sees the slack that sign-off sees.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
+  # ECO_SIGNOFF_VIEW: the session reads the design as sign-off reads it.
+  # The SDC's port budgets count from the register nearest the mean clock
+  # arrival, chosen when the SDC is read (at_mean_arrival). Read before the
+  # parasitics, as below, it was chosen on unextracted wires, and on top of
+  # the flow's own SDC of the stage: on release run 2's top the session saw
+  # setup +4.4 ps and hold +8.9 ps where sign-off read -5.3 ps on scan_out[18]
+  # and -3.3 ps at FF on u_rx2's stream inputs. Here the committed SDC alone
+  # is read, after the parasitics, and each bound counts from the register
+  # that sign-off's session of its corner chooses (port_reference.tcl): on
+  # that top the session then reads -5.1 ps and -3.3 ps, on the paths that
+  # sign-off names.
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    log_cmd source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    log_cmd source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  # The routed top's clock trunk nets shared their names with their
+  # drivers, and the SPEF reader took their nodes for pins of those cells:
+  # on release run 2's routed top the trunk read no parasitics in the first
+  # round, and the registers' mean arrival at SS read 443.8 ps, against
+  # 629.2 ps once extracted under plain names. A round of its own
+  # (ECO_RENAME_ONLY) mends the names and writes the database, and the
+  # flow's final report extracts it again before the first repair round.
+  # Extraction in this session is no way round: it rewrites the routed
+  # wires, and the detailed router then broke 408 connections and crashed.
+  set block [ord::get_db_block]
+  set renamed [plain_names $block]
+  if {[env_var_equals ECO_RENAME_ONLY 1]} {
+    if {!$renamed} {
+      utl::report "ECO: nothing to repair, the routed database stands"
+      exit
+    }
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+  }
+  if {$renamed} {
+    error "ECO: $renamed cells and nets had names that the SPEF reader misreads; the rename round (ECO_RENAME_ONLY) mends them before the parasitics are read"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set ::clock_tree_built 1
+  source $::env(PORT_REFERENCE_TCL)
+  read_sdc $::env(ECO_SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  load_design 6_final.odb 6_final.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 
 proc worst_slacks {} {
@@ -19,33 +104,11 @@ proc worst_slacks {} {
   return $found
 }
 
-# PLAIN NAMES
-# Cells and nets named after a bit of a bus port, such as scan_in[3]_scan,
-# are read by SPEF readers as bus bits, and their pins were left without
-# parasitics at sign-off. Scan stitching now names them plainly; older
-# databases are renamed here.
-set block [ord::get_db_block]
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regexp {^(\w+)\[([0-9]+)\](_\w+)$} [$object getName] -> base bit rest]} {
-    $object rename ${base}_${bit}${rest}
-    incr renamed
-  }
+# names mended here unless the session's reading did it
+if {![info exists renamed]} {
+  set block [ord::get_db_block]
+  set renamed [plain_names $block]
 }
-# A net that shares its name with a cell stops the gate-level netlist's
-# reader and loses its parasitics: the first balancing buffers of the tile
-# were named from one counter with their nets.
-set cell_names [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_names [$inst getName] 1
-}
-foreach net [$block getNets] {
-  if {[dict exists $cell_names [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-utl::report "ECO: $renamed cells and nets renamed"
 
 # ECO_RENAME_ONLY writes the renamed database and stops: the top's first ECO
 # on its routed run 2 left 1,816 M1 and M2 spacing violations after three
@@ -182,7 +245,21 @@ lassign [worst_slacks] setup_before hold_before
 set slew_misses [sta::max_slew_violation_count]
 utl::report [format "ECO before: setup %.1f ps, hold %.1f ps, %d slew misses" \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slew_misses]
-if {$setup_before >= 0 && $hold_before >= 0 && !$slew_misses && !$balanced && !$sram_buffers} {
+# With ECO_SIGNOFF_VIEW the round repairs wherever a slack is under the
+# margin that repair works to (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN): the
+# fourth ECO round on release run 2's top read hold +8.9 ps against a 10 ps
+# margin and changed nothing.
+set setup_floor 0
+set hold_floor 0
+if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
+  if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+    set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) * 1e-12}]
+  }
+  if {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
+    set hold_floor [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+  }
+}
+if {$setup_before >= $setup_floor && $hold_before >= $hold_floor && !$slew_misses && !$balanced && !$sram_buffers} {
   if {!$renamed} {
     utl::report "ECO: nothing to repair, the routed database stands"
     exit
