@@ -131,3 +131,27 @@ Sign-off (PARTIAL by its own rule): clocks and electrical PASS; slack FAIL with 
 A fourth round on the same copy, with the setup and hold margins raised to 20 and 25 ps on the command line, found nothing to repair: its session read setup +4.4 ps and hold +8.9 ps where sign-off reads the misses above. The ECO stage's own timing is about 10 ps kinder than sign-off's on this top, which is the next thing to mend.
 
 Why they disagree, read from sign-off's effective SDC of each corner and its hold report: sign-off times one corner per session, and ``at_mean_arrival`` then picks the register nearest that corner's mean, a different pin at each corner (func: ``u_median/carry_q[31]`` at SS, ``u_rx1/buffer_wdata[14]`` at TT, ``u_regs/g_count[4].value_q[18]`` at FF). The flow's sessions load SS and FF together, and the same helper then picks one pin for both, the register with the smallest deviation over the two corners (``u_tx1/m_tdata[63]`` here). At FF sign-off's reference arrives at 368.4 ps and the flow's at 360.7 ps, so every stream input's hold is 7.7 ps worse at sign-off than in the ECO stage's session. Also seen: the stage's "nothing to repair" test compares slack with 0, not with the margins, so raising the margins alone cannot start a round. Next: repair hold in a session that has only FF loaded (and setup with only SS), so that the reference is sign-off's, and test the margins.
+The ECO stage read as sign-off reads it: trial 5 on run 2's top
+----------------------------------------------------------------
+
+The explanation above was incomplete. Read again in OpenROAD sessions of the flow's libraries on the third round's database, the ECO stage's session had chosen the port budgets' reference registers when it read the committed SDC, which it did before reading the parasitics and on top of the stage's own SDC (``load_design``): the registers' means came from unextracted wires. Read the other way round (the committed SDC alone, after the SPEF), the same two-corner session picks, with each bound taken from the corner that checks it, exactly sign-off's registers (clk: ``u_median/carry_q[31]`` at SS, ``u_regs/g_count[4].value_q[18]`` at FF; hclk: ``u_ahb/host_request`` at SS, ``u_ahb/ahb_hrdata[28]`` at FF), and reads setup -5.1 ps on ``scan_out[18]`` and hold -3.3 ps at FF into ``u_rx2/edge_data_q[51]``, where sign-off read -5.3 ps and -3.3 ps. Two more causes came to light on the routed database before any ECO round:
+
+* The clock trunk's nets share their names with their driving cells (``clk_trunk_north_1``), and the SPEF reader takes their nodes for pins of those cells (``STA-1652``, over 1,000 warnings): in the first round the trunk had no parasitics, and the registers' mean arrival at SS read 443.8 ps against 629.2 ps once the database was extracted under plain names. Extracting again inside the ECO session instead rewrote the routed wires, and its detailed route broke 408 connections and crashed; that attempt was stopped and is not in the flow.
+* The tiles' scan inputs are false paths in the func SDC, so no round repaired their hold, which the shift mode times.
+
+Fix (commit b1daf8c, top only; the tile's ECO stage is unchanged): the ECO session reads the committed SDC alone after the parasitics (``ECO_SIGNOFF_VIEW``), and each -max port bound counts from the register that a session of the slow corner alone picks, each -min bound from the fast corner's (``flow/scripts/port_reference.tcl``); round 0 only mends names and the flow's final report extracts again before round 1; a round repairs wherever a slack is under the margins it works to (5 ps setup, 10 ps hold), not only under 0; and the stage's session keeps the hold check from the tiles' scan inputs (``ECO_SCAN_HOLD``).
+
+Trial 5: a copy of run 2's top and tile views, the flow of b1daf8c, ``do-finish`` from run 2's ``5_route.odb``, then ``make top-eco`` at 6 threads and ``signoff run signoff/cloudbank_cs.toml --only slack,clocks,electrical`` (PARTIAL by its own rule). Not a release.
+
+======  ==========================================================================================================
+Round   Result (the ECO session's own figures; "after" is before the new cells have wires)
+======  ==========================================================================================================
+0       32 cells and nets renamed; the final report extracted the database again
+1       references: clk ``u_rx0/edge_data_q[50]`` 629.2 ps at SS, ``u_rx3/feed_data[2]`` 396.1 ps at FF.
+        Before: setup -12.6 ps, hold -18.6 ps, 1 slew miss. 10 SRAM clock buffers, 539 hold buffers by the mend
+        on short paths; after: setup +5.2 ps, hold +10.0 ps; 1,020 nets routed again, 0 violations
+2       before: setup -6.8 ps (``scan_out[18]``), hold -12.1 ps at FF. Two gates resized for setup, 48 hold
+        buffers; after: setup +7.2 ps, hold +10.0 ps; 98 nets routed again, 0 violations
+======  ==========================================================================================================
+
+Sign-off on the result: ``slack`` met at every corner and mode, setup +7.2 ps at SS and hold +10.0 ps at FF, the only failing item being the pending row ``cloudbank_cs:slack`` that nothing fails under any more; ``clocks`` 16 of 16 and ``electrical`` 13 of 13 PASS. The pending rows for the top's ``slack`` and ``record`` are taken out with this record: the next whole sign-off run shows whether they stay out.
