@@ -168,7 +168,7 @@ The channels between the tiles of a column are 5.364 to 5.412 um wide (routed to
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs: ``cs_tile`` on tile run 2 after its branch-balancing ECO stage, ``cloudbank_cs`` on top run 2 after the two rounds of its ECO stage (setup +10.4 ps at SS, hold +5.4 ps at FF, clock-pin slew 48.8 ps at TT). ``signoff/pending`` lists the top's ``slack`` and ``record`` from the clean build below. Open against the specification, from the project's own checks ("Own sign-off checks"):
+Release 1.0 ("Cloudbank-CS release notes") is release run 3, ``make signoff`` from a clean clone (the build of commit c38b8fe, "Release runs"): SIGNOFF PASS at both levels, ``cs_tile`` with setup +58.4 ps at SS and hold +5.2 ps at FF, ``cloudbank_cs`` with setup +7.2 ps and hold +10.0 ps, port skew 34.5 ps and clock-pin slew 46.0 ps at TT. ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
-* Idle power misses its 15% at both levels: tile 22.0%, top 50.0%. Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
-* The hand-off release is not made. Release run 2, ``make signoff`` from a clean clone (the build of commit 8ce0dda, "Release runs"), signed off ``cs_tile`` (SIGNOFF PASS, and with ``--release``) but not ``cloudbank_cs``: setup -41.6 ps at SS on stream inputs into the receivers (three ``HB1xp67`` wire buffers of the ECO stage, now barred), output setup -5.3 ps on ``scan_out[18]``, hold -6.1 ps at FF on stream inputs into the receivers' edge registers. Both rows are in ``signoff/pending``. The views that ``make views`` writes from such a build carry those misses.
+* Idle power misses its 15% at both levels: tile 22.0%, top 52.3% (release run 3). Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
+* Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

@@ -23,6 +23,9 @@ top        R2     sign-off    +0.7       0         -12.4      0         0      4
 top        R2     ECO 2       +10.4      0         +5.4       0         0      4,119.4 *   Top through routing at 888 ps
 cs_tile    RR2    sign-off    +58.4      0         +5.2       0         0      4,303.4     Release runs
 top        RR2    sign-off    -41.6      see rec.  -6.1       0         0      4,060.2     Release runs
+top        T5     sign-off    +7.2       0         +10.0      0         --     see record  Release runs
+cs_tile    RR3    sign-off    +58.4      0         +5.2       0         0      4,303.4     Release runs
+top        RR3    sign-off    +7.2       0         +10.0      0         0      4,087.3     Release runs
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.
@@ -37,4 +40,4 @@ The top's "ECO 2" row is its whole sign-off run after the two rounds of the ECO 
 
 Trials of the tile's clock root for idle power, at the clock tree and global route stages from tile run 2's placement, are in "Tile idle power: clock root trials"; they are not runs of the design as built.
 
-Whole builds from a clean clone (``make signoff``) and the rehearsal of their fixes are in "Release runs"; rows RR2 are release run 2's whole sign-off runs (the build of commit 8ce0dda).
+Whole builds from a clean clone (``make signoff``) and the rehearsal of their fixes are in "Release runs"; rows RR2 are release run 2's whole sign-off runs (the build of commit 8ce0dda), T5 the trial of the ECO stage of b1daf8c on run 2's routed top (sign-off's slack, clocks and electrical only), and RR3 release run 3's whole sign-off runs (the build of c38b8fe), release 1.0.

@@ -155,3 +155,43 @@ Round   Result (the ECO session's own figures; "after" is before the new cells h
 ======  ==========================================================================================================
 
 Sign-off on the result: ``slack`` met at every corner and mode, setup +7.2 ps at SS and hold +10.0 ps at FF, the only failing item being the pending row ``cloudbank_cs:slack`` that nothing fails under any more; ``clocks`` 16 of 16 and ``electrical`` 13 of 13 PASS. The pending rows for the top's ``slack`` and ``record`` are taken out with this record: the next whole sign-off run shows whether they stay out.
+
+Run 3: commit c38b8fe, release 1.0
+----------------------------------
+
+Command ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone, ``build/`` a link to an empty folder, started at 16:28:54 at commit 3013e06. The clone was fast-forwarded twice, each time before any stage that reads the changed lines: at 18:25, during the top's global placement, to b1daf8c (the top's ECO stage, ``flow/cloudbank_cs.mk``, ``flow/cloudbank_cs/config.mk`` and the ``ECO_SCAN_HOLD`` branch of the func SDC, which only the ECO stage takes); the SDC's file date was then set back to the clone's, since ORFS's make counts the SDC as an input of synthesis and would have built the top again from synthesis on a file whose other stages read it unchanged. At 18:48, during the top's detailed route, to c38b8fe (``signoff/pending`` emptied, and this record). The run is therefore the build of c38b8fe. ``signoff lock`` had no lock to compare in the clone (not applicable).
+
+Wall time: the tile's sign-off verdict after 1 h 58 min, the top's after 5 h 11 min (21:40:25).
+
+=====================  ========================================================================================
+Step                   Result
+=====================  ========================================================================================
+``make tile``          complete; its ECO rounds read as in release run 2 (round 1: setup +53.0 ps, hold -0.8 ps
+                       before; round 2: +58.4 ps, -12.9 ps before)
+sign-off ``cs_tile``   **SIGNOFF PASS**, 27 checks passed, 7 not applicable (lock, frozen, macros, antenna,
+                       rebuilt, levels, faults). Setup +58.4 ps at SS, hold +5.2 ps at FF, port skew 25.6 ps,
+                       clock-pin slew 24.8 ps, 2.14 mW, IR drop 0.30%, cell area 4,303.4 um2
+``make top``           complete. Its ``5_route.odb`` is byte for byte the one of release run 2 (MD5
+                       96a25e437e62). ECO stage: round 0 renamed 32 cells and nets; rounds 1 and 2 read and
+                       repaired as trial 5 above, to the figure (round 1: before -12.6 ps / -18.6 ps, 539 hold
+                       buffers by the mend, 1,020 nets routed again; round 2: before -6.8 ps / -12.1 ps, two
+                       gates resized and 48 hold buffers, 98 nets routed again)
+sign-off top           **SIGNOFF PASS**, 29 checks passed, 5 not applicable (lock, frozen, antenna, rebuilt,
+                       faults). Setup +7.2 ps at SS, hold +10.0 ps at FF, met at every corner and mode (36 of
+                       36 slack items); port skew 34.5 ps, clock-pin slew 46.0 ps; 106.8 mW with the SRAMs'
+                       101.1 mW (estimate); IR drop 1.19%; DRC 0 and LVS PASS; 26,613 cells tiles apart, cell
+                       area 4,087.3 um2; record 23 of 23 items within 2% of ``runs/signoff.csv``
+``make release-tile``  **SIGNOFF PASS** (``--release``), 15 min 34 s at 5 jobs, beside the top's detailed route
+``make release-top``   **SIGNOFF PASS** (``--release``), 29 checks passed, 67 min 41 s at 5 jobs, started beside
+                       the top's whole sign-off run
+own checks             ``check-scan-tile`` and ``check-scan-top`` PASS (92 chains, 34,515 flops, 75 to 422);
+                       ``check-four-state`` PASS at both levels; ``check-utilization``, ``check-slvt`` (tile
+                       0.09%, top 0.00%, with its tiles 0.08%), ``check-channels`` (5.364 to 5.412 um) and
+                       ``check-bitslice-final`` (3,522 of 3,522 registers and 21 gates on their slots) PASS;
+                       ``check-clock-slew`` not applicable (neither SDC sets a clock-path limit); 
+                       ``check-power-tile`` FAIL 22.0%, ``check-power-top`` FAIL 52.3% idle against 15%;
+                       ``check-flat-timing`` PASS in all four sessions (func SS setup +7.2 ps and hold +19.7 ps,
+                       func FF hold +10.0 ps, shift SS hold +19.7 ps, shift FF hold +10.0 ps); ``check-scan-func``
+                       PASS (80 ports reach only the SI pins of 80 scan flops). ``make signoff`` exited 2, on
+                       the two idle-power checks alone
+=====================  ========================================================================================

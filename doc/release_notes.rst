@@ -1,0 +1,56 @@
+Cloudbank-CS release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit c38b8fe, made by release run 3 ("Release runs"): ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, then ``make release-tile`` and ``make release-top``. The clone started at commit 3013e06 and was fast-forwarded twice while the top was being built, each time before any stage that reads the changed lines: to b1daf8c during the top's global placement (the top's ECO stage, its flow settings, and a branch of the func SDC that only the ECO stage takes; the SDC's file date was set back to the clone's so that make would not rebuild the synthesis, whose result does not depend on that branch), and to c38b8fe during its detailed route (the pending list and a record). The tile's and the top's routed databases are identical to those of release run 2, which was built from 8ce0dda with the same flow up to routing. Later commits change only documents and records.
+
+Verdicts
+--------
+
+=================  ==========================================  ===========================================
+Level              ``signoff run``                             ``signoff run --release``
+=================  ==========================================  ===========================================
+``cs_tile``        SIGNOFF PASS, 27 checks passed, 7 not       SIGNOFF PASS
+                   applicable
+``cloudbank_cs``   SIGNOFF PASS, 29 checks passed, 5 not       SIGNOFF PASS
+                   applicable
+=================  ==========================================  ===========================================
+
+The checks that are not applicable, each with the sign-off command's reason: ``lock`` (the clone has no lock to compare; ``signoff lock`` passes in the project's own checkout), ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no rebuilt view is listed), ``faults`` (no fault is listed), and at the tile ``macros`` (no macro) and ``levels`` (no hardened block inside it).
+
+Main figures (sign-off's whole runs of release run 3):
+
+=====================================  ======================  ======================
+Figure                                 ``cs_tile``             ``cloudbank_cs``
+=====================================  ======================  ======================
+setup slack at SS                      +58.4 ps                +7.2 ps
+hold slack at FF                       +5.2 ps                 +10.0 ps
+port registers from the mean arrival   25.6 ps (at most 44.4)  34.5 ps (at most 44.4)
+clock-pin slew at TT                   24.8 ps                 46.0 ps
+power (sign-off's workload)            2.14 mW                 106.8 mW, of which the
+                                                               SRAMs 101.1 mW
+                                                               (estimate)
+static IR drop                         0.30%                   1.19%
+die area                               7,611.5 um2             104,999 um2
+placed cells                           32,269                  26,613 (tiles apart)
+=====================================  ======================  ======================
+
+What is signed off
+------------------
+
+Both levels, against every limit of the specification that the sign-off command judges: function (benches, coverage, mutants, gate-level simulation, equivalence), timing at SS, TT and FF in the func and shift modes, clocks, electrical rules, power and IR drop, DRC, LVS, routing, the floorplan and macros, and the record of figures. The top is timed with the tile's hand-off Liberty views, not flat; the project's own flat-timing check reads both levels' netlists and extraction together and in release run 3 passed in all four sessions, func and shift at SS and FF (setup +7.2 ps at SS, hold +10.0 ps at FF); the func-mode scan proof (``check-scan-func``) passed as well.
+
+Open items
+----------
+
+``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
+
+* Idle power is above 15% of full load at both levels: tile 22.0%, top 52.3% (``check-power-tile``, ``check-power-top`` of release run 3). The tile's idle power is mostly its ungated clock ahead of the gates and the delay buffers on the enable registers' branch; the top's is its clock trunk, taps and the trees of the gate roots, and link data toggling into the receivers while TVALID is low. A hand-built tile clock root that met the limit at global route in a trial (12.4%) is in the flow but not the default, since the tile's views and the top's tree change with it. Causes and figures: README, "What is open".
+* Every figure that involves the twelve SRAMs rests on their typical-only timing and power views and is an estimate.
+
+What an integrator receives
+---------------------------
+
+``make views`` on this commit writes the hand-off views of both levels into ``build/views``: GDS (the tiles' merged into the top's), abstract LEF, Liberty models at SS, TT and FF, netlists with and without supply pins, SPEF at each corner, and the delivered SDC of each mode; nothing generated is committed. "Cloudbank-CS integration notes" give the ports and budgets, clocks, resets, scan, supplies and outlines.
