@@ -71,8 +71,10 @@ TILE_DELAY_BUFFER_DERATE ?= 0
 # The root net's own tree (tree), or one buffer for the gates and one for the
 # enable registers with delay cells ahead of the latter (hand, cts_pre.tcl).
 # hand brought idle power from 22.1% to 12.4% at global route in a trial
-# ("Tile idle power: clock root trials"), for about 30 ps of setup.
-export TILE_CLOCK_ROOT ?= tree
+# ("Tile idle power: clock root trials"), for about 30 ps of setup; with tree
+# the tile's routed idle power was 22.0% of full load in release run 3,
+# against the specification's 15%. hand is the default from release run 4.
+export TILE_CLOCK_ROOT ?= hand
 export TILE_GATE_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
 export TILE_REGISTER_ROOT_CELL ?= BUFx8_ASAP7_75t_L
 export TILE_REGISTER_DELAY_CELL ?= BUFx2_ASAP7_75t_L
