@@ -40,4 +40,6 @@ The top's "ECO 2" row is its whole sign-off run after the two rounds of the ECO 
 
 Trials of the tile's clock root for idle power, at the clock tree and global route stages from tile run 2's placement, are in "Tile idle power: clock root trials"; they are not runs of the design as built.
 
+Trials of the top's clock distribution for idle power, at the clock tree and global route stages from release run 3's placed top, are in "Top idle power: clock trials" (options ``TOP_GATE_CLUSTER`` and ``TOP_INPUT_BRANCHES_ON_TAP``, off in the design as built); they are not runs of the design as built.
+
 Whole builds from a clean clone (``make signoff``) and the rehearsal of their fixes are in "Release runs"; rows RR2 are release run 2's whole sign-off runs (the build of commit 8ce0dda), T5 the trial of the ECO stage of b1daf8c on run 2's routed top (sign-off's slack, clocks and electrical only), and RR3 release run 3's whole sign-off runs (the build of c38b8fe), release 1.0.

@@ -103,6 +103,30 @@ check-power-top: $(POWER_OUT)/load.vcd $(POWER_OUT)/idle.vcd $(POWER_TOP_ODB) $(
 		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/power.tcl \
 		> $(POWER_OUT)/top.rpt 2>&1; status=$$?; grep -v -e STA-1212 -e '^  [A-Za-z0-9]*_ASAP7_75t_[RLS]*$$' $(POWER_OUT)/top.rpt; exit $$status
 
+# TRIALS AT GLOBAL ROUTE
+# A clock trial judged before detailed routing: the top's global-routed
+# database is exported (export_global_route.tcl) and read by the same check
+# as the routed one. POWER_GRT_DB is the trial's 5_1_grt.odb; POWER_GRT_OUT
+# its own folder. The tile's views and netlist are those of POWER_VIEW_DIR
+# and POWER_TILE_NETLIST.
+POWER_GRT_DB ?= $(POWER_TOP_RESULTS)/5_1_grt.odb
+POWER_GRT_OUT ?= build/checks/power_grt
+POWER_GRT_LIBS = $(foreach vt,R L,$(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+	$(POWER_MACRO_LIBS) $(POWER_VIEW_DIR)/cs_tile_SS.lib
+
+.PHONY: check-power-top-grt
+check-power-top-grt: $(POWER_GRT_DB)
+	mkdir -p $(POWER_GRT_OUT)
+	EXPORT_LIBS='$(POWER_GRT_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXPORT_DB=$(POWER_GRT_DB) \
+		EXPORT_ODB=$(POWER_GRT_OUT)/top_grt.odb EXPORT_V=$(POWER_GRT_OUT)/top_grt.v EXPORT_SDC=$(POWER_TOP_SDC) \
+		EXPORT_SPEF=$(POWER_GRT_OUT)/top_grt.spef LAYER_PARASITICS_FILE=flow/scripts/asap7_rc.tcl \
+		$(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit flow/checks/power/export_global_route.tcl \
+		> $(POWER_GRT_OUT)/export.log 2>&1 || { tail -5 $(POWER_GRT_OUT)/export.log; exit 1; }
+	grep -q '^export: SPEF from the global-route estimate' $(POWER_GRT_OUT)/export.log
+	$(MAKE) --no-print-directory check-power-top POWER_OUT=$(POWER_GRT_OUT)/power \
+		POWER_TOP_NETLIST=$(POWER_GRT_OUT)/top_grt.v POWER_TOP_ODB=$(POWER_GRT_OUT)/top_grt.odb \
+		POWER_TOP_SPEF=$(POWER_GRT_OUT)/top_grt.spef
+
 # FIGURES
 # Both levels at TT and SS. A report keeps the session's exit status, so a
 # missed idle limit still gives figures, and the generator fails on a report

@@ -118,6 +118,38 @@ namespace eval clock_trunk {
     set north_y [expr {[$core yMax] - [dbu 6.0]}]
     lappend taps [list north $north_y]
 
+    # INPUT BRANCHES: gated branches whose registers mostly capture an input
+    # port (TOP_INPUT_BRANCHES_ON_TAP). Their gates take the tap itself, as
+    # the large gates do, so that no gate-root tree makes them late.
+    set input_registers {}
+    if {$::env(TOP_INPUT_BRANCHES_ON_TAP)} {
+      # from each signal input through buffers to the D pins that it reaches
+      set queue {}
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+          lappend queue [$bterm getNet]
+        }
+      }
+      while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          set load_master [[$load_inst getMaster] getName]
+          if {[regexp {^(BUF|HB)} $load_master]} {
+            set out [$load_inst findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+              lappend queue [$out getNet]
+            }
+          } elseif {[[$load getMTerm] getName] eq "D"} {
+            dict set input_registers [$load_inst getName] 1
+          }
+        }
+      }
+      utl::report "Clock trunk: [dict size $input_registers] registers capture an input port"
+    }
+
     # SINKS by part of the spine, nearest tap in height
     set sinks {}
     foreach iterm [$root getITerms] {
@@ -142,6 +174,21 @@ namespace eval clock_trunk {
         # than the others, and no delay below a gate can make one earlier.
         set gated [[$inst findITerm GCLK] getNet]
         set kind [expr {$gated ne "NULL" && [llength [$gated getITerms]] > 100 ? "large_gates" : "gates"}]
+        if {$kind eq "gates" && $gated ne "NULL" && [dict size $input_registers]} {
+          set capturing 0
+          set loads 0
+          foreach load [$gated getITerms] {
+            if {[$load isOutputSignal]} continue
+            incr loads
+            if {[dict exists $input_registers [[$load getInst] getName]]} {
+              incr capturing
+            }
+          }
+          if {$loads > 0 && 2 * $capturing >= $loads} {
+            set kind large_gates
+            utl::report "Clock trunk: [$inst getName] on its tap, $capturing of $loads registers capture an input port"
+          }
+        }
       }
       dict lappend sinks $best,$kind $iterm
     }
@@ -210,6 +257,8 @@ namespace eval clock_trunk {
     # REGION ROOTS AND GATE ROOTS
     set clock_nets {}
     set moved 0
+    set clustered 0
+    set ::clustered_gates {}
     foreach tap $taps {
       lassign $tap name y
       set trunk [dict get $tap_nets $name]
@@ -237,6 +286,16 @@ namespace eval clock_trunk {
           $iterm disconnect
           $iterm connect $net
           incr moved
+          # GATE CLUSTER: each gate goes beside its gate root, so that the
+          # net that runs in every idle cycle is short; the legalizer spreads
+          # them to the nearest free sites below.
+          if {$::env(TOP_GATE_CLUSTER)} {
+            set gate [$iterm getInst]
+            $gate setLocation [expr {$spine_x - [[$gate getMaster] getWidth] / 2}] $y
+            $gate setPlacementStatus PLACED
+            lappend ::clustered_gates $gate
+            incr clustered
+          }
         }
         lappend clock_nets clk_gates_$name
       }
@@ -246,6 +305,16 @@ namespace eval clock_trunk {
         [expr {[dict exists $sinks $name,gates] ? [llength [dict get $sinks $name,gates]] : 0}] \
         [expr {[dict exists $sinks $name,large_gates] ? [llength [dict get $sinks $name,large_gates]] : 0}] \
         [llength [lindex $tap 2]]]
+    }
+    if {$clustered} {
+      detailed_placement
+      check_placement
+      # The tree builder moves a gate toward the registers of its branch
+      # unless the gate is fixed; cts_post.tcl frees them again.
+      foreach gate $::clustered_gates {
+        $gate setPlacementStatus FIRM
+      }
+      utl::report "Clock trunk: $clustered gates placed beside their gate roots"
     }
     set left [expr {[llength [$root getITerms]] - 1}]
     utl::report "Clock trunk: $moved sinks moved to region and gate roots, $left other pins left on [$root getName]"

@@ -97,6 +97,14 @@ export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_MAX = 24
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+# Idle-power options of the clock trunk (clock_trunk.tcl), both off: each
+# gate beside its gate root (TOP_GATE_CLUSTER), and the gates of branches
+# that capture input ports on their tap (TOP_INPUT_BRANCHES_ON_TAP). At
+# global route on release run 3's placement they took the top's idle power
+# from 51.1% to 50.2% and 50.4%, against 15% ("Top idle power: clock
+# trials"); the second cost 16 ps of setup.
+export TOP_GATE_CLUSTER ?= 0
+export TOP_INPUT_BRANCHES_ON_TAP ?= 0
 # Hold misses that repair leaves where a short and a long path share an
 # endpoint (mend_hold.tcl), in the ECO stage on the routed top
 export MEND_HOLD_TCL = flow/scripts/mend_hold.tcl

@@ -63,6 +63,13 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+# Gates that clock_trunk.tcl fixed beside their gate roots are free again.
+if {[info exists ::clustered_gates]} {
+  foreach gate $::clustered_gates {
+    $gate setPlacementStatus PLACED
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port budgets from the registers' mean clock arrival, which
 # exists only once the tree is built; the flow unset SDC_FILE by now.
