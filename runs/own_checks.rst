@@ -30,6 +30,7 @@ Target                      Bad input                                           
 ``check-bitslice-final``    the clock gates' 21 slots removed                             group ``clock_gate`` no slots found; FAIL
 ``check-power-tile``        an empty idle VCD (breakdown)                                 0.0% of the pins annotated; FAIL
 ``check-flat-timing``       an SDC copy without ``source .../sdc.tcl`` (port reference)   ``does not source sdc.tcl``; FAIL
+``check-power-top-grt``     release run 3's placed top (no global routes)                 ``no global routes``; FAIL
 ==========================  ============================================================  =============================================================
 
 Notes on what each reads and leaves out:
