@@ -256,21 +256,33 @@ own-checks: $(OWN_CHECKS)
 # The sign-off command's release bars at each level, after 'make signoff',
 # each run in a folder of its own (a run empties its folder). Nothing may be
 # open: a pending row fails it. Both levels run whatever the other's
-# verdict, side by side. RELEASE_FLAGS=--record also writes the runs' figures
-# to runs/signoff.csv, for when the design's figures have moved more than the
-# record check allows since they were last recorded; the levels then run one
-# after the other, since both write that file.
+# verdict, side by side.
 RELEASE_OUT = build/signoff_release
 RELEASE_FLAGS ?=
 .PHONY: release release-tile release-top
 release:
-	$(MAKE) --no-print-directory -k $(if $(RELEASE_FLAGS),,-j2) release-tile release-top
+	$(MAKE) --no-print-directory -k -j2 release-tile release-top
 
 release-tile:
 	$(SIGNOFF) run signoff/cs_tile.toml --release $(RELEASE_FLAGS) --out $(RELEASE_OUT)/cs_tile -j $(SIGNOFF_JOBS)
 
 release-top:
 	$(SIGNOFF) run signoff/cloudbank_cs.toml --release $(RELEASE_FLAGS) --out $(RELEASE_OUT)/cloudbank_cs -j $(SIGNOFF_JOBS)
+
+# RECORD
+# When a change of the design has moved its figures further than the record
+# check allows since they were last recorded, a whole sign-off run with
+# --record writes them to runs/signoff.csv. The sign-off command takes
+# --record only in a run of its own ("CI and releases compare figures with
+# the record"), so a release reads the figures that such a run wrote.
+# record-tile and record-top write the same file: run them one at a time.
+RECORD_OUT = build/signoff_record
+.PHONY: record-tile record-top
+record-tile:
+	$(SIGNOFF) run signoff/cs_tile.toml --record --out $(RECORD_OUT)/cs_tile -j $(SIGNOFF_JOBS)
+
+record-top:
+	$(SIGNOFF) run signoff/cloudbank_cs.toml --record --out $(RECORD_OUT)/cloudbank_cs -j $(SIGNOFF_JOBS)
 
 own-checks-beside: $(OWN_CHECKS_BESIDE)
 

@@ -86,7 +86,7 @@ make tile-clocks top-clocks   # clock latency of every branch at SS, TT and FF
 make ci                   # the test command
 ```
 
-`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 3 used 8, 9 and 8: the tile's sign-off verdict came after 1 h 58 min, the top's after 5 h 11 min ("Release runs"). `make release` runs both levels side by side; `make release RELEASE_FLAGS=--record` runs them one after the other and writes their figures to `runs/signoff.csv`.
+`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 3 used 8, 9 and 8: the tile's sign-off verdict came after 1 h 58 min, the top's after 5 h 11 min ("Release runs"). `make release` runs both levels side by side. When a change of the design moves its figures beyond what the record check allows, `make record-tile` and `make record-top` (one at a time) write them to `runs/signoff.csv` in whole sign-off runs of their own; the sign-off command refuses `--record` together with `--release`.
 
 `make views` writes the hand-off views of each level to build/views/cs_tile and build/views/cloudbank_cs from its final database: the GDS (the top's includes the tile layout), an abstract LEF, Liberty timing models at SS, TT and FF, the final netlist and one with supply pins for LVS, SPEF at each corner, and the functional, shift and flow SDC. Each timing model is written in its own OpenROAD session with only that corner's cell libraries and the clocks loaded, so that each corner keeps its own clock-to-output. ASAP7 has a single extraction rule set, so the three SPEF files come from the same extraction. The top's models use the typical fakeram Liberty at every corner, so figures through the SRAMs are estimates. `make top-tile-abstract` writes early views of a placed tile into the same folder, for CI.
 
