@@ -195,3 +195,25 @@ own checks             ``check-scan-tile`` and ``check-scan-top`` PASS (92 chain
                        PASS (80 ports reach only the SI pins of 80 scan flops). ``make signoff`` exited 2, on
                        the two idle-power checks alone
 =====================  ========================================================================================
+
+Run 4: commit 80d767f, the tile's clock root by hand
+----------------------------------------------------
+
+The build of the tile's new default clock root (``TILE_CLOCK_ROOT = hand``, "Tile idle power: clock root trials"): one ``BUFx12f`` for the 21 gate clock pins beside the clock pin and one ``BUFx8`` for the 26 enable registers, with delay cells ahead of the latter, in place of the builder's tree. Command ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone, ``build/`` a link to an empty folder, started at 22:45:21 at commit bc79c2d (the default changed). The clone was fast-forwarded once, at 00:52:13, during the tile's second ECO round and before any stage of the top had run, to 80d767f: the top's clock-trunk options, off by default, their global-route power export, and records ("Top idle power: clock trials"). The run is therefore the build of 80d767f; later commits change only the Makefile's record and release targets and documents. The top's trials and the CI run of 80d767f ran beside it, so its wall times are longer than run 3's. ``signoff lock`` had no lock to compare in the clone (not applicable).
+
+=====================  ========================================================================================
+Step                   Result
+=====================  ========================================================================================
+``make tile``          complete. Clock tree stage: "Clock root by hand: 21 gate pins, 26 other pins"; the
+                       enable registers' branch 213.4 ps against the mean 215.8 ps at SS after 9 delay cells
+                       (``BUFx2``). ECO rounds: round 1 before setup +12.7 ps, hold +0.8 ps; round 2 before
+                       +19.5 ps, -15.2 ps
+sign-off ``cs_tile``   **SIGNOFF FAIL** on ``record`` alone, 26 checks passed: the figures moved with the design,
+                       ``power_mw`` 1.998 against the recorded 2.140 (within 0.043) and ``setup_slack_ns``
+                       0.0195 against 0.0603 (within 0.0178). Verdict at 01:21:45, 2 h 36 min after the start
+record run ``cs_tile`` ``signoff run signoff/cs_tile.toml --record`` in a folder of its own (22 min 34 s at 5 jobs;
+                       the command that ``make record-tile`` now runs): **SIGNOFF PASS**, 26 checks passed, record
+                       written to ``runs/signoff.csv``. Setup +19.5 ps at SS (``u_ctrl/shift[0]`` into
+                       ``u_dist_array/g_ghost[8].g_cand[13].dist_q[1]``, the path that trial A3 named), hold
+                       +8.4 ps at FF, port skew 17.8 ps, clock-pin slew 29.4 ps, 2.00 mW, IR drop 0.33%, cell
+                       area 4,297.5 um2, 32,239 cells placed, utilization 59.9%
