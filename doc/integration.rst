@@ -171,4 +171,5 @@ Open items
 Release 1.0 ("Cloudbank-CS release notes") is release run 3, ``make signoff`` from a clean clone (the build of commit c38b8fe, "Release runs"): SIGNOFF PASS at both levels, ``cs_tile`` with setup +58.4 ps at SS and hold +5.2 ps at FF, ``cloudbank_cs`` with setup +7.2 ps and hold +10.0 ps, port skew 34.5 ps and clock-pin slew 46.0 ps at TT. ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
 * Idle power misses its 15% at both levels: tile 22.0%, top 52.3% (release run 3). Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
+* A tile with a hand-built clock root (``TILE_CLOCK_ROOT=hand``, not the default) meets the idle limit at 12.4% and signs off (release run 4: setup +19.5 ps at SS, hold +8.4 ps at FF), but changes the tile's views: the SS view's clock insertion runs from 169.0 to 236.3 ps (midpoint 202.7 ps), against 188.5 to 253.2 ps (220.9 ps) in release 1.0's, as the top's clock-tree stage read them. A top built against it was not yet judged. At the top, two changes of the clock trunk tried at global route moved idle power by about one point ("Top idle power: clock trials"); the trunk, the region trees for the ungated registers and SRAM clock pins and the link inputs' buffers alone are about 27% of the top's load at this RTL.
 * Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

@@ -8,9 +8,9 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 ## Status
 
-**Release 1.0: both levels signed off from a clean checkout.** Release run 3 (`make signoff` from a clean clone, the build of commit c38b8fe, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (29 checks), and `signoff run --release` passed at both levels; `signoff/pending` is empty. The release is stated in "Cloudbank-CS release notes". Open against the specification: the project's own idle-power check fails at both levels (tile 22.0%, top 52.3% against 15%), see "What is open".
+**Release 1.0: both levels signed off from a clean checkout.** Release run 3 (`make signoff` from a clean clone, the build of commit c38b8fe, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (29 checks), and `signoff run --release` passed at both levels; `signoff/pending` is empty. The release is stated in "Cloudbank-CS release notes". Open against the specification: the project's own idle-power check fails at both levels (tile 22.0%, top 52.3% against 15%), see "What is open". The design at the head of the repository is the release's: later commits add options that are off by default (the tile's hand-built clock root, which release run 4 built and signed off at the tile, and two options of the top's clock trunk), a global-route power export for trials, record targets, and records.
 
-Figures in the table come from release run 3 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/NAME/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 4347480 (24.0 min); of the later code changes, which touch only the top's ECO stage and a branch of the func SDC that only that stage takes, `make ci-top-early` (the part of the test command that reads them) passed from a clean clone with an empty HOME at c38b8fe.
+Figures in the table come from release run 3 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/NAME/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 80d767f (26.8 min, beside release run 4)@@CI@@.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures in the table come from release run 3 unless a row names another run: the
 | Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.364 to 5.412 um | release run 3, `make check-channels` |
 | Bit-slice registers | within two rows and 1 um after routing | all 3,522 and the 21 gates on their slots | `make check-bitslice-final`, runs/cs_tile_route.rst |
 | Scan chains | at most 500 flops | tile 10 of 369 to 373; top 92 chains of 75 to 422 (12 of its own and the 80 tile chains) | release run 3, `check-scan-tile`, `check-scan-top` |
-| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW at TT); top 52.3% (2.988 of 5.708 mW; ratio 0.5235, which the power figures round to 52.4%) | release run 3, `check-power-tile`, `check-power-top`; figures in runs/power_figures.rst |
+| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW at TT); top 52.3% (2.988 of 5.708 mW; ratio 0.5235, which the power figures round to 52.4%). With `TILE_CLOCK_ROOT=hand` (not the default) the routed tile meets it: 12.4% (0.141 of 1.140 mW) | release run 3, `check-power-tile`, `check-power-top`, figures in runs/power_figures.rst; the hand-rooted tile: release run 4, `check-power-tile` |
 | Static IR drop | 1.5% per level | tile 0.30% (2.1 mV); top 1.19% (8.4 mV), with each tile loaded with its own run's 2.14 mW | release run 3, sign-off `ir` |
 | DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | release run 3, sign-off `drc`, `lvs`, `routing` |
 
@@ -46,7 +46,9 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- Idle power misses 15% at both levels (own checks `check-power-tile`, `check-power-top`; release run 3: tile 22.0%, top 52.3%). The tile's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin, 0.131 mW at TT in tile run 2), nine delay buffers on the enable registers' branch (0.070 mW) and the 26 ungated enable registers (0.037 mW). A trial of a hand-built root (one `BUFx12f` for the gates, one `BUFx8` and nine `BUFx2` delay cells for the enable registers) brought the tile to 12.4% at global route for 30 ps of setup ("Tile idle power: clock root trials"); it is in the flow as `TILE_CLOCK_ROOT=hand` but not the default, since the tile's views and the top's tree would change with it and the release was built without it. The top's idle power is its trunk, taps and the trees of the gate roots (1.419 mW with the SRAM clock buffers in top run 2) and the link data toggling into the receivers while TVALID is low (0.800 mW of other logic); no fix has been tried there.
+- Idle power misses 15% at both levels in the release (own checks `check-power-tile`, `check-power-top`; release run 3: tile 22.0%, top 52.3%).
+  - Tile: the release's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin) and nine delay buffers on the enable registers' branch. A hand-built root (`TILE_CLOCK_ROOT=hand`: one `BUFx12f` for the gates, one `BUFx8` and `BUFx2` delay cells for the enable registers) was built from a clean clone in release run 4: the routed tile passes the idle check at 12.4% (0.141 of 1.140 mW at TT) and signs off (`--record` and `--release`: SIGNOFF PASS; setup +19.5 ps at SS, hold +8.4 ps at FF). The top against that tile's views had not been judged when this session landed (run 4 was in the top's detailed route), so `tree` stays the default and the release is unchanged ("Release runs", run 4; "Tile idle power: clock root trials").
+  - Top: two changes of the clock trunk were tried at global route ("Top idle power: clock trials"): gates placed beside their gate roots (`TOP_GATE_CLUSTER`, 51.1% to 50.2%) and the receivers' edge gates on their tap (`TOP_INPUT_BRANCHES_ON_TAP`, 50.4%, 16 ps of setup). Both are options, off. The top's idle power is the trunk, taps and tile buffers, the region trees that clock 170 ungated registers and the twelve SRAM clock pins, and the link inputs' port and hold buffers, toggled by the bench's junk data while TVALID is low; these alone come to about 27% of the top's load, so 15% at the top needs the SRAM clocks, the control registers or the link inputs gated in the RTL. The link inputs' hold buffers come from gated branches balanced at SS that end up to 73 ps late at FF; balancing at FF as well is not tried.
 - The top's clock trunk nets are named like their driving cells, which the SPEF reader misreads; the top's ECO stage mends the names in a round of its own before it repairs anything ("Release runs", trial 5). The clock trunk script itself still gives them those names.
 - The tile's ECO stage still reads the SDC before the parasitics, as the top's did before release 1.0; its sign-off passes, and it was left as it is so that the tile of the release is the tile that was signed off in release run 2.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
