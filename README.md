@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 **Release 1.0: both levels signed off from a clean checkout.** Release run 3 (`make signoff` from a clean clone, the build of commit c38b8fe, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (29 checks), and `signoff run --release` passed at both levels; `signoff/pending` is empty. The release is stated in "Cloudbank-CS release notes". Open against the specification: the project's own idle-power check fails at both levels (tile 22.0%, top 52.3% against 15%), see "What is open". The design at the head of the repository is the release's: later commits add options that are off by default (the tile's hand-built clock root, which release run 4 built and signed off at the tile, and two options of the top's clock trunk), a global-route power export for trials, record targets, and records.
 
-Figures in the table come from release run 3 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/NAME/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 80d767f (26.8 min, beside release run 4)@@CI@@.
+Figures in the table come from release run 3 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/NAME/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 763e5ce (24.6 min, beside release run 4's top), the last code change; later commits are documents and records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
