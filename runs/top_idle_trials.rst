@@ -59,4 +59,4 @@ Reading
 * A cut the clock root by 0.19 mW: the gate-root nets became short (the 64 south gates within 10 um of their root), but the builder still made a three-level tree of ``BUFx12f`` for them, whose internal power stays. The link inputs' toggling power rose by 0.12 mW, so the ratio moved by less than a point.
 * B brought the edge registers to the balance target at SS (604.3 to 615.4 ps against 605.2 ps), but with seven or eight ``BUFx4`` delay cells below each edge gate, which are about 15 ps each at FF against about 26 ps at SS. At FF the edge registers then sat 73 ps after the reference register (420.9 against 348.0 ps), so the hold buffers on the link inputs stayed (five a bit) and the idle figure did not fall. Its tree stage's hold repair stopped after 3 buffers (RSZ-0064) with hold at -36.9 ps at FF, on ``u_obuf3``'s SRAM clock pin at the end of a region leaf, and global route's repair brought it to +6.5 ps. Its setup at global route was 16 ps worse, on ``u_event_ctrl/median_start`` into the median unit. The gates on the tap also leave the edge gates' enable, ``s_axisN_tvalid``, with 2.4 ps of setup at the tree stage.
 * Neither option reaches the limit, and none can at this RTL: with every clock gate and its root tree removed from the idle figure, the trunk, taps and tile buffers (about 0.35 mW), the region trees that clock the spine's 170 ungated registers and the twelve SRAM clock pins (300 fF together, about 0.5 mW with their buffers), those registers (0.17 mW), the tap balancing (0.2 mW) and the link inputs' port buffers (0.3 mW) come to about 1.5 mW, 27% of the top's 5.6 mW load. Below that the SRAMs' clocks, the ungated control registers or the link inputs must be gated, which is an RTL change.
-* What would cut the link inputs' hold buffers: balancing the gated branches at FF as well as at SS, or setting the input branches' target early enough that they are not late at FF. Not tried.
+* What would cut the link inputs' hold buffers: balancing the gated branches at FF as well as at SS, with delay that scales between the corners as the reference register's branch does. An earlier target at SS alone would not serve: taking the 73 ps out at FF with ``BUFx4`` cells (about 15 ps each at FF, 26 ps at SS) would put the edge registers about 130 ps before the mean arrival at SS, where sign-off's port-skew limit is 44.4 ps. Not tried.
