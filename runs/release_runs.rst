@@ -211,9 +211,27 @@ Step                   Result
 sign-off ``cs_tile``   **SIGNOFF FAIL** on ``record`` alone, 26 checks passed: the figures moved with the design,
                        ``power_mw`` 1.998 against the recorded 2.140 (within 0.043) and ``setup_slack_ns``
                        0.0195 against 0.0603 (within 0.0178). Verdict at 01:21:45, 2 h 36 min after the start
-record run ``cs_tile`` ``signoff run signoff/cs_tile.toml --record`` in a folder of its own (22 min 34 s at 5 jobs;
+record ``cs_tile``     ``signoff run signoff/cs_tile.toml --record`` in a folder of its own (22 min 34 s at 5 jobs;
                        the command that ``make record-tile`` now runs): **SIGNOFF PASS**, 26 checks passed, record
                        written to ``runs/signoff.csv``. Setup +19.5 ps at SS (``u_ctrl/shift[0]`` into
                        ``u_dist_array/g_ghost[8].g_cand[13].dist_q[1]``, the path that trial A3 named), hold
                        +8.4 ps at FF, port skew 17.8 ps, clock-pin slew 29.4 ps, 2.00 mW, IR drop 0.33%, cell
                        area 4,297.5 um2, 32,239 cells placed, utilization 59.9%
+``make release-tile``  **SIGNOFF PASS** (``--release``), 27 checks passed, against the record just written; 22 min
+                       50 s at 5 jobs, beside the top's detailed route
+``check-power-tile``   **PASS**, 12.4% (0.141 of 1.140 mW at TT), run by hand before the top was built: the
+                       workload on this tile's netlist inside release run 3's top netlist (the same RTL, so the
+                       same activity at the tile's pins); release run 3's tile read 22.0%
+``make top``           against the new tile views (``Clock trunk: tile pins 359.4 ps, tile insertion 202.7 ps
+                       (169.0 to 236.3) from cs_tile_SS.lib, target 562.1 ps``; release run 3: 408.7, 220.9 and
+                       629.5 ps). Tree stage: the hold repair stopped after 54 buffers (RSZ-0064) at -67.8 ps at
+                       FF, on ``u_obuf3``'s SRAM clock pin at the end of a region leaf (199.5 ps of slew there),
+                       as in top trial B; global route's repair added 405 and read setup +2.3 ps at SS and hold
+                       +10.0 ps at FF. Detailed route: 0 violations, 458,193 um. ECO round 0 renamed 32 cells and
+                       nets; round 1 read setup -56.0 ps and hold -20.0 ps before (11 SRAM clock buffers, the
+                       row 3 SRAMs' clock pins at 218.6 ps) and +6.4 ps / +10.0 ps after its repair, before its
+                       wires were routed and extracted. @@TOPSTATE@@
+sign-off top           not run: the session landed first. The tile's default clock root stays ``tree``
+=====================  ========================================================================================
+
+Wall time: the tile's sign-off verdict at 01:21:45 (2 h 36 min); the top's detailed route ended at 03:14 (4 h 29 min), about 45 minutes behind run 3, with two top trials and a CI run beside it.
