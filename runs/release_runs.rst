@@ -230,7 +230,9 @@ record ``cs_tile``     ``signoff run signoff/cs_tile.toml --record`` in a folder
                        +10.0 ps at FF. Detailed route: 0 violations, 458,193 um. ECO round 0 renamed 32 cells and
                        nets; round 1 read setup -56.0 ps and hold -20.0 ps before (11 SRAM clock buffers, the
                        row 3 SRAMs' clock pins at 218.6 ps) and +6.4 ps / +10.0 ps after its repair, before its
-                       wires were routed and extracted. @@TOPSTATE@@
+                       wires were routed and extracted. Round 2, on round 1's
+                       extraction: setup -0.0 ps and hold +0.8 ps before, +11.0 ps and +10.0 ps after its repair
+                       (unextracted); its detailed route was running when the session landed at 04:16
 sign-off top           not run: the session landed first. The tile's default clock root stays ``tree``
 =====================  ========================================================================================
 

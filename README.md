@@ -47,7 +47,7 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 ## What is open
 
 - Idle power misses 15% at both levels in the release (own checks `check-power-tile`, `check-power-top`; release run 3: tile 22.0%, top 52.3%).
-  - Tile: the release's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin) and nine delay buffers on the enable registers' branch. A hand-built root (`TILE_CLOCK_ROOT=hand`: one `BUFx12f` for the gates, one `BUFx8` and `BUFx2` delay cells for the enable registers) was built from a clean clone in release run 4: the routed tile passes the idle check at 12.4% (0.141 of 1.140 mW at TT) and signs off (`--record` and `--release`: SIGNOFF PASS; setup +19.5 ps at SS, hold +8.4 ps at FF). The top against that tile's views had not been judged when this session landed (run 4 was in the top's detailed route), so `tree` stays the default and the release is unchanged ("Release runs", run 4; "Tile idle power: clock root trials").
+  - Tile: the release's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin) and nine delay buffers on the enable registers' branch. A hand-built root (`TILE_CLOCK_ROOT=hand`: one `BUFx12f` for the gates, one `BUFx8` and `BUFx2` delay cells for the enable registers) was built from a clean clone in release run 4: the routed tile passes the idle check at 12.4% (0.141 of 1.140 mW at TT) and signs off (`--record` and `--release`: SIGNOFF PASS; setup +19.5 ps at SS, hold +8.4 ps at FF). The top against that tile's views had not been judged when this session landed (run 4 was in the top's second ECO round, whose session read setup +11.0 ps and hold +10.0 ps after its repair, before routing and extraction), so `tree` stays the default and the release is unchanged ("Release runs", run 4; "Tile idle power: clock root trials").
   - Top: two changes of the clock trunk were tried at global route ("Top idle power: clock trials"): gates placed beside their gate roots (`TOP_GATE_CLUSTER`, 51.1% to 50.2%) and the receivers' edge gates on their tap (`TOP_INPUT_BRANCHES_ON_TAP`, 50.4%, 16 ps of setup). Both are options, off. The top's idle power is the trunk, taps and tile buffers, the region trees that clock 170 ungated registers and the twelve SRAM clock pins, and the link inputs' port and hold buffers, toggled by the bench's junk data while TVALID is low; these alone come to about 27% of the top's load, so 15% at the top needs the SRAM clocks, the control registers or the link inputs gated in the RTL. The link inputs' hold buffers come from gated branches balanced at SS that end up to 73 ps late at FF; balancing at FF as well is not tried.
 - The top's clock trunk nets are named like their driving cells, which the SPEF reader misreads; the top's ECO stage mends the names in a round of its own before it repairs anything ("Release runs", trial 5). The clock trunk script itself still gives them those names.
 - The tile's ECO stage still reads the SDC before the parasitics, as the top's did before release 1.0; its sign-off passes, and it was left as it is so that the tile of the release is the tile that was signed off in release run 2.
