@@ -61,25 +61,37 @@ top-finish:
 	$(TOP_ORFS) do-gds
 	$(MAKE) --no-print-directory top-cells-final top-timing-final
 
-# ECO on the routed top, as for the tile, in two rounds. The first round's
-# new clock buffers and nets have no extracted wires while it repairs, and
-# on top run 2 the SRAMs that they feed came out clocked later than it saw
-# (hold -23.0 ps at FF into u_grid0's ce_in). The second round repairs on
-# the extraction of the first; where it finds nothing, it changes nothing.
+# ECO on the routed top, in rounds. The first round's new clock buffers and
+# nets have no extracted wires while it repairs, and on top run 2 the SRAMs
+# that they feed came out clocked later than it saw (hold -23.0 ps at FF
+# into u_grid0's ce_in). Each later round repairs on the extraction of the
+# round before; a round that finds nothing to repair changes nothing and
+# ends the stage. TOP_ECO_ROUNDS caps the rounds. In release run 4 the
+# second round read setup +11.0 ps after its repair and -0.3 ps once its
+# wires were routed and extracted, on the AHB-Lite read path that it had
+# repaired (u_bridge/access_addr[0] into u_regs/access_rdata[14]): the nets
+# at the cells that a round changes lose their extracted wires in its
+# session, so its repair reads optimistic. A third round is therefore
+# allowed, and rounds from the third on repair to a setup margin of
+# TOP_ECO_LATE_SETUP_MARGIN ps (5 + that 11.3 ps, rounded up) in place of
+# SETUP_SLACK_MARGIN.
 # Round 0 only mends names that the SPEF reader misreads (eco.tcl), and the
 # flow's final report extracts the database again under the new names.
 # ECO_SCAN_HOLD: the stage also repairs hold from the tiles' scan inputs,
 # which only the shift mode times at sign-off (the func SDC).
 ECO_ROUND ?= 1
+TOP_ECO_ROUNDS ?= 3
+TOP_ECO_LATE_SETUP_MARGIN ?= 17
 top-eco:
 	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=0 ECO_RENAME_ONLY=1
 	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_0.log; then true; else $(TOP_ORFS) do-6_report; fi
-	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=1
-	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_1.log; then true; else \
-		$(TOP_ORFS) do-6_report && \
-		$(MAKE) --no-print-directory top-eco-round ECO_ROUND=2 && \
-		if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_2.log; then true; else $(TOP_ORFS) do-6_report; fi && \
-		$(TOP_ORFS) do-gds; fi
+	@changed=0; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+		late=; if [ $$round -ge 3 ]; then late=SETUP_SLACK_MARGIN=$(TOP_ECO_LATE_SETUP_MARGIN); fi; \
+		$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$round $$late || exit 1; \
+		if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_$$round.log; then break; fi; \
+		changed=1; $(TOP_ORFS) do-6_report || exit 1; \
+	done; \
+	if [ $$changed = 1 ]; then $(TOP_ORFS) do-gds || exit 1; fi
 	$(MAKE) --no-print-directory top-cells-final top-timing-final
 
 top-eco-round:
