@@ -68,25 +68,31 @@ top-finish:
 # round before; a round that finds nothing to repair changes nothing and
 # ends the stage. TOP_ECO_ROUNDS caps the rounds. In release run 4 the
 # second round read setup +11.0 ps after its repair and -0.3 ps once its
-# wires were routed and extracted, on the AHB-Lite read path that it had
-# repaired (u_bridge/access_addr[0] into u_regs/access_rdata[14]): the nets
-# at the cells that a round changes lose their extracted wires in its
-# session, so its repair reads optimistic. A third round is therefore
-# allowed, and rounds from the third on repair to a setup margin of
-# TOP_ECO_LATE_SETUP_MARGIN ps (5 + that 11.3 ps, rounded up) in place of
-# SETUP_SLACK_MARGIN.
+# wires were routed and extracted, on u_bridge/access_addr[0] into
+# u_regs/access_rdata[14], an AHB-Lite read path where its first move was a
+# pin swap. A third round is therefore allowed, and rounds from the third on
+# repair to a setup margin of TOP_ECO_LATE_SETUP_MARGIN ps (5 + that
+# 11.3 ps, rounded up) in place of SETUP_SLACK_MARGIN. The third round, so
+# set, read -0.3 -> +24.6 ps and routed to -0.6 ps on the same path, again
+# after a pin swap there. A pin swap reconnects the nets at the cell's
+# inputs, which then have no extracted wires in the session, so its gain
+# reads too high; a VT swap keeps them (a probe on the third round's
+# database: eight R-to-L swaps on that path read +80.2 ps, the same with the
+# SPEF read again). A fourth round is therefore allowed, and rounds from the
+# fourth on repair without pin swaps (eco.tcl, ECO_SKIP_PIN_SWAP).
 # Round 0 only mends names that the SPEF reader misreads (eco.tcl), and the
 # flow's final report extracts the database again under the new names.
 # ECO_SCAN_HOLD: the stage also repairs hold from the tiles' scan inputs,
 # which only the shift mode times at sign-off (the func SDC).
 ECO_ROUND ?= 1
-TOP_ECO_ROUNDS ?= 3
+TOP_ECO_ROUNDS ?= 4
 TOP_ECO_LATE_SETUP_MARGIN ?= 17
 top-eco:
 	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=0 ECO_RENAME_ONLY=1
 	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_0.log; then true; else $(TOP_ORFS) do-6_report; fi
 	@changed=0; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 		late=; if [ $$round -ge 3 ]; then late=SETUP_SLACK_MARGIN=$(TOP_ECO_LATE_SETUP_MARGIN); fi; \
+		if [ $$round -ge 4 ]; then late="$$late ECO_SKIP_PIN_SWAP=1"; fi; \
 		$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$round $$late || exit 1; \
 		if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_$$round.log; then break; fi; \
 		changed=1; $(TOP_ORFS) do-6_report || exit 1; \

@@ -287,6 +287,17 @@ if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
   set_dont_use $barred
 }
 repair_design_helper
+# ECO_SKIP_PIN_SWAP: setup repair without pin swaps. A pin swap reconnects
+# the nets at the cell's inputs, which then have no extracted wires in this
+# session, so its gain reads too high: in release run 4's third round one
+# swap on u_regs/access_rdata[14]'s path read -0.3 -> +11.3 ps, and the
+# routed and extracted result was -0.6 ps. A VT swap or resize keeps the
+# wires. (The flow's own SKIP_PIN_SWAP does not reach this session from the
+# command line.)
+if {[env_var_equals ECO_SKIP_PIN_SWAP 1]} {
+  set ::env(SKIP_PIN_SWAP) 1
+  utl::report "ECO: setup repair without pin swaps"
+}
 # ECO_HOLD_SETUP_MARGIN: the cells that this session adds have no extracted
 # wires until the round has been routed, so their delay at SS is read short.
 # On the rehearsal's top the second round's hold repair put an HB4xp67 on
