@@ -233,7 +233,46 @@ record ``cs_tile``     ``signoff run signoff/cs_tile.toml --record`` in a folder
                        wires were routed and extracted. Round 2, on round 1's
                        extraction: setup -0.0 ps and hold +0.8 ps before, +11.0 ps and +10.0 ps after its repair
                        (unextracted); its detailed route was running when the session landed at 04:16
-sign-off top           not run: the session landed first. The tile's default clock root stays ``tree``
+sign-off top           not run in that session: it landed first, and the session's stop ended the second ECO
+                       round's detailed route (continued below)
 =====================  ========================================================================================
 
 Wall time: the tile's sign-off verdict at 01:21:45 (2 h 36 min); the top's detailed route ended at 03:14 (4 h 29 min), about 45 minutes behind run 3, with two top trials and a CI run beside it.
+
+Run 4, continued: the top's ECO stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next session continued run 4 in the same clone and build folder, at the same thread counts (8, 9 and 8), from the stage that the stop had ended: the second ECO round, which starts again from the first round's database (``6_1_fill.odb``) and extraction (``6_final.spef``), both written before the stop and untouched by it. No stage before it was run again. Three changes reached the clone while it ran, each before the step that reads it, and each is in the repository: ``flow/cloudbank_cs.mk`` and ``flow/scripts/eco.tcl`` of commit e139555 (the third and fourth ECO rounds below; the first two rounds are unchanged by them), the Makefile's ``record-top`` target, and the tile's record lines that run 4's ``--record`` run had written. The top as built is therefore what commit e139555's ``make top`` builds against this tile, and, with ``TILE_CLOCK_ROOT = hand`` as the default, what the following commit's ``make signoff`` builds.
+
+=====================  ========================================================================================
+Step                   Result
+=====================  ========================================================================================
+sign-off ``cs_tile``   run again (``make signoff-tile``, 6 jobs) so that the top's ``levels`` check finds a tile
+                       run that passes: **SIGNOFF PASS**, 27 checks passed (record included), the same figures
+ECO round 2            resumed at 04:43; setup -0.0 ps and hold +0.8 ps before, +11.0 ps and +10.0 ps after its
+                       repair (the same as before the stop); detailed route 27 min, 0 violations. Final report:
+                       setup -0.3 ps at SS, hold +5.7 ps at FF. ``signoff run --only slack`` on it: **FAIL**,
+                       setup -0.307 ps at SS, ``u_bridge/access_addr[0]`` into ``u_regs/access_rdata[14]``
+                       (an AHB-Lite read), 1 of 11,153 endpoints; hold +5.7 ps
+cause                  the round's first move on that path was a pin swap, which read -0.0 -> +3.4 ps in its
+                       session. A pin swap reconnects the nets at the cell's inputs, and in the ECO session a
+                       reconnected net has no extracted wires, so the gain was read on wires of zero length
+ECO round 3            (the recipe of commit 3ef0431: rounds until one finds nothing, at most three; from the
+                       third on a setup margin of 17 ps, 5 ps plus the 11.3 ps that round 2 read too well)
+                       before -0.3 ps / +5.7 ps, after +24.6 ps / +10.0 ps (4 VT swaps, 3 pin swaps, 1 hold
+                       buffer); routed and extracted: setup -0.6 ps, hold +3.2 ps, the same path, again after a
+                       pin swap on it
+probe                  on round 3's database and SPEF at SS: the eight RVT cells of that path swapped to LVT
+                       (``replace_cell``) read +80.2 ps, the same with the SPEF read again after the swaps, so
+                       a VT swap keeps its nets' wires and only the pin swaps read short
+ECO round 4            (commit e139555: up to four rounds, from the fourth on no pin swaps, ECO_SKIP_PIN_SWAP)
+                       before -0.6 ps / +3.2 ps; 1 VT swap, 1 cell sized up, 1 hold buffer; after +17.3 ps /
+                       +10.0 ps; detailed route 27 min, 0 violations; final report setup **+17.3 ps** at SS,
+                       hold **+9.7 ps** at FF. The session stopped with a Tcl error after its last command,
+                       since its script had been edited in the clone while it ran (a comment added): Tcl read
+                       the rest of the file at shifted offsets. Both outputs had been written; the SDC was
+                       written again by a session that read the same database, SPEF and SDC, and was
+                       byte-identical. The flow's final report, GDS and views then ran as ``top-eco`` runs them
+__RESULTS__
+=====================  ========================================================================================
+

@@ -7,29 +7,29 @@ cloudbank_cs,bench_latency_max_cycles,264
 cloudbank_cs,bench_load_end_ns,19646.6
 cloudbank_cs,bench_load_start_ns,10369.6
 cloudbank_cs,bench_mean_tile_occupancy_cycles,168.9
-cloudbank_cs,cell_area_um2,4119.43
+cloudbank_cs,cell_area_um2,4080.1
 cloudbank_cs,core_area_um2,103483
 cloudbank_cs,die_area_um2,104999
 cloudbank_cs,excepted_endpoints,9796
 cloudbank_cs,exceptions,18
-cloudbank_cs,hold_slack_ns,0.005448
+cloudbank_cs,hold_slack_ns,0.009842
 cloudbank_cs,max_delays_ns,26.776
 cloudbank_cs,period_ns,0.888
-cloudbank_cs,power_mw,106.539
-cloudbank_cs,setup_slack_ns,0.010415
+cloudbank_cs,power_mw,105.439
+cloudbank_cs,setup_slack_ns,0.017347
 cloudbank_cs,synth_cells,17988
 cloudbank_cs,timed_endpoints,27861
-cloudbank_cs,wire_length_um,457431
+cloudbank_cs,wire_length_um,458432
 cs_tile,bench_occupancy_max_cycles,194
-cs_tile,cell_area_um2,4323.86
+cs_tile,cell_area_um2,4297.5
 cs_tile,core_area_um2,7231.83
 cs_tile,die_area_um2,7611.49
 cs_tile,excepted_endpoints,0
 cs_tile,exceptions,4
-cs_tile,hold_slack_ns,0.00286
+cs_tile,hold_slack_ns,0.008375
 cs_tile,period_ns,0.888
-cs_tile,power_mw,2.1397
-cs_tile,setup_slack_ns,0.060304
+cs_tile,power_mw,1.99836
+cs_tile,setup_slack_ns,0.019519
 cs_tile,synth_cells,31488
 cs_tile,timed_endpoints,15022
-cs_tile,wire_length_um,167884
+cs_tile,wire_length_um,167175

@@ -60,3 +60,45 @@ Reading
 * B brought the edge registers to the balance target at SS (604.3 to 615.4 ps against 605.2 ps), but with seven or eight ``BUFx4`` delay cells below each edge gate, which are about 15 ps each at FF against about 26 ps at SS. At FF the edge registers then sat 73 ps after the reference register (420.9 against 348.0 ps), so the hold buffers on the link inputs stayed (five a bit) and the idle figure did not fall. Its tree stage's hold repair stopped after 3 buffers (RSZ-0064) with hold at -36.9 ps at FF, on ``u_obuf3``'s SRAM clock pin at the end of a region leaf, and global route's repair brought it to +6.5 ps. Its setup at global route was 16 ps worse, on ``u_event_ctrl/median_start`` into the median unit. The gates on the tap also leave the edge gates' enable, ``s_axisN_tvalid``, with 2.4 ps of setup at the tree stage.
 * Neither option reaches the limit, and none can at this RTL: with every clock gate and its root tree removed from the idle figure, the trunk, taps and tile buffers (about 0.35 mW), the region trees that clock the spine's 170 ungated registers and the twelve SRAM clock pins (300 fF together, about 0.5 mW with their buffers), those registers (0.17 mW), the tap balancing (0.2 mW) and the link inputs' port buffers (0.3 mW) come to about 1.5 mW, 27% of the top's 5.6 mW load. Below that the SRAMs' clocks, the ungated control registers or the link inputs must be gated, which is an RTL change.
 * What would cut the link inputs' hold buffers: balancing the gated branches at FF as well as at SS, with delay that scales between the corners as the reference register's branch does. An earlier target at SS alone would not serve: taking the 73 ps out at FF with ``BUFx4`` cells (about 15 ps each at FF, 26 ps at SS) would put the edge registers about 130 ps before the mean arrival at SS, where sign-off's port-skew limit is 44.4 ps. Not tried.
+
+Trial C: the link inputs isolated in the RTL
+--------------------------------------------
+
+Reason: the failing idle report of release run 3 ("Where the idle power goes" above) puts about 1.0 mW, a third of the top's idle power, on the four links' data and TLAST inputs, which toggle while TVALID is low and pass a port buffer and a chain of hold buffers to each receiver's edge register. Trial C gates those inputs with TVALID ahead of the edge registers, so that a hold buffer behind the gating stays still while a link is idle. The change, in ``cs_link_rx`` (not committed; the design as built is unchanged):
+
+.. code-block:: systemverilog
+
+   always_ff @(posedge edge_clk) begin
+     edge_last_q <= s_tlast && s_tvalid;
+     edge_data_q <= s_tdata & {64{s_tvalid}};
+   end
+
+The edge registers are clocked only in cycles with TVALID high (their gate's enable is TVALID), so they capture the same values as before; only during a core reset, when the gate is held open, do they now capture zeros in place of the link's data. The top testbench's ``workload`` passed on the trial's global-routed netlist (the idle-power check's own run, which fails on a bench error). The benches, mutants and coverage were not run on it.
+
+Method: a clean clone of commit b4febea with the change above, the top built from synthesis through global route (``make top-place``, the clock tree stage and global route, 6 threads) against the views of release run 4's hand-rooted tile, and ``make check-power-top-grt`` with that tile's netlist. The baseline is release run 4's own top at global route (the same tile views, the RTL as built), exported and checked the same way. The per-group figures come from the check's session with a loop over the "other logic" cells added (a probe, not committed).
+
+=====================================  ======================  ======================
+Figure (TT, global route)              release run 4's top     trial C
+=====================================  ======================  ======================
+clock root, ahead of the gates         1.465 mW (95)           1.438 mW (95)
+balance on ungated branches            0.156 mW (47)           0.155 mW (46)
+registers on ungated clocks            0.162 mW                0.167 mW
+stopped registers                      0.093 mW                0.013 mW
+other logic                            0.883 mW                0.678 mW
+  of which port buffers (``input*``)   0.301 mW (359)          0.260 mW (357)
+  hold buffers at the top level        0.550 mW (1,988)        0.198 mW (1,885)
+  hold buffers inside the receivers    --                      0.192 mW (370)
+**idle**                               **2.836 mW**            **2.530 mW**
+**load**                               **5.579 mW**            **5.290 mW**
+**idle / load**                        **50.8% FAIL**          **47.8% FAIL**
+setup at SS / hold at FF (ps)          +2.3 / +10.0            -10.1 / +10.0
+hold buffers, tree stage + global rt.  54 + 405                2,733 + 1
+=====================================  ======================  ======================
+
+Reading of trial C
+------------------
+
+* Isolation took 0.31 mW off the idle figure and 0.29 mW off the load, 3 points of the ratio. The edge registers' own data pins went still (stopped registers 0.093 to 0.013 mW), but most of the hold buffers did not: the tree stage's hold repair put 1,885 of them at the top level, between the port buffers and the receivers, that is ahead of the gating, and 370 more inside the receivers ahead of the AND gates. A buffer ahead of the gating still toggles with the link's junk data.
+* To keep those buffers still, the hold delay would have to sit between the gating and the edge register, which the flow's hold repair does not choose, or the inputs' hold need would have to go (the edge registers clocked no later than the port budgets' reference at FF; trial B above).
+* Setup at global route fell to -10.1 ps on a receiver-arming path (``u_rx1/beat`` into ``u_rx0/count_q[3]``), which the change does not touch; the extra TVALID load left the edge gate's enable with 6.3 ps.
+* With this trial, three changes aimed at the top's idle power have been measured (A, B, C), none reaching the limit; the floor stated above (about 27% of load without gating the SRAM clocks, the control registers or the links) stands. The change is not taken into the design: it needs the benches, mutants and coverage again and a rebuild of the top, for 3 points of a 35-point miss.

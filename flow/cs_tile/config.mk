@@ -73,11 +73,10 @@ TILE_DELAY_BUFFER_DERATE ?= 0
 # hand brought idle power from 22.1% to 12.4% at global route in a trial
 # ("Tile idle power: clock root trials"), for about 30 ps of setup; with tree
 # the tile's routed idle power was 22.0% of full load in release run 3,
-# against the specification's 15%. Release run 4 built the tile with hand:
-# 12.4% idle, SIGNOFF PASS with setup +19.5 ps. The top against that tile
-# was not judged when the run stopped, so tree, the signed-off release,
-# stays the default until a whole run signs both levels off with hand.
-export TILE_CLOCK_ROOT ?= tree
+# against the specification's 15%. hand is the default from release run 4,
+# which signed both levels off with it (the tile 12.4% idle, setup +19.5 ps;
+# the top against its views after four ECO rounds, "Release runs").
+export TILE_CLOCK_ROOT ?= hand
 export TILE_GATE_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
 export TILE_REGISTER_ROOT_CELL ?= BUFx8_ASAP7_75t_L
 export TILE_REGISTER_DELAY_CELL ?= BUFx2_ASAP7_75t_L

@@ -4,10 +4,10 @@
 # buffers ahead of the gates, 41 in the first routed run, which run in every
 # idle cycle and took 0.57 of the tile's 0.63 mW idle power.
 #
-# The root net: with TILE_CLOCK_ROOT = tree (the default) it gets a tree of
-# its own from the builder, 12 BUFx12f for the 21 gate clock pins and the 26
+# The root net: with TILE_CLOCK_ROOT = tree it gets a tree of its own
+# from the builder, 12 BUFx12f for the 21 gate clock pins and the 26
 # ungated enable registers in tile run 2, 0.131 mW of its 0.282 mW idle power.
-# With TILE_CLOCK_ROOT = hand it gets no tree: one TILE_GATE_ROOT_CELL drives
+# With TILE_CLOCK_ROOT = hand (the default) it gets no tree: one TILE_GATE_ROOT_CELL drives
 # the gates beside the clock pin and one TILE_REGISTER_ROOT_CELL the enable
 # registers, each at the centre of its loads; cts_post.tcl then brings the
 # registers' branch to the mean arrival with small delay cells.
