@@ -48,7 +48,7 @@ The plan was reviewed twice before design work by working concrete cases through
      - Only the tiles were gated. About 3,500 top flops ran all the time. With events of 15 iterations (mean tile occupancy about 130 cycles) idle power came to about 22% of full load, against 15%.
      - The top gates its link receivers and spine stages by valid bits, and its row controllers and transmitters by pending-event counts. The full-load workload states its mean tile occupancy.
      - Idle-power script at both levels, on the top testbench workload and its idle window.
-     - Script built (``flow/checks/power``, ``make check-power-tile check-power-top``), with a breakdown by clock class. It fails at both levels ("Own sign-off checks"). Tile routed run 2 after its second ECO stage: 0.282 mW idle against 1.282 mW under load, 22.0%, mostly the ungated clock ahead of the gates. Top routed run 2 on the frozen RTL: 2.616 mW against 5.334 mW, 49.1% (73.2% in run 1), and 2.717 against 5.437 mW, 50.0%, after its ECO stage, mostly its trunk, taps and gate-root trees (1.327 mW) and the link data toggling into the receivers while TVALID is low. Release 1.0 (release run 3): tile 22.0%, top 52.3%. A tile with a hand-built clock root, built and signed off in release run 4 but not the default, reads 12.4% ("Tile idle power: clock root trials"). Two trials of the top's clock trunk at global route read 50.2% and 50.4% against 51.1% ("Top idle power: clock trials"); below about 27% the top needs gating in the RTL (SRAM clocks, ungated control registers, link inputs). Open.
+     - Script built (``flow/checks/power``, ``make check-power-tile check-power-top``), with a breakdown by clock class. It fails at both levels ("Own sign-off checks"). Tile routed run 2 after its second ECO stage: 0.282 mW idle against 1.282 mW under load, 22.0%, mostly the ungated clock ahead of the gates. Top routed run 2 on the frozen RTL: 2.616 mW against 5.334 mW, 49.1% (73.2% in run 1), and 2.717 against 5.437 mW, 50.0%, after its ECO stage, mostly its trunk, taps and gate-root trees (1.327 mW) and the link data toggling into the receivers while TVALID is low. Release 1.0 (release run 3): tile 22.0%, top 52.3%. Release run 4, with the tile's hand-built clock root as the default (release 1.1): the tile meets the limit at 12.4% (0.141 of 1.140 mW), the top reads 50.6% (2.769 of 5.468 mW) ("Tile idle power: clock root trials", "Release runs"). Three changes at the top measured at global route: gates beside their gate roots 50.2% and the receivers' edge gates on their tap 50.4%, against 51.1%, and the link inputs gated with TVALID in the RTL 47.8% against 50.8%, since most of the inputs' hold buffers sit ahead of the gating ("Top idle power: clock trials"); below about 27% the top needs its SRAM clocks, ungated control registers and link inputs gated, with the inputs' hold delay behind the gating. Open at the top.
    * - R7
      - minor
      - The top budget had no line for hold and repair cells. The 708 SRAM input pins need about 50 ps of hold at all corners, and the spine paths need repeaters.

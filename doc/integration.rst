@@ -3,7 +3,7 @@ Cloudbank-CS integration notes
 
 Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
 
-Both levels are signed off by the sign-off command; the project's own idle-power check still fails. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+Both levels are signed off by the sign-off command; the project's own idle-power check still fails at the top. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
 
 Clocks and modes
 ----------------
@@ -63,17 +63,17 @@ Ports                                                                     Direct
 Tile insertion delay
 --------------------
 
-The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the hand-off views (``make views-tile``) of tile run 2 after its branch-balancing ECO stage, written from the routed database and SPEF of "Tile through routing at 888 ps", one corner per session. The registers' mean arrival is from ``make tile-clocks`` on the same database.
+The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the hand-off views (``make views-tile``) of release run 4's tile (the hand-built clock root), written from its routed database and SPEF, one corner per session. The registers' mean arrival is from ``make tile-clocks`` on the same database.
 
 ======  =================  ========================  ========================  ==============  ===================
 Corner  Conditions         Min path, rise/fall (ps)  Max path, rise/fall (ps)  Mean (ps)       ``clk`` pin (fF)
 ======  =================  ========================  ========================  ==============  ===================
-SS      0.63 V, 100 C      181.8 / 196.1             232.3 / 239.7             234.7           5.48
-TT      0.70 V, 25 C       135.9 / 140.6             174.0 / 178.3             171.8           5.84
-FF      0.77 V, 0 C        109.6 / 110.8             141.6 / 144.7             136.9           6.40
+SS      0.63 V, 100 C      169.0 / 176.7             226.3 / 236.3             220.5           4.30
+TT      0.70 V, 25 C       124.9 / 127.8             169.3 / 175.9             160.8           4.51
+FF      0.77 V, 0 C        99.9 / 101.3              137.3 / 142.2             127.6           4.83
 ======  =================  ========================  ========================  ==============  ===================
 
-The port registers of the tile lie within 18.4 ps of the mean at SS, 15.5 ps at TT and 14.0 ps at FF. The top's tree aims its registers at the tile pin's arrival plus the tile's mid insertion delay at SS, (181.8 + 239.7) / 2 = 210.7 ps with these views.
+The port registers of the tile lie within 17.8 ps of the mean at SS, 14.8 ps at TT and 13.3 ps at FF. The top's tree aims its registers at the tile pin's arrival plus the tile's mid insertion delay at SS, (169.0 + 236.3) / 2 = 202.7 ps with these views. Release 1.0's tile (the builder's tree at its root) had 181.8 to 239.7 ps at SS in tile run 2's views; a top built against one tile's views must not be used with the other's.
 
 Clock tree of the top
 ---------------------
@@ -84,9 +84,9 @@ Clock tree of the top
 * a ``BUFx12f`` region root for the ungated registers of that row of the spine, whose tree the tree builder makes;
 * a ``BUFx4`` gate root for the clock pins of that row's clock gates, so that balancing delay goes below each gate.
 
-The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row; where that leaf passes more than 60 ps of slew at SS, the ECO stage gives each SRAM on it a ``BUFx12f`` of its own at its clock pin, fed from the net above the leaf (ten of the twelve in top run 2). The SRAMs are clocked 562 to 605 ps after the pin at SS, against a register mean of 551.6 ps. ``hclk`` has its own tree at the south end of the spine.
+The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row; where that leaf passes more than 60 ps of slew at SS, the ECO stage gives each SRAM on it a ``BUFx12f`` of its own at its clock pin, fed from the net above the leaf (eleven of the twelve in release run 4). The SRAMs are clocked 527.5 to 576.5 ps after the pin at SS, against a register mean of 525.2 ps. ``hclk`` has its own tree at the south end of the spine.
 
-On top run 2 with its extracted SPEF, the tiles' clock pins see the clock 342.5 to 353.3 ps after the ``clk`` pin at SS (266.6 to 276.2 ps at TT), and the top's registers 551.6 ps on average at SS, 422.6 ps at TT and 348.1 ps at FF, with its port registers within 18.2 ps of that mean (``make top-clocks``). The mean arrival is the top's insertion delay for balancing at the chip.
+On release run 4's top with its extracted SPEF, the tiles' clock pins see the clock 327.7 to 338.2 ps after the ``clk`` pin at SS (253.1 to 263.6 ps at TT), and the top's registers 525.2 ps on average at SS, 400.2 ps at TT and 328.5 ps at FF, with its port registers within 20.0 ps of that mean (``make top-clocks``); sign-off's ``port_skew_ns`` for the same run is 33.1 ps. The mean arrival is the top's insertion delay for balancing at the chip.
 
 Resets
 ------
@@ -108,12 +108,12 @@ All flops are ``SDFH`` scan flops, stitched by location after placement with one
 ===================  ======  ========================================  =================================
 Chains               Count   Ports                                     Flops per chain
 ===================  ======  ========================================  =================================
-tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (tile run 2)
-top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (top run 2)
-top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (top run 2)
+tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (release run 4)
+top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (release run 4)
+top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (release run 4)
 ===================  ======  ========================================  =================================
 
-Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of the routed top run 2, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
+Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of release run 4's routed top, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
 
 Power grid and IR drop
 ----------------------
@@ -127,7 +127,7 @@ Level               Supply pins   Grid                                          
 
 The 3% static drop per rail is split evenly between the levels, because their drops add. That is 10.5 mV at each level at 0.7 V. The top joins the tiles' M6 straps from its M7 straps, with a 1.08 um halo around each tile and the M6 to M7 cuts at a 0.078 um pitch to keep the V6 spacing rule. The analysis takes 5 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_64x21``.
 
-Sign-off's IR check passed at both levels (tile run 2, top run 2), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.14 mW and read a drop of 1.19% (8.4 mV) on VDD. Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
+Sign-off's IR check passed at both levels (release run 4: tile 0.33%, 2.3 mV), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.00 mW and read a drop of 1.19% (8.4 mV) on VDD. Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
 
 Macro views
 -----------
@@ -137,7 +137,7 @@ Macro                  Count  Views                                  Caveat
 =====================  =====  =====================================  =====================================================
 ``fakeram_256x64``     8      LEF, Liberty (typical only)            timing and power figures that rest on it are estimates
 ``fakeram7_64x21``     4      LEF, Liberty (typical only)            as above
-``cs_tile``            8      LEF, Liberty at SS, TT and FF, GDS     from ``make views-tile``; top run 2 is built against them
+``cs_tile``            8      LEF, Liberty at SS, TT and FF, GDS     from ``make views-tile``; the top is built against them
 =====================  =====  =====================================  =====================================================
 
 The SRAM arcs carry a 10% derate in the SDC in place of slow and fast views. Every figure that involves an SRAM path or SRAM power is an estimate. ``make views-tile`` writes the tile's views from its routed database and SPEF, one corner per session, and ``make views`` writes the hand-off views of both levels. The tile's Liberty is written with no driving cell on its inputs, so its arcs hold the tile's own delay and the top's drivers are timed against them.
@@ -163,13 +163,12 @@ Instances                       Orientation  Place
 ``u_obuf{r}``, ``u_grid{r}``    R0           spine row r, pins toward the row controller
 ==============================  ===========  ==========================================================
 
-The channels between the tiles of a column are 5.364 to 5.412 um wide (routed top run 2), against at most 12 um.
+The channels between the tiles of a column are 5.364 to 5.412 um wide (release run 4), against at most 12 um.
 
 Open items
 ----------
 
-Release 1.0 ("Cloudbank-CS release notes") is release run 3, ``make signoff`` from a clean clone (the build of commit c38b8fe, "Release runs"): SIGNOFF PASS at both levels, ``cs_tile`` with setup +58.4 ps at SS and hold +5.2 ps at FF, ``cloudbank_cs`` with setup +7.2 ps and hold +10.0 ps, port skew 34.5 ps and clock-pin slew 46.0 ps at TT. ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
+Release 1.1 ("Cloudbank-CS release notes") is release run 4 (the tile's hand-built clock root): SIGNOFF PASS at both levels, ``cs_tile`` with setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` with setup +17.3 ps and hold +9.8 ps, port skew 33.1 ps and clock-pin slew 41.4 ps at TT. ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
-* Idle power misses its 15% at both levels: tile 22.0%, top 52.3% (release run 3). Both are dominated by clock buffers that run in every idle cycle (the tile's tree ahead of its gates, the top's trunk, taps and gate-root trees) and, at the top, by link data toggling into the receivers while TVALID is low.
-* A tile with a hand-built clock root (``TILE_CLOCK_ROOT=hand``, not the default) meets the idle limit at 12.4% and signs off (release run 4: setup +19.5 ps at SS, hold +8.4 ps at FF), but changes the tile's views: the SS view's clock insertion runs from 169.0 to 236.3 ps (midpoint 202.7 ps), against 188.5 to 253.2 ps (220.9 ps) in release 1.0's, as the top's clock-tree stage read them. A top built against it was not yet judged. At the top, two changes of the clock trunk tried at global route moved idle power by about one point ("Top idle power: clock trials"); the trunk, the region trees for the ungated registers and SRAM clock pins and the link inputs' buffers alone are about 27% of the top's load at this RTL.
+* Idle power misses its 15% at the top: 50.6% (2.769 of 5.468 mW at TT, release run 4); the tile meets it at 12.4%. The top's idle power is its clock trunk, taps and gate-root trees, the region trees of its ungated registers and SRAM clock pins, and the link inputs' port and hold buffers, which toggle with the link's data while TVALID is low. Three changes measured at global route moved it by one to three points ("Top idle power: clock trials"); those parts alone are about 27% of the top's load at this RTL.
 * Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

@@ -1,6 +1,40 @@
 Cloudbank-CS release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the build of release run 4 ("Release runs"): ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, started at commit bc79c2d and fast-forwarded to 80d767f before any stage of the top had run. The session stopped during the top's second ECO round; the next session continued the run in the same clone and build folder from that round, at the same thread counts, with the top's ECO recipe of commit e139555 (up to four rounds, the third and fourth to a 17 ps setup margin, the fourth without pin swaps), which the top needed to close a -0.6 ps setup path, and the Makefile's record target. With ``TILE_CLOCK_ROOT = hand`` as the default (commit 41aebf3), ``make signoff`` on the repository builds what this run built. What changed against release 1.0: the tile's clock root is built by hand (one buffer for the 21 clock gates beside the clock pin, one for the 26 enable registers), which brings the tile's idle power from 22.0% to 12.4% of full load, and the top is built against that tile's views.
+
+=================  ==========================================  ===========================================
+Level              ``signoff run``                             ``signoff run --release``
+=================  ==========================================  ===========================================
+``cs_tile``        SIGNOFF PASS, 27 checks passed              SIGNOFF PASS, 27 checks passed
+``cloudbank_cs``   SIGNOFF PASS, 28 checks passed (the run     __RELEASE_TOP__
+                   with ``--record``, whose ``record`` check
+                   is not applicable)
+=================  ==========================================  ===========================================
+
+Main figures (sign-off's whole runs of release run 4):
+
+=====================================  ======================  ======================
+Figure                                 ``cs_tile``             ``cloudbank_cs``
+=====================================  ======================  ======================
+setup slack at SS                      +19.5 ps                +17.3 ps
+hold slack at FF                       +8.4 ps                 +9.8 ps
+port registers from the mean arrival   17.8 ps (at most 44.4)  33.1 ps (at most 44.4)
+clock-pin slew at TT                   29.4 ps                 41.4 ps
+power (sign-off's workload)            2.00 mW                 105.4 mW, of which the
+                                                               SRAMs 99.9 mW
+                                                               (estimate)
+static IR drop                         0.33%                   1.19%
+die area                               7,611.5 um2             104,999 um2
+placed cells                           32,239                  26,579 (tiles apart)
+idle power, own check at TT            12.4% (met)             50.6% (not met)
+=====================================  ======================  ======================
+
+Open against the specification: the top's idle power (``check-power-top``, 50.6% against 15%); causes, the three changes measured and what would close it are in the README, "What is open", and "Top idle power: clock trials". Every figure that involves the twelve SRAMs rests on their typical-only views and is an estimate. ``signoff/pending`` is empty.
+
 Release 1.0
 -----------
 

@@ -273,6 +273,17 @@ ECO round 4            (commit e139555: up to four rounds, from the fourth on no
                        the rest of the file at shifted offsets. Both outputs had been written; the SDC was
                        written again by a session that read the same database, SPEF and SDC, and was
                        byte-identical. The flow's final report, GDS and views then ran as ``top-eco`` runs them
+sign-off top           ``make record-top`` (``signoff run signoff/cloudbank_cs.toml --record``, 8 jobs), 07:20:56 to
+                       08:22:15: **SIGNOFF PASS**, 28 checks passed; ``record`` not applicable (21 figures
+                       written to ``runs/signoff.csv``). Setup +17.3 ps at SS, hold +9.8 ps at FF, port
+                       skew 33.1 ps, clock-pin slew 41.4 ps, IR drop 1.19% (8.4 mV) with each tile loaded
+                       with its own run's 2.00 mW, 26,579 cells placed, cell area 4,080.1 um2, latency 264
+                       cycles, interval 337 cycles, 0 dropped, mutants 93.3% and 90.0% in control. The run
+                       with --record stands in for the plain run of ``make signoff``, whose ``record`` check
+                       would have failed on figures recorded from release run 3
+own checks             beside it (``own-checks-beside``): scan shift (tile 10 chains, top 92), four-state
+                       reset at both levels and the tile's idle power **PASS** (12.4%: 0.141 of 1.140 mW at
+                       TT); the top's idle power **FAIL**, 50.6% (2.769 of 5.468 mW at TT)
 __RESULTS__
 =====================  ========================================================================================
 

@@ -4,37 +4,37 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 <img src="runs/cs_tile_layout.png" alt="cs_tile routed" height="520"> <img src="runs/cloudbank_cs_layout.png" alt="cloudbank_cs routed" height="520">
 
-*Renders of the routed GDS (`make tile-render top-render`): left, the tile of release run 3 after both ECO rounds (71.55 x 106.38 um); right, the top of release run 3 after its ECO stage (214.38 x 489.78 um), with the eight tiles' GDS merged in two columns of four, the twelve SRAMs (white outlines, from their LEF, since their GDS is empty) on the spine between them, and the north and south port bands. M2 blue, M3 green, M4 yellow, M5 magenta, M6 cyan, M7 red. The scripted bit-slice groups of the tile are drawn by slot in runs/cs_tile_route.png.*
+*Renders of the routed GDS (`make tile-render top-render`): left, the tile of release run 4 after both ECO rounds (71.55 x 106.38 um); right, the top of release run 4 after its ECO stage (214.38 x 489.78 um), with the eight tiles' GDS merged in two columns of four, the twelve SRAMs (white outlines, from their LEF, since their GDS is empty) on the spine between them, and the north and south port bands. M2 blue, M3 green, M4 yellow, M5 magenta, M6 cyan, M7 red. The scripted bit-slice groups of the tile are drawn by slot in runs/cs_tile_route.png.*
 
 ## Status
 
-**Release 1.0: both levels signed off from a clean checkout.** Release run 3 (`make signoff` from a clean clone, the build of commit c38b8fe, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (29 checks), and `signoff run --release` passed at both levels; `signoff/pending` is empty. The release is stated in "Cloudbank-CS release notes". Open against the specification: the project's own idle-power check fails at both levels (tile 22.0%, top 52.3% against 15%), see "What is open". The design at the head of the repository is the release's: later commits add options that are off by default (the tile's hand-built clock root, which release run 4 built and signed off at the tile, and two options of the top's clock trunk), a global-route power export for trials, record targets, and records.
+**Both levels signed off with the tile's hand-built clock root (release run 4); the idle-power requirement is not met at the top, so the design does not meet its specification.** Release run 4 (`make signoff` from a clean clone; the tile and the top through its first ECO round in one session, the top's ECO stage continued in the next with the ECO recipe of commit e139555, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (28 checks, in the run that wrote its record); `signoff/pending` is empty. The project's own checks pass except the top's idle power, 50.6% of full load against 15% ("What is open"). The design at the head of the repository is this build's (`TILE_CLOCK_ROOT = hand` is the default again). Release 1.0 (release run 3, the tile's clock tree from the builder) is stated in "Cloudbank-CS release notes"; __RELEASE_STATUS__
 
-Figures in the table come from release run 3 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/NAME/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 763e5ce (24.6 min, beside release run 4's top), the last code change; later commits are documents and records.
+Figures in the table come from release run 4 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/cs_tile/report.json`, `build/signoff_record/cloudbank_cs/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at e139555 (about 23 min), the last change that CI's steps read; the commit after it changed the tile's clock-root default, which only the clock tree stage reads, and later commits are documents and records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +58.4 ps; top: setup +7.2 ps, met at every corner and mode | release run 3, sign-off `slack` |
-| Hold at FF | no violation | tile +5.2 ps; top +10.0 ps | release run 3, sign-off `slack` |
-| Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 25.6 ps; top 34.5 ps (sign-off `port_skew_ns`) | release run 3, sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | tile 24.8 ps; top 46.0 ps | release run 3, sign-off `clocks` (`clock_slew_ps`) |
-| Tile occupancy, worst case | at most 234 cycles at G = 12 | 194 cycles | release run 3, tile sign-off, `bench_occupancy_max_cycles` |
-| Event latency | at most 360 cycles | 264 cycles | release run 3, top sign-off, `bench_latency_max_cycles` |
+| Core clock at SS (0.63 V, 100 C) | 888 ps | tile: setup +19.5 ps; top: setup +17.3 ps, met at every corner and mode | release run 4, sign-off `slack` |
+| Hold at FF | no violation | tile +8.4 ps; top +9.8 ps | release run 4, sign-off `slack` |
+| Port registers from the mean clock arrival | at most 44.4 ps (5%) | tile 17.8 ps; top 33.1 ps (sign-off `port_skew_ns`) | release run 4, sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | tile 29.4 ps; top 41.4 ps | release run 4, sign-off `clocks` (`clock_slew_ps`) |
+| Tile occupancy, worst case | at most 234 cycles at G = 12 | 194 cycles | release run 4, tile sign-off, `bench_occupancy_max_cycles` |
+| Event latency | at most 360 cycles | 264 cycles | release run 4, top sign-off, `bench_latency_max_cycles` |
 | Event interval | at most 337 cycles | 337 cycles | same run, `bench_event_interval_cycles` |
 | Events dropped in the workload | 0 | 0 | same run, `bench_events_dropped` |
-| Die area | tile 7,612 um2, top 105,000 um2 | 7,611.5 and 104,999 um2 | release run 3, `die_area_um2` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | release run 3, sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 28 and 18 | release run 3, sign-off `mutants` (100%/100% and 93.3%/90.0%) |
-| Tile cells | 26,000 planned | 31,488 synthesized; 32,269 placed after routing | release run 3, `synth_cells`, `placed_cells` |
-| Top cells (tiles apart) | 15,000 planned | 17,988 synthesized; 26,601 standard cells after the ECO stage, of which 5,424 buffers at the top level | release run 3, `synth_cells`, `cells_final.rpt` |
-| SLVT share | at most 25% | tile 0.1%; top 0% | `cells_final.rpt` of each level; `make check-slvt` |
-| Tile outline | 2:3 at 58% | die 71.55 x 106.38 um, core 69.39 x 104.22 um, 60.0% after routing | release run 3, `utilisation_pct` |
-| Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.364 to 5.412 um | release run 3, `make check-channels` |
-| Bit-slice registers | within two rows and 1 um after routing | all 3,522 and the 21 gates on their slots | `make check-bitslice-final`, runs/cs_tile_route.rst |
-| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 92 chains of 75 to 422 (12 of its own and the 80 tile chains) | release run 3, `check-scan-tile`, `check-scan-top` |
-| Idle power | at most 15% of full load | not met: tile 22.0% (0.282 of 1.282 mW at TT); top 52.3% (2.988 of 5.708 mW; ratio 0.5235, which the power figures round to 52.4%). With `TILE_CLOCK_ROOT=hand` (not the default) the routed tile meets it: 12.4% (0.141 of 1.140 mW) | release run 3, `check-power-tile`, `check-power-top`, figures in runs/power_figures.rst; the hand-rooted tile: release run 4, `check-power-tile` |
-| Static IR drop | 1.5% per level | tile 0.30% (2.1 mV); top 1.19% (8.4 mV), with each tile loaded with its own run's 2.14 mW | release run 3, sign-off `ir` |
-| DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | release run 3, sign-off `drc`, `lvs`, `routing` |
+| Die area | tile 7,612 um2, top 105,000 um2 | 7,611.5 and 104,999 um2 | release run 4, `die_area_um2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | release run 4, sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 28 and 18 | release run 4, sign-off `mutants` (100%/100% and 93.3%/90.0%) |
+| Tile cells | 26,000 planned | 31,488 synthesized; 32,239 placed after routing | release run 4, `synth_cells`, `placed_cells` |
+| Top cells (tiles apart) | 15,000 planned | 17,988 synthesized; 26,579 placed after the ECO stage | release run 4, `synth_cells`, `placed_cells` |
+| SLVT share | at most 25% | tile 0.09%; top 0% (0.08% with its tiles) | release run 4, `make check-slvt` |
+| Tile outline | 2:3 at 58% | die 71.55 x 106.38 um, core 69.39 x 104.22 um, 59.9% after routing | release run 4, `utilisation_pct` |
+| Top outline | two columns of four tiles, spine, channels at most 12 um | die 214.38 x 489.78 um, channels 5.364 to 5.412 um | release run 4, `make check-channels` |
+| Bit-slice registers | within two rows and 1 um after routing | all 3,522 on their slots (3,501 registers and the 21 clock gates) | release run 4, `make check-bitslice-final` |
+| Scan chains | at most 500 flops | tile 10 of 369 to 373; top 92 chains of 75 to 422 (12 of its own and the 80 tile chains) | release run 4, `check-scan-tile`, `check-scan-top` |
+| Idle power | at most 15% of full load | tile met: 12.4% (0.141 of 1.140 mW at TT); top not met: 50.6% (2.769 of 5.468 mW; ratio 0.5065, which the power figures round to 50.7%); the block's standard cells 26.7% | release run 4, `check-power-tile`, `check-power-top`, figures in runs/power_figures.rst |
+| Static IR drop | 1.5% per level | tile 0.33% (2.3 mV); top 1.19% (8.4 mV), with each tile loaded with its own run's 2.00 mW | release run 4, sign-off `ir` |
+| DRC, LVS, routing | clean | both levels pass; the kit has no antenna rules in sign-off | release run 4, sign-off `drc`, `lvs`, `routing` |
 
 `NUM_GHOSTS` is 12: trial synthesis gave 35,424 tile cells at 16, 33,093 at 14 and 31,488 at 12, so 12 comes nearest the planned 26,000 and the cell budgets in the specification are corrected.
 
@@ -46,11 +46,14 @@ The RTL of both levels is frozen at the commit "Top RTL: receivers' beat registe
 
 ## What is open
 
-- Idle power misses 15% at both levels in the release (own checks `check-power-tile`, `check-power-top`; release run 3: tile 22.0%, top 52.3%).
-  - Tile: the release's idle power is the ungated clock ahead of its gates (a tree of 12 `BUFx12f` for 21 gate pins beside the clock pin) and nine delay buffers on the enable registers' branch. A hand-built root (`TILE_CLOCK_ROOT=hand`: one `BUFx12f` for the gates, one `BUFx8` and `BUFx2` delay cells for the enable registers) was built from a clean clone in release run 4: the routed tile passes the idle check at 12.4% (0.141 of 1.140 mW at TT) and signs off (`--record` and `--release`: SIGNOFF PASS; setup +19.5 ps at SS, hold +8.4 ps at FF). The top against that tile's views had not been judged when this session landed (run 4 was in the top's second ECO round, whose session read setup +11.0 ps and hold +10.0 ps after its repair, before routing and extraction), so `tree` stays the default and the release is unchanged ("Release runs", run 4; "Tile idle power: clock root trials").
-  - Top: two changes of the clock trunk were tried at global route ("Top idle power: clock trials"): gates placed beside their gate roots (`TOP_GATE_CLUSTER`, 51.1% to 50.2%) and the receivers' edge gates on their tap (`TOP_INPUT_BRANCHES_ON_TAP`, 50.4%, 16 ps of setup). Both are options, off. The top's idle power is the trunk, taps and tile buffers, the region trees that clock 170 ungated registers and the twelve SRAM clock pins, and the link inputs' port and hold buffers, toggled by the bench's junk data while TVALID is low; these alone come to about 27% of the top's load, so 15% at the top needs the SRAM clocks, the control registers or the link inputs gated in the RTL. The link inputs' hold buffers come from gated branches balanced at SS that end up to 73 ps late at FF; balancing at FF as well is not tried.
+- Idle power misses 15% at the top: `check-power-top` reads 50.6% in release run 4 (2.769 of 5.468 mW at TT). The tile meets it (12.4%) with its hand-built clock root. Three changes aimed at the top's idle power have been measured at global route, none near the limit ("Top idle power: clock trials"):
+  - A, gates placed beside their gate roots (`TOP_GATE_CLUSTER`): 51.1% to 50.2%;
+  - B, the receivers' edge gates on their tap (`TOP_INPUT_BRANCHES_ON_TAP`): 50.4%, 16 ps of setup;
+  - C, the link inputs gated with TVALID in the RTL ahead of the receivers' edge registers (not committed): 50.8% to 47.8%, since the flow's hold repair put most of the inputs' hold buffers ahead of the gating, where they still toggle with the link's junk data.
+  A and B are options, off; C is not in the design. The top's idle power is its clock trunk, taps and tile buffers, the region trees that clock 170 ungated registers and the twelve SRAM clock pins, and the link inputs' port and hold buffers; these alone come to about 27% of the top's load, so 15% at the top needs the SRAM clocks, the control registers and the link inputs gated, with the inputs' hold delay behind the gating, or the hold need itself removed by clocking the edge registers no later than the port budgets' reference at FF. The gated branches are balanced at SS only.
 - The top's clock trunk nets are named like their driving cells, which the SPEF reader misreads; the top's ECO stage mends the names in a round of its own before it repairs anything ("Release runs", trial 5). The clock trunk script itself still gives them those names.
-- The tile's ECO stage still reads the SDC before the parasitics, as the top's did before release 1.0; its sign-off passes, and it was left as it is so that the tile of the release is the tile that was signed off in release run 2.
+- The top's ECO stage reads a pin swap's gain on wires of zero length (a reconnected net loses its extracted wires in the session). Its fourth round repairs without pin swaps; the first three still use them, and in release run 4 two rounds were spent on one path for that reason.
+- The tile's ECO stage still reads the SDC before the parasitics, as the top's did before release 1.0; its sign-off passes.
 - Mutants: the top's survivors change only timing within the specified limits or only power; they are listed in doc/design_review.rst.
 
 ## Layout of the repository
@@ -88,7 +91,7 @@ make tile-clocks top-clocks   # clock latency of every branch at SS, TT and FF
 make ci                   # the test command
 ```
 
-`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 3 used 8, 9 and 8: the tile's sign-off verdict came after 1 h 58 min, the top's after 5 h 11 min ("Release runs"). `make release` runs both levels side by side. When a change of the design moves its figures beyond what the record check allows, `make record-tile` and `make record-top` (one at a time) write them to `runs/signoff.csv` in whole sign-off runs of their own; the sign-off command refuses `--record` together with `--release`.
+`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default; the tile's detailed route is repeatable at a fixed count) and the top's at `TOP_CORES` (6 by default), and the sign-off command with `SIGNOFF_JOBS` jobs; release run 3 used 8, 9 and 8: the tile's sign-off verdict came after 1 h 58 min, the top's after 5 h 11 min; release run 4, at the same counts, spent four ECO rounds at the top ("Release runs"). `make release` runs both levels side by side. When a change of the design moves its figures beyond what the record check allows, `make record-tile` and `make record-top` (one at a time) write them to `runs/signoff.csv` in whole sign-off runs of their own; the sign-off command refuses `--record` together with `--release`.
 
 `make views` writes the hand-off views of each level to build/views/cs_tile and build/views/cloudbank_cs from its final database: the GDS (the top's includes the tile layout), an abstract LEF, Liberty timing models at SS, TT and FF, the final netlist and one with supply pins for LVS, SPEF at each corner, and the functional, shift and flow SDC. Each timing model is written in its own OpenROAD session with only that corner's cell libraries and the clocks loaded, so that each corner keeps its own clock-to-output. ASAP7 has a single extraction rule set, so the three SPEF files come from the same extraction. The top's models use the typical fakeram Liberty at every corner, so figures through the SRAMs are estimates. `make top-tile-abstract` writes early views of a placed tile into the same folder, for CI.
 
