@@ -10,7 +10,7 @@ Release 1.1 is the build of release run 4 ("Release runs"): ``make signoff NUM_C
 Level              ``signoff run``                             ``signoff run --release``
 =================  ==========================================  ===========================================
 ``cs_tile``        SIGNOFF PASS, 27 checks passed              SIGNOFF PASS, 27 checks passed
-``cloudbank_cs``   SIGNOFF PASS, 28 checks passed (the run     __RELEASE_TOP__
+``cloudbank_cs``   SIGNOFF PASS, 28 checks passed (the run     SIGNOFF PASS, 29 checks passed
                    with ``--record``, whose ``record`` check
                    is not applicable)
 =================  ==========================================  ===========================================

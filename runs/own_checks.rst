@@ -43,10 +43,35 @@ Notes on what each reads and leaves out:
 * The idle-power check also breaks each window's power down by class (clock root ahead of the gates, clock gates, balancing buffers ahead of and below gates, tree below the gates, dummy loads, registers clocked and stopped, other logic) and fails if the classes do not add up to the total within 0.1%.
 * Utilization ceilings are the project's (the tile's placement check at 70%, the top's floorplan at 60%); the specification gives only the tile's starting 58%.
 
+Results of release run 4 (release 1.1)
+--------------------------------------
+
+Release run 4's build ("Release runs"): the tile with its hand-built clock root, the top after its fourth ECO round. The scan, four-state and idle-power checks ran beside the top's sign-off run (``own-checks-beside``), the layout checks after it (``check-layout``, with the flat-timing and func-mode scan inputs taken from that run's folder, ``build/signoff_record/cloudbank_cs``, since the top's sign-off run was the one with ``--record``).
+
+=========================  ========  ==========================================================================================
+Target                     Verdict   Figures
+=========================  ========  ==========================================================================================
+``check-utilization``      PASS      tile 59.89% (ceiling 70%); top 11.78% of the core outside the macros (ceiling 60%)
+``check-slvt``             PASS      tile 29 of 32,239 cells (0.09%); top 0 of 26,579 (0%); top with its eight tiles 0.08%
+``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um)
+``check-bitslice-final``   PASS      3,522 slots (3,501 registers and 21 gates) on their slots, every group at 0 rows and 0 um
+``check-scan-tile``        PASS      10 chains, 3,726 flops, lengths 369 to 373, 2 passes of 501 cycles
+``check-scan-top``         PASS      92 chains (12 of the top and 80 through the tiles), 34,515 flops, lengths 75 to 422
+``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
+``check-power-tile``       PASS      idle 0.141 mW against 1.140 mW under load: 12.4% (at most 15%)
+``check-power-top``        FAIL      idle 2.769 mW against 5.468 mW under load: 50.6%; the clock root 1.438 mW (106 cells),
+                                     other logic 0.855 mW (the link inputs' port and hold buffers), ungated registers
+                                     0.159 mW, ungated balancing 0.150 mW
+``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
+``check-flat-timing``      PASS      func SS: setup +17.3 ps, hold +21.7 ps; func FF: hold +9.4 ps; shift SS: hold +21.7 ps;
+                                     shift FF: hold +9.4 ps (both levels' netlists and SPEF of their whole sign-off runs)
+``check-scan-func``        PASS      80 ports reach only the SI pins of 80 scan flops whose SE is ``scan_en``
+=========================  ========  ==========================================================================================
+
 Results on the routed levels
 ----------------------------
 
-The tile is its second routed run after both ECO stages (signed off); the top is its second routed run, on the frozen RTL with the spine clock tree, after the two rounds of its ECO stage (signed off), checked after its whole sign-off run. The tile's figures are unchanged from the runs before the top's ECO stage; the top's rows, flat timing and the func-mode scan proof were run again on it. The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power). Flat timing and the func-mode scan proof read the netlists and SPEF of both levels' whole sign-off runs.
+These are the results of tile run 2 and top run 2, before release 1.0. The tile is its second routed run after both ECO stages (signed off); the top is its second routed run, on the frozen RTL with the spine clock tree, after the two rounds of its ECO stage (signed off), checked after its whole sign-off run. The tile's figures are unchanged from the runs before the top's ECO stage; the top's rows, flat timing and the func-mode scan proof were run again on it. The scan and power simulations of the top put the tile's final netlist under its instances (``u_tile0`` only, for power). Flat timing and the func-mode scan proof read the netlists and SPEF of both levels' whole sign-off runs.
 
 =========================  ========  ==========================================================================================
 Target                     Verdict   Figures

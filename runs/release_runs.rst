@@ -284,6 +284,14 @@ sign-off top           ``make record-top`` (``signoff run signoff/cloudbank_cs.t
 own checks             beside it (``own-checks-beside``): scan shift (tile 10 chains, top 92), four-state
                        reset at both levels and the tile's idle power **PASS** (12.4%: 0.141 of 1.140 mW at
                        TT); the top's idle power **FAIL**, 50.6% (2.769 of 5.468 mW at TT)
-__RESULTS__
+layout checks          ``check-layout`` on the sign-off runs' netlists and SPEF (the top's from the ``--record``
+                       run's folder): utilization, SLVT, channels, bit slices, flat timing in all four sessions
+                       (func SS setup +17.3 ps; hold +9.4 ps at FF) and the func-mode scan proof **PASS**;
+                       clock slew not applicable
+``make release-top``   ``signoff run --release``, 08:29:30 to 09:35:46: **SIGNOFF PASS**, 29 checks passed, ``record``
+                       23 of 23 against the figures just written. The tile's ``--release`` run of the first
+                       session (27 checks passed) stands for the same tile database
 =====================  ========================================================================================
+
+Wall time of the continuation: 04:43 to 09:35:46, with the second ECO round's route again, two more rounds, the probe, top trial C, two CI runs and the power figures beside it. Release 1.1 is this build ("Cloudbank-CS release notes").
 
