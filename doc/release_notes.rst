@@ -38,7 +38,7 @@ Open against the specification: the top's idle power (``check-power-top``, 50.6%
 Release 1.0
 -----------
 
-Release 1.0 is the build of commit c38b8fe, made by release run 3 ("Release runs"): ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, then ``make release-tile`` and ``make release-top``. The clone started at commit 3013e06 and was fast-forwarded twice while the top was being built, each time before any stage that reads the changed lines: to b1daf8c during the top's global placement (the top's ECO stage, its flow settings, and a branch of the func SDC that only the ECO stage takes; the SDC's file date was set back to the clone's so that make would not rebuild the synthesis, whose result does not depend on that branch), and to c38b8fe during its detailed route (the pending list and a record). The tile's and the top's routed databases are identical to those of release run 2, which was built from 8ce0dda with the same flow up to routing. Later commits change only documents and records.
+Release 1.0 is the build of commit c38b8fe, made by release run 3 ("Release runs"): ``make signoff NUM_CORES=8 TOP_CORES=9 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, then ``make release-tile`` and ``make release-top``. The clone started at commit 3013e06 and was fast-forwarded twice while the top was being built, each time before any stage that reads the changed lines: to b1daf8c during the top's global placement (the top's ECO stage, its flow settings, and a branch of the func SDC that only the ECO stage takes; the SDC's file date was set back to the clone's so that make would not rebuild the synthesis, whose result does not depend on that branch), and to c38b8fe during its detailed route (the pending list and a record). The tile's and the top's routed databases are identical to those of release run 2, which was built from 8ce0dda with the same flow up to routing. Release 1.1 supersedes it: the head of the repository builds the tile with its hand-built clock root (``TILE_CLOCK_ROOT = tree`` gives release 1.0's tile), and its top ECO stage allows up to four rounds where release 1.0's stopped at two.
 
 Verdicts
 --------
