@@ -62,9 +62,9 @@ Reading
 
 Not run: detailed route, extraction, the ECO stage, the sign-off command and corners other than TT. These are trial figures at global route, not a signed-off tile.
 
-A3 is in the committed flow as ``TILE_CLOCK_ROOT = hand`` (``flow/cs_tile/cts_pre.tcl`` and ``cts_post.tcl``). The default stays ``tree``, which is what the release was built with; ``make tile TILE_CLOCK_ROOT=hand`` builds the trial's tree.
+A3 is in the committed flow as ``TILE_CLOCK_ROOT = hand`` (``flow/cs_tile/cts_pre.tcl`` and ``cts_post.tcl``), the default from release run 4 (release 1.1); ``TILE_CLOCK_ROOT = tree`` builds release 1.0's tree.
 
 Built
 -----
 
-Release run 4 ("Release runs") built the tile with ``TILE_CLOCK_ROOT = hand`` (trial A3's cells) from a clean clone and routed it. The own idle-power check on that routed tile (its 6_final database and SPEF, the workload simulated with release run 3's top netlist around it, whose activity at the tile's pins is the same RTL's): 0.141 mW idle against 1.140 mW under load at TT, **12.4%, PASS** (clock root 0.048 mW in 2 cells, delay cells 0.015 mW in 9), against 22.0% in release run 3. Sign-off on it: setup +19.5 ps at SS, on the path that A3 named, hold +8.4 ps at FF, port skew 17.8 ps, clock-pin slew 29.4 ps at TT. ``signoff run --record`` and ``--release`` on it: SIGNOFF PASS. The top against this tile's views was not judged before the session's landing, so the default stays ``tree``, the release that is signed off at both levels; ``make signoff TILE_CLOCK_ROOT=hand`` builds this tile.
+Release run 4 ("Release runs") built the tile with ``TILE_CLOCK_ROOT = hand`` (trial A3's cells) from a clean clone and routed it. The own idle-power check on that routed tile (its 6_final database and SPEF, the workload simulated with release run 3's top netlist around it, whose activity at the tile's pins is the same RTL's): 0.141 mW idle against 1.140 mW under load at TT, **12.4%, PASS** (clock root 0.048 mW in 2 cells, delay cells 0.015 mW in 9), against 22.0% in release run 3. Sign-off on it: setup +19.5 ps at SS, on the path that A3 named, hold +8.4 ps at FF, port skew 17.8 ps, clock-pin slew 29.4 ps at TT. ``signoff run --record`` and ``--release`` on it: SIGNOFF PASS. The top against this tile's views was judged in the next session, after four ECO rounds: SIGNOFF PASS, and the own idle check of the release run on this tile, inside that run's own top netlist, read the same 12.4% ("Release runs"). ``hand`` is the default from then on.
