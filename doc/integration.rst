@@ -168,7 +168,7 @@ The channels between the tiles of a column are 5.364 to 5.412 um wide (release r
 Open items
 ----------
 
-Release 1.1 ("Cloudbank-CS release notes") is release run 4 (the tile's hand-built clock root): SIGNOFF PASS at both levels, ``cs_tile`` with setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` with setup +17.3 ps and hold +9.8 ps, port skew 33.1 ps and clock-pin slew 41.4 ps at TT. ``signoff/pending`` is empty. Open against the specification, from the project's own checks ("Own sign-off checks"):
+Release 1.1 ("Cloudbank-CS release notes") is release run 4 (the tile's hand-built clock root): SIGNOFF PASS at both levels, ``cs_tile`` with setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` with setup +17.3 ps and hold +9.8 ps, port skew 33.1 ps and clock-pin slew 41.4 ps at TT. ``signoff/pending`` holds only a row of the project's own for the top's idle power. Open against the specification, from the project's own checks ("Own sign-off checks"):
 
 * Idle power misses its 15% at the top: 50.6% (2.769 of 5.468 mW at TT, release run 4); the tile meets it at 12.4%. The top's idle power is its clock trunk, taps and gate-root trees, the region trees of its ungated registers and SRAM clock pins, and the link inputs' port and hold buffers, which toggle with the link's data while TVALID is low. Three changes measured at global route moved it by one to three points ("Top idle power: clock trials"); those parts alone are about 27% of the top's load at this RTL.
 * Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

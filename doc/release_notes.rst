@@ -33,7 +33,7 @@ placed cells                           32,239                  26,579 (tiles apa
 idle power, own check at TT            12.4% (met)             50.6% (not met)
 =====================================  ======================  ======================
 
-Open against the specification: the top's idle power (``check-power-top``, 50.6% against 15%); causes, the three changes measured and what would close it are in the README, "What is open", and "Top idle power: clock trials". Every figure that involves the twelve SRAMs rests on their typical-only views and is an estimate. ``signoff/pending`` is empty.
+Open against the specification: the top's idle power (``check-power-top``, 50.6% against 15%); causes, the three changes measured and what would close it are in the README, "What is open", and "Top idle power: clock trials". Every figure that involves the twelve SRAMs rests on their typical-only views and is an estimate. ``signoff/pending`` was empty for the release runs; after them it holds one row of the project's own (``checks:power-top``, not a check of the sign-off command) with that figure and its cause.
 
 Release 1.0
 -----------
