@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 **Release 1.1: SIGNOFF PASS at both levels with the tile's hand-built clock root (release run 4). The design is not signed off against its specification: the top's idle power is 50.6% of full load against 15%.** Release run 4 (`make signoff` from a clean clone; the tile and the top through its first ECO round in one session, the top's ECO stage continued in the next with the ECO recipe of commit e139555, "Release runs") gave SIGNOFF PASS for `cs_tile` (27 checks) and for `cloudbank_cs` (28 checks, in the run that wrote its record); `signoff/pending` was empty for those runs and now holds one row of the project's own (key `checks:power-top`, which the sign-off command does not judge): the top's idle power with its figure and cause. The project's own checks pass except the top's idle power, 50.6% of full load against 15% ("What is open"). The design at the head of the repository is this build's (`TILE_CLOCK_ROOT = hand` is the default again). `signoff run --release` passed at both levels on this build (tile 27 checks, top 29), and release 1.1 is stated in "Cloudbank-CS release notes", beside release 1.0 (release run 3, the tile's clock tree from the builder, tile idle power 22.0%).
 
-Figures in the table come from release run 4 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/cs_tile/report.json`, `build/signoff_record/cloudbank_cs/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at b102075 (30.3 min, beside the top's release run; the code is that of 41aebf3, the last code change), and at e139555 (about 23 min); later commits are documents and records.
+Figures in the table come from release run 4 unless a row names another run: the sign-off command's whole runs at each level (`build/signoff/cs_tile/report.json`, `build/signoff_record/cloudbank_cs/report.json`, recorded in "Release runs"), the project's own checks of the same build, and, where named, earlier runs recorded in runs/. `make ci` passed from a clean clone with an empty HOME at 6be8dfb (27.9 min; the code is that of 41aebf3, the last code change, and the pending list holds its own row for the top's idle power), and before that at b102075 and e139555; later commits are documents and records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
