@@ -2,6 +2,7 @@
   "top": "cloudbank_cs",
   "files": [
     "rtl/lib/cs_clock_gate.sv",
+    "rtl/lib/cs_and_gate.sv",
     "rtl/lib/cs_sync.sv",
     "rtl/lib/cs_reset_sync.sv",
     "rtl/lib/cs_sram_256x64.sv",

@@ -114,6 +114,47 @@ module cloudbank_cs #(
   assign m_axis3_tlast = m_tlast[3];
   assign m_tready[3] = m_axis3_tready;
 
+  // ROOT CLOCK GATE
+  // Everything but the receivers' edge registers, the reset and request synchronizers and the gate's
+  // own enable is clocked behind the root gate, tiles and SRAMs included. The enable is set by any
+  // beat on its way in, a bridge request and the core reset, and held while any unit reports that it
+  // still has work. The activity is registered behind the gate and the wake terms are held one more
+  // cycle ahead of it, so that the activity register has caught up with a unit woken by a beat or
+  // a request before the wake terms fall.
+  logic       core_clk;
+  logic       root_enable_q;
+  logic       wake;
+  logic       wake_q;
+  logic       busy_q;
+  logic [3:0] link_edge_valid;
+  logic [3:0] rx_active;
+  logic       event_active;
+  logic       median_active;
+  logic       bridge_pending;
+  logic       bridge_active;
+  logic       regs_active;
+  logic [3:0] row_active;
+  logic [3:0] tx_active;
+
+  assign wake = s_tvalid != 4'd0 || link_edge_valid != 4'd0 || bridge_pending || !core_rst_n;
+
+  always_ff @(posedge clk) begin
+    wake_q <= wake;
+    root_enable_q <= wake || wake_q || busy_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    busy_q <= rx_active != 4'd0 || event_active || median_active || bridge_active || regs_active
+           || row_active != 4'd0 || tx_active != 4'd0;
+  end
+
+  cs_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_enable_q),
+    .test_enable (test_mode),
+    .gated_clk   (core_clk)
+  );
+
   // LINK RECEIVERS
   logic [3:0]       link_beat;
   logic [3:0]       link_first;
@@ -135,11 +176,14 @@ module cloudbank_cs #(
     .SPINE_STAGE (1'b0)
   ) u_rx0 (
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .s_tvalid     (s_tvalid[0]),
     .s_tdata      (s_tdata[0]),
     .s_tlast      (s_tlast[0]),
+    .edge_valid   (link_edge_valid[0]),
+    .active       (rx_active[0]),
     .beat         (link_beat[0]),
     .first_beat   (link_first[0]),
     .last_beat    (link_last[0]),
@@ -161,11 +205,14 @@ module cloudbank_cs #(
     .SPINE_STAGE (1'b0)
   ) u_rx1 (
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .s_tvalid     (s_tvalid[1]),
     .s_tdata      (s_tdata[1]),
     .s_tlast      (s_tlast[1]),
+    .edge_valid   (link_edge_valid[1]),
+    .active       (rx_active[1]),
     .beat         (link_beat[1]),
     .first_beat   (link_first[1]),
     .last_beat    (link_last[1]),
@@ -187,11 +234,14 @@ module cloudbank_cs #(
     .SPINE_STAGE (1'b1)
   ) u_rx2 (
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .s_tvalid     (s_tvalid[2]),
     .s_tdata      (s_tdata[2]),
     .s_tlast      (s_tlast[2]),
+    .edge_valid   (link_edge_valid[2]),
+    .active       (rx_active[2]),
     .beat         (link_beat[2]),
     .first_beat   (link_first[2]),
     .last_beat    (link_last[2]),
@@ -213,11 +263,14 @@ module cloudbank_cs #(
     .SPINE_STAGE (1'b1)
   ) u_rx3 (
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .s_tvalid     (s_tvalid[3]),
     .s_tdata      (s_tdata[3]),
     .s_tlast      (s_tlast[3]),
+    .edge_valid   (link_edge_valid[3]),
+    .active       (rx_active[3]),
     .beat         (link_beat[3]),
     .first_beat   (link_first[3]),
     .last_beat    (link_last[3]),
@@ -260,9 +313,10 @@ module cloudbank_cs #(
   logic [3:0][13:0] record_nominal;
 
   cs_event_ctrl u_event_ctrl (
-    .clk               (clk),
+    .clk               (core_clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
+    .active            (event_active),
     .beat              (link_beat),
     .first_beat        (link_first),
     .last_beat         (link_last),
@@ -299,9 +353,10 @@ module cloudbank_cs #(
 
   // MEDIAN UNIT
   cs_median u_median (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
+    .active     (median_active),
     .scale_load (median_scale_load),
     .scale      (median_scale),
     .start      (median_start),
@@ -355,8 +410,11 @@ module cloudbank_cs #(
     .host_wdata   (host_wdata),
     .host_done    (host_done),
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
+    .pending      (bridge_pending),
+    .active       (bridge_active),
     .access_start (access_start),
     .access_addr  (access_addr),
     .access_write (access_write),
@@ -375,9 +433,10 @@ module cloudbank_cs #(
   logic [3:0]       event_sent;
 
   cs_regs u_regs (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .active             (regs_active),
     .access_start       (access_start),
     .access_addr        (access_addr),
     .access_write       (access_write),
@@ -438,7 +497,7 @@ module cloudbank_cs #(
 
   // row 0
   cs_sram_256x64 u_ibuf0 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (ibuf_ce[0]),
     .we    (ibuf_we[0]),
     .addr  (ibuf_addr[0]),
@@ -447,7 +506,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_256x64 u_obuf0 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (obuf_ce[0]),
     .we    (obuf_we[0]),
     .addr  (obuf_addr[0]),
@@ -456,7 +515,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_64x21 u_grid0 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (grid_ce[0]),
     .we    (grid_we[0]),
     .addr  (grid_addr[0]),
@@ -470,9 +529,10 @@ module cloudbank_cs #(
     .SOUTH_STAGE (1'b0),
     .NORTH_STAGE (1'b1)
   ) u_row0 (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .active             (row_active[0]),
     .record_enable      (record_enable[0]),
     .record_present     (record_present[0]),
     .record_committed   (record_committed[0]),
@@ -530,7 +590,7 @@ module cloudbank_cs #(
 
   // row 1
   cs_sram_256x64 u_ibuf1 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (ibuf_ce[1]),
     .we    (ibuf_we[1]),
     .addr  (ibuf_addr[1]),
@@ -539,7 +599,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_256x64 u_obuf1 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (obuf_ce[1]),
     .we    (obuf_we[1]),
     .addr  (obuf_addr[1]),
@@ -548,7 +608,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_64x21 u_grid1 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (grid_ce[1]),
     .we    (grid_we[1]),
     .addr  (grid_addr[1]),
@@ -562,9 +622,10 @@ module cloudbank_cs #(
     .SOUTH_STAGE (1'b0),
     .NORTH_STAGE (1'b1)
   ) u_row1 (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .active             (row_active[1]),
     .record_enable      (record_enable[1]),
     .record_present     (record_present[1]),
     .record_committed   (record_committed[1]),
@@ -622,7 +683,7 @@ module cloudbank_cs #(
 
   // row 2
   cs_sram_256x64 u_ibuf2 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (ibuf_ce[2]),
     .we    (ibuf_we[2]),
     .addr  (ibuf_addr[2]),
@@ -631,7 +692,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_256x64 u_obuf2 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (obuf_ce[2]),
     .we    (obuf_we[2]),
     .addr  (obuf_addr[2]),
@@ -640,7 +701,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_64x21 u_grid2 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (grid_ce[2]),
     .we    (grid_we[2]),
     .addr  (grid_addr[2]),
@@ -654,9 +715,10 @@ module cloudbank_cs #(
     .SOUTH_STAGE (1'b1),
     .NORTH_STAGE (1'b0)
   ) u_row2 (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .active             (row_active[2]),
     .record_enable      (record_enable[2]),
     .record_present     (record_present[2]),
     .record_committed   (record_committed[2]),
@@ -714,7 +776,7 @@ module cloudbank_cs #(
 
   // row 3
   cs_sram_256x64 u_ibuf3 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (ibuf_ce[3]),
     .we    (ibuf_we[3]),
     .addr  (ibuf_addr[3]),
@@ -723,7 +785,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_256x64 u_obuf3 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (obuf_ce[3]),
     .we    (obuf_we[3]),
     .addr  (obuf_addr[3]),
@@ -732,7 +794,7 @@ module cloudbank_cs #(
   );
 
   cs_sram_64x21 u_grid3 (
-    .clk   (clk),
+    .clk   (core_clk),
     .ce    (grid_ce[3]),
     .we    (grid_we[3]),
     .addr  (grid_addr[3]),
@@ -746,9 +808,10 @@ module cloudbank_cs #(
     .SOUTH_STAGE (1'b1),
     .NORTH_STAGE (1'b0)
   ) u_row3 (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .active             (row_active[3]),
     .record_enable      (record_enable[3]),
     .record_present     (record_present[3]),
     .record_committed   (record_committed[3]),
@@ -808,7 +871,7 @@ module cloudbank_cs #(
   // Tile 2r is the west tile of row r and tile 2r+1 the east tile. The tiles are hardened with
   // their own NUM_GHOSTS, so the value is not passed down.
   cs_tile u_tile0 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[0][0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -830,7 +893,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile1 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[0][1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -852,7 +915,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile2 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[1][0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -874,7 +937,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile3 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[1][1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -896,7 +959,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile4 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[2][0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -918,7 +981,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile5 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[2][1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -940,7 +1003,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile6 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[3][0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -962,7 +1025,7 @@ module cloudbank_cs #(
   );
 
   cs_tile u_tile7 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (tile_rst_n[3][1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -988,9 +1051,10 @@ module cloudbank_cs #(
   cs_link_tx #(
     .RETURN_CYCLES (5)
   ) u_tx0 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .active    (tx_active[0]),
     .complete  (tx_complete[0]),
     .read      (tx_read[0]),
     .read_addr (tx_read_addr[0]),
@@ -1005,9 +1069,10 @@ module cloudbank_cs #(
   cs_link_tx #(
     .RETURN_CYCLES (5)
   ) u_tx1 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .active    (tx_active[1]),
     .complete  (tx_complete[1]),
     .read      (tx_read[1]),
     .read_addr (tx_read_addr[1]),
@@ -1022,9 +1087,10 @@ module cloudbank_cs #(
   cs_link_tx #(
     .RETURN_CYCLES (3)
   ) u_tx2 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .active    (tx_active[2]),
     .complete  (tx_complete[2]),
     .read      (tx_read[2]),
     .read_addr (tx_read_addr[2]),
@@ -1039,9 +1105,10 @@ module cloudbank_cs #(
   cs_link_tx #(
     .RETURN_CYCLES (3)
   ) u_tx3 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .active    (tx_active[3]),
     .complete  (tx_complete[3]),
     .read      (tx_read[3]),
     .read_addr (tx_read_addr[3]),

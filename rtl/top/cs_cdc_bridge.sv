@@ -10,9 +10,12 @@ module cs_cdc_bridge (
   output logic        host_done,
 
   // CLK SIDE
-  input  logic        clk,
+  input  logic        clk,             // ahead of the root gate
+  input  logic        core_clk,        // behind the root gate
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        pending,         // request or release not yet taken, a wake term of the root gate
+  output logic        active,
   output logic        access_start,
   output logic [9:0]  access_addr,
   output logic        access_write,
@@ -54,14 +57,21 @@ module cs_cdc_bridge (
   assign host_done = req_q && ack_sync && host_request;
 
   // CLK END
+  // The synchronizer runs ahead of the root gate, so that a request can open it.
   cs_sync u_sync_req (
     .clk (clk),
     .d   (req_q),
     .q   (req_sync)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  logic bridge_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    bridge_rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!bridge_rst_n_q) begin
       ack_q <= 1'b0;
       busy_q <= 1'b0;
       abandoned_q <= 1'b0;
@@ -89,8 +99,8 @@ module cs_cdc_bridge (
   logic field_clk;
 
   cs_clock_gate u_gate_field (
-    .clk         (clk),
-    .enable      ((req_sync && !ack_q && !busy_q) || !rst_n),
+    .clk         (core_clk),
+    .enable      ((req_sync && !ack_q && !busy_q) || !bridge_rst_n_q),
     .test_enable (test_mode),
     .gated_clk   (field_clk)
   );
@@ -103,6 +113,10 @@ module cs_cdc_bridge (
       wdata_q <= host_wdata;
     end
   end
+
+  // ACTIVITY
+  assign pending = req_sync != ack_q;
+  assign active = busy_q || start_q || !bridge_rst_n_q;
 
   assign access_start = start_q;
   assign access_addr = addr_q;

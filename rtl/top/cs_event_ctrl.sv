@@ -3,6 +3,7 @@ module cs_event_ctrl (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             active,
 
   // LINK RECEIVERS
   input  logic [3:0]       beat,
@@ -45,6 +46,13 @@ module cs_event_ctrl (
   output logic [3:0][13:0] record_nominal
 );
 
+  // RESET
+  logic event_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    event_rst_n_q <= rst_n;
+  end
+
   // EVENT DECISION
   logic       armed_q;
   logic       open_q;
@@ -78,7 +86,7 @@ module cs_event_ctrl (
   assign write_enable = take && (open_now ? space_q : accepted_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_rst_n_q) begin
       armed_q <= 1'b0;
       open_q <= 1'b0;
       accepted_q <= 1'b0;
@@ -129,7 +137,7 @@ module cs_event_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_rst_n_q) begin
       write_pointer_q <= 5'd0;
       read_pointer_q <= '0;
       space_q <= 1'b1;
@@ -153,7 +161,7 @@ module cs_event_ctrl (
   logic [3:0] median_slot_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_rst_n_q) begin
       commit_q <= 1'b0;
       median_start_q <= 1'b0;
       median_busy_q <= 1'b0;
@@ -183,13 +191,13 @@ module cs_event_ctrl (
   // written only in a cycle with a beat at the south edge
   cs_clock_gate u_gate_current (
     .clk         (clk),
-    .enable      (beat != 4'd0 || !rst_n),
+    .enable      (beat != 4'd0 || !event_rst_n_q),
     .test_enable (test_mode),
     .gated_clk   (table_clk)
   );
 
   always_ff @(posedge table_clk) begin
-    if (!rst_n) begin
+    if (!event_rst_n_q) begin
       instance_q <= 1'b0;
     end else if (open_now && space_q) begin
       instance_q <= !instance_q;
@@ -265,7 +273,7 @@ module cs_event_ctrl (
   assign activity = beat != 4'd0 || open_q || median_busy_q || slot_freed != 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_rst_n_q) begin
       phase_q <= 2'd0;
       refresh_q <= 3'd4;
     end else begin
@@ -306,20 +314,20 @@ module cs_event_ctrl (
 
     cs_clock_gate u_gate_record (
       .clk         (clk),
-      .enable      (load || !rst_n),
+      .enable      (load || !event_rst_n_q),
       .test_enable (test_mode),
       .gated_clk   (record_clk)
     );
 
     cs_clock_gate u_gate_result (
       .clk         (clk),
-      .enable      (load || finish || !rst_n),
+      .enable      (load || finish || !event_rst_n_q),
       .test_enable (test_mode),
       .gated_clk   (result_clk)
     );
 
     always_ff @(posedge record_clk) begin
-      if (!rst_n) begin
+      if (!event_rst_n_q) begin
         present_q <= 1'b0;
         committed_q <= 1'b0;
       end else begin
@@ -336,7 +344,7 @@ module cs_event_ctrl (
     end
 
     always_ff @(posedge result_clk) begin
-      if (!rst_n) begin
+      if (!event_rst_n_q) begin
         ready_q <= 1'b0;
       end else begin
         ready_q <= finish || ready;
@@ -357,5 +365,11 @@ module cs_event_ctrl (
     assign record_shift[r] = shift_q;
     assign record_nominal[r] = nominal_q;
   end
+
+  // ACTIVITY
+  // The receivers arm in a clocked cycle with all links idle, so an unarmed controller keeps the root
+  // gate open. The record phase only advances while the gate is open.
+  assign active = !armed_q || open_q || commit_q || median_start_q || median_busy_q || refresh_q != 3'd0
+               || !event_rst_n_q;
 
 endmodule

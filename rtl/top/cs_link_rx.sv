@@ -2,7 +2,8 @@
 module cs_link_rx #(
   parameter bit SPINE_STAGE = 1'b0   // register halfway up the spine to the row
 ) (
-  input  logic        clk,
+  input  logic        clk,                 // ahead of the root gate
+  input  logic        core_clk,            // behind the root gate
   input  logic        rst_n,
   input  logic        test_mode,
 
@@ -12,6 +13,8 @@ module cs_link_rx #(
   input  logic        s_tlast,
 
   // FRAMING
+  output logic        edge_valid,          // TVALID register, a wake term of the root gate
+  output logic        active,
   output logic        beat,
   output logic        first_beat,
   output logic        last_beat,           // 16th beat with TLAST
@@ -38,6 +41,8 @@ module cs_link_rx #(
   logic        edge_valid_q;
   logic        edge_last_q;
   logic [63:0] edge_data_q;
+  logic [64:0] link_input;
+  logic [64:0] edge_input;
 
   // There is no TREADY, so the valid bit samples the link in every cycle. It samples during a core
   // reset as well, or the first cycle after the reset would look idle and arm the receivers in the
@@ -56,9 +61,52 @@ module cs_link_rx #(
     .gated_clk   (edge_clk)
   );
 
+  // Data and TLAST are held at 0 while TVALID is low, so that the hold delay in front of the beat
+  // registers stays still between beats.
+  assign link_input = {s_tlast, s_tdata};
+
+  for (genvar i = 0; i < 65; i++) begin : g_input
+    cs_and_gate u_and (
+      .a (link_input[i]),
+      .b (s_tvalid),
+      .y (edge_input[i])
+    );
+  end
+
   always_ff @(posedge edge_clk) begin
-    edge_last_q <= s_tlast;
-    edge_data_q <= s_tdata;
+    edge_last_q <= edge_input[64];
+    edge_data_q <= edge_input[63:0];
+  end
+
+  assign edge_valid = edge_valid_q;
+
+  // RECEIVER RESET
+  logic rx_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rx_rst_n_q <= rst_n;
+  end
+
+  // BEAT REGISTERS BEHIND THE ROOT GATE
+  logic        beat_clk;
+  logic        beat_valid_q;
+  logic        beat_last_q;
+  logic [63:0] beat_data_q;
+
+  always_ff @(posedge core_clk) begin
+    beat_valid_q <= edge_valid_q;
+  end
+
+  cs_clock_gate u_gate_beat (
+    .clk         (core_clk),
+    .enable      (edge_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_last_q <= edge_last_q;
+    beat_data_q <= edge_data_q;
   end
 
   // RECEIVER CLOCK
@@ -72,11 +120,11 @@ module cs_link_rx #(
   logic mid_valid;
   logic row_valid_q;
 
-  assign frame_enable = edge_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid
-                     || row_valid_q || !rst_n;
+  assign frame_enable = beat_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid
+                     || row_valid_q || !rx_rst_n_q;
 
   cs_clock_gate u_gate_frame (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (frame_enable),
     .test_enable (test_mode),
     .gated_clk   (frame_clk)
@@ -89,14 +137,14 @@ module cs_link_rx #(
   logic       count_last;
 
   assign count_last = count_q == 4'd15;
-  assign first_beat = edge_valid_q && !started_q && !finished_q;
-  assign next_beat = edge_valid_q && started_q;
-  assign extra_beat = edge_valid_q && finished_q;
-  assign last_beat = next_beat && count_last && edge_last_q;
-  assign frame_error = (first_beat && edge_last_q) || (next_beat && (edge_last_q != count_last)) || extra_beat;
+  assign first_beat = beat_valid_q && !started_q && !finished_q;
+  assign next_beat = beat_valid_q && started_q;
+  assign extra_beat = beat_valid_q && finished_q;
+  assign last_beat = next_beat && count_last && beat_last_q;
+  assign frame_error = (first_beat && beat_last_q) || (next_beat && (beat_last_q != count_last)) || extra_beat;
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n || clear) begin
+    if (!rx_rst_n_q || clear) begin
       started_q <= 1'b0;
       finished_q <= 1'b0;
       count_q <= 4'd0;
@@ -112,7 +160,7 @@ module cs_link_rx #(
     end
   end
 
-  assign beat = edge_valid_q;
+  assign beat = beat_valid_q;
   assign started = started_q;
   assign finished = finished_q;
 
@@ -127,7 +175,7 @@ module cs_link_rx #(
   logic [17:0] odd_after;
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
+    if (!rx_rst_n_q) begin
       even_add_q <= 1'b0;
       odd_add_q <= 1'b0;
     end else begin
@@ -137,7 +185,7 @@ module cs_link_rx #(
   end
 
   always_ff @(posedge frame_clk) begin
-    pair_q <= 15'(edge_data_q[13:0]) + 15'(edge_data_q[45:32]);
+    pair_q <= 15'(beat_data_q[13:0]) + 15'(beat_data_q[45:32]);
     restart_q <= first_beat || count_q == 4'd8;
   end
 
@@ -166,7 +214,7 @@ module cs_link_rx #(
   logic [7:0]  feed_addr;
   logic [63:0] feed_data;
 
-  assign write_now = edge_valid_q && write_enable;
+  assign write_now = beat_valid_q && write_enable;
   assign write_addr = {write_slot, first_beat ? 4'd0 : count_q};
 
   if (SPINE_STAGE) begin : g_spine
@@ -176,14 +224,14 @@ module cs_link_rx #(
     logic [63:0] mid_data_q;
 
     cs_clock_gate u_gate_mid (
-      .clk         (clk),
-      .enable      (edge_valid_q || !rst_n),
+      .clk         (core_clk),
+      .enable      (beat_valid_q || !rx_rst_n_q),
       .test_enable (test_mode),
       .gated_clk   (mid_clk)
     );
 
     always_ff @(posedge frame_clk) begin
-      if (!rst_n) begin
+      if (!rx_rst_n_q) begin
         mid_valid_q <= 1'b0;
       end else begin
         mid_valid_q <= write_now;
@@ -192,7 +240,7 @@ module cs_link_rx #(
 
     always_ff @(posedge mid_clk) begin
       mid_addr_q <= write_addr;
-      mid_data_q <= edge_data_q;
+      mid_data_q <= beat_data_q;
     end
 
     assign mid_valid = mid_valid_q;
@@ -203,9 +251,9 @@ module cs_link_rx #(
   end else begin : g_direct
     assign mid_valid = 1'b0;
     assign feed_valid = write_now;
-    assign feed_enable = edge_valid_q;
+    assign feed_enable = beat_valid_q;
     assign feed_addr = write_addr;
-    assign feed_data = edge_data_q;
+    assign feed_data = beat_data_q;
   end
 
   // ROW WRITE REGISTERS
@@ -214,14 +262,14 @@ module cs_link_rx #(
   logic [63:0] row_data_q;
 
   cs_clock_gate u_gate_row (
-    .clk         (clk),
-    .enable      (feed_enable || !rst_n),
+    .clk         (core_clk),
+    .enable      (feed_enable || !rx_rst_n_q),
     .test_enable (test_mode),
     .gated_clk   (row_clk)
   );
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
+    if (!rx_rst_n_q) begin
       row_valid_q <= 1'b0;
     end else begin
       row_valid_q <= feed_valid;
@@ -232,6 +280,11 @@ module cs_link_rx #(
     row_addr_q <= feed_addr;
     row_data_q <= feed_data;
   end
+
+  // ACTIVITY
+  // a beat, framing state or write in hand keeps the root gate open
+  assign active = beat_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid || row_valid_q
+               || !rx_rst_n_q;
 
   assign buffer_we = row_valid_q;
   assign buffer_addr = row_addr_q;

@@ -5,6 +5,7 @@ module cs_link_tx #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        active,
 
   // ROW
   input  logic        complete,       // all 16 words of the next event are in the buffer
@@ -155,6 +156,9 @@ module cs_link_tx #(
 
   assign tx_busy = complete || pending_q != 5'd0 || burst_q || flight_valid_q != '0 || out_valid_q
                 || read_q || sent_q;
+
+  // ACTIVITY
+  assign active = tx_busy || tx_enable_q || !tx_rst_n_q;
 
   assign read = read_q;
   assign read_addr = read_addr_q;

@@ -3,6 +3,7 @@ module cs_median (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             active,
   input  logic             scale_load,      // the scale is valid in this cycle
   input  logic [15:0]      scale,
   input  logic             start,           // the sums are final in this cycle
@@ -10,6 +11,13 @@ module cs_median (
   output logic             done,
   output logic [13:0]      nominal          // valid with done
 );
+
+  // RESET
+  logic median_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    median_rst_n_q <= rst_n;
+  end
 
   // The median is found two bits a step from the top, by counting the sums that still match
   // the bits found so far, and each pair of bits is multiplied into a carry-save product a step
@@ -28,16 +36,18 @@ module cs_median (
   logic [3:0] step_q;
   logic       work_clk;
 
-  // the whole unit is clocked from the scale load to the result
+  // the whole unit is clocked from the scale load to the result, and keeps the root gate open
+  assign active = scale_load || start || select_q || multiply_q || round_q || saturate_q || done_q || !median_rst_n_q;
+
   cs_clock_gate u_gate_work (
     .clk         (clk),
-    .enable      (scale_load || start || select_q || multiply_q || round_q || saturate_q || done_q || !rst_n),
+    .enable      (active),
     .test_enable (test_mode),
     .gated_clk   (work_clk)
   );
 
   always_ff @(posedge work_clk) begin
-    if (!rst_n) begin
+    if (!median_rst_n_q) begin
       select_q <= 1'b0;
       multiply_q <= 1'b0;
       round_q <= 1'b0;

@@ -3,6 +3,7 @@ module cs_regs (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             active,
 
   // BRIDGE
   input  logic             access_start,
@@ -36,6 +37,13 @@ module cs_regs (
   input  logic [3:0][20:0] grid_rdata
 );
 
+  // RESET
+  logic regs_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    regs_rst_n_q <= rst_n;
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h43534231;
 
   // DECODE
@@ -53,7 +61,7 @@ module cs_regs (
 
   cs_clock_gate u_gate_access (
     .clk         (clk),
-    .enable      (access_start || request_q || done_q || !rst_n),
+    .enable      (access_start || request_q || done_q || !regs_rst_n_q),
     .test_enable (test_mode),
     .gated_clk   (access_clk)
   );
@@ -64,7 +72,7 @@ module cs_regs (
   logic [3:0]  shift_q;
 
   always_ff @(posedge access_clk) begin
-    if (!rst_n) begin
+    if (!regs_rst_n_q) begin
       grid_sel_q <= 1'b0;
       scale_q <= 16'd0;
       shift_q <= 4'd0;
@@ -89,7 +97,7 @@ module cs_regs (
   logic [6:0][31:0] count_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!regs_rst_n_q) begin
       increment_q <= 7'd0;
     end else begin
       increment_q <= {count_sent, count_frame_error, count_dropped, count_accepted};
@@ -102,13 +110,13 @@ module cs_regs (
 
     cs_clock_gate u_gate_count (
       .clk         (clk),
-      .enable      (increment_q[k] || !rst_n),
+      .enable      (increment_q[k] || !regs_rst_n_q),
       .test_enable (test_mode),
       .gated_clk   (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
-      if (!rst_n) begin
+      if (!regs_rst_n_q) begin
         value_q <= 32'd0;
       end else begin
         value_q <= value_q + 32'd1;
@@ -146,7 +154,7 @@ module cs_regs (
   assign grid_answer = request_q && grid_ack[access_addr[7:6]];
 
   always_ff @(posedge access_clk) begin
-    if (!rst_n) begin
+    if (!regs_rst_n_q) begin
       request_q <= 1'b0;
     end else if (access_start && grid_access) begin
       request_q <= 1'b1;
@@ -165,7 +173,7 @@ module cs_regs (
   logic [31:0] rdata_q;
 
   always_ff @(posedge access_clk) begin
-    if (!rst_n) begin
+    if (!regs_rst_n_q) begin
       done_q <= 1'b0;
     end else begin
       done_q <= (access_start && !grid_access) || grid_answer;
@@ -182,5 +190,8 @@ module cs_regs (
 
   assign access_done = done_q;
   assign access_rdata = rdata_q;
+
+  // ACTIVITY
+  assign active = request_q || done_q || increment_q != 7'd0 || !regs_rst_n_q;
 
 endmodule

@@ -8,6 +8,7 @@ module cs_row_ctrl #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             active,
 
   // EVENT RECORD FROM THE SOUTH
   input  logic             record_enable,
@@ -132,6 +133,7 @@ module cs_row_ctrl #(
   logic        event_sent_q;
   logic        grid_ack_q;
   logic [20:0] grid_rdata_q;
+  logic        south_stage_busy;
 
   if (SOUTH_STAGE) begin : g_south
     logic        record_enable_q;
@@ -249,6 +251,7 @@ module cs_row_ctrl #(
     assign event_sent = event_sent_mid_q;
     assign grid_ack = grid_ack_mid_q;
     assign grid_rdata = grid_rdata_mid_q;
+    assign south_stage_busy = record_enable_q || request_q || slot_freed_mid_q || event_sent_mid_q || grid_ack_mid_q;
   end else begin : g_south_direct
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_enable;
@@ -272,6 +275,7 @@ module cs_row_ctrl #(
     assign event_sent = event_sent_q;
     assign grid_ack = grid_ack_q;
     assign grid_rdata = grid_rdata_q;
+    assign south_stage_busy = 1'b0;
   end
 
   // SPINE TO AND FROM THE NORTH
@@ -280,6 +284,7 @@ module cs_row_ctrl #(
   logic       north_sent;
   logic       complete_q;
   logic       obuf_read_done_q;
+  logic       north_stage_busy;
 
   if (NORTH_STAGE) begin : g_north
     logic        read_q;
@@ -329,12 +334,14 @@ module cs_row_ctrl #(
     assign north_sent = sent_q;
     assign tx_complete = complete_mid_q;
     assign tx_rdata = rdata_q;
+    assign north_stage_busy = read_q || sent_q || complete_mid_q;
   end else begin : g_north_direct
     assign north_read = tx_read;
     assign north_read_addr = tx_read_addr;
     assign north_sent = tx_sent;
     assign tx_complete = complete_q;
     assign tx_rdata = obuf_rdata;
+    assign north_stage_busy = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -767,5 +774,10 @@ module cs_row_ctrl #(
                  || ghost_read_done_q != 2'd0 || ghost_valid_q != 2'd0 || cand_read_done_q != 2'd0
                  || cand_valid_q != 2'd0 || slot_freed_q || grid_read_done_q || grid_ack_q
                  || complete_q || obuf_read_q || obuf_read_done_q;
+
+  // The row keeps the root gate open one cycle past its own gate, and while a spine stage or a
+  // reset register has not settled.
+  assign active = row_busy || row_enable_q || south_stage_busy || north_stage_busy || event_sent_q
+               || !row_rst_n_q || tile_rst_n_q != 2'b11;
 
 endmodule

@@ -40,7 +40,8 @@ def main():
     for path in replacements.values():
         print(f"{path} replaces no file of {level}")
     bench = os.path.join(HERE, BENCHES[level] + ".sv")
-    sources = [os.path.join(HERE, "clock_gate_model.v"), *options.model, bench, *files]
+    sources = [os.path.join(HERE, "clock_gate_model.v"), os.path.join(HERE, "and_gate_model.v"), *options.model,
+               bench, *files]
     for path in sources:
         if not os.path.isfile(path):
             fail(level, f"missing {path}")
