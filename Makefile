@@ -82,13 +82,11 @@ tile-timing-grt:
 		| tee $(TILE_REPORTS)/paths_grt.rpt
 
 # ECO on the routed tile: repair on the extracted wires, route the touched
-# nets again, then the final report and the GDS once more. Two rounds, as
-# at the top: the first round's balancing buffers and their nets have no
-# extracted wires while it repairs hold (on a copy of tile run 2 it left
-# +0.0 ps at FF against a 10 ps margin), and the second repairs on the
-# first round's extraction. Only the first round balances the clock
-# branches: balanced again, the second round's new buffers were as
-# unmeasured as the first's, and the tile ended at -3.2 ps of hold at FF.
+# nets again, then the final report and the GDS once more. A second round
+# repairs on the first round's extraction, since the first round's new
+# buffers have no extracted wires while it repairs. Only the first round
+# balances the clock branches, because new balancing buffers would again be
+# unmeasured.
 tile-eco:
 	$(MAKE) --no-print-directory tile-eco-round ECO_ROUND=1
 	@if grep -q "nothing to repair" $(TILE_LOGS)/7_eco_1.log; then true; else \

@@ -1,20 +1,18 @@
 # CLOCKS
+# clk reaches the always-on registers straight and every other register,
+# SRAM and tile through the root gate u_root_gate. The kit's ICG passes the
+# clock in the timer, so the gated tree needs no clock of its own.
 create_clock -name clk -period 888 [get_ports clk]
 create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# The implementation flow sets TEST_PINS_FREE and times scan_en and test_mode
-# as ordinary inputs, so that shift paths also get hold repair and both pins
-# get a port buffer and a repaired tree.
-if {![info exists ::env(TEST_PINS_FREE)] || !$::env(TEST_PINS_FREE)} {
-  # functional mode: every flop captures its D input
-  set_case_analysis 0 [get_ports scan_en]
-  # functional mode: the clock gates follow their enables and the synchronized
-  # resets are live
-  set_case_analysis 0 [get_ports test_mode]
-}
+# functional mode: every flop captures its D input
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: the clock gates, the root gate among them, follow their
+# enables and the synchronized resets are live
+set_case_analysis 0 [get_ports test_mode]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -78,24 +76,7 @@ set tile_scan_ports {}
 for {set chain 0} {$chain < 80} {incr chain} {
   lappend tile_scan_ports [get_ports [format {scan_in[%d]} $chain]]
 }
-# The top's ECO stage (ECO_SCAN_HOLD) keeps their hold check: the shift
-# mode times them, and at FF a third ECO round on release run 2's top left
-# hold 5.5 ps short there, from scan_in[0] into u_tile0, on paths that the
-# stage, reading this mode, had not seen.
-if {[info exists ::env(ECO_SCAN_HOLD)] && $::env(ECO_SCAN_HOLD)} {
-  set_false_path -setup -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
-} else {
-  set_false_path -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
-}
-
-if {[info exists ::env(TEST_PINS_FREE)] && $::env(TEST_PINS_FREE)} {
-  set test_pins [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_outside 0 $test_pins
-  set_input_delay {*}$bus_outside 0 $test_pins -add_delay
-  # scan_en and test_mode switch only around test, so the flow holds their
-  # paths to the 7.5 ns that the shift mode leaves them, not to the core period
-  set_max_delay 7500 -from $test_pins
-}
+set_false_path -from $tile_scan_ports -through [get_pins u_tile*/scan_in*]
 
 # RESETS
 # The input delays keep every path from the reset pins under a clock; the

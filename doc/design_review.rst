@@ -86,6 +86,64 @@ The plan was reviewed twice before design work by working concrete cases through
      - Top testbench run ``ahb_reset``.
      - Run ``ahb_reset`` passes.
 
+Root clock gate
+---------------
+
+The top's root clock gate was reviewed once more before it was built, by working cases through its plan. Each case below failed on the plan as it then stood and is fixed in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 15 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - serious
+     - The root gate's enable samples only raw TVALID. A core reset released while link 0 sends beat 5 keeps the receivers disarmed until the links fall idle, but the first all-idle cycle is not clocked, so they never arm. Each later event then wakes the tree with a beat still registered and is discarded and counted nowhere. A framing error with the links still sending does the same.
+     - The TVALID registers are among the enable's wake terms, and receivers that are not armed count as active, so the first cycle after the last beat is always clocked.
+     - Top testbench: core reset released in each cycle of an event and a framing error in mid-event, each followed by an idle gap longer than the drain and then events checked against the model.
+     - Open: the tests are being written.
+   * - T2
+     - serious
+     - Paths from always-on registers into the gated tree share no clock path beyond the entry, so the derates act on about 1,100 ps of clock path at each end. The arming path from one receiver's beat register into another's framing count read -10.1 ps at global route in trial C.
+     - Every crossing between the branches is a local register-to-register hop in the south strip. The receivers take TVALID, TLAST and data from a second register behind the gate (one added cycle of latency), each unit takes the core reset through a reset register of its own behind the gate, and the units' activity is registered behind the gate beside the enable register.
+     - Placed and routed top: slack of the crossing paths reported as a group. Top testbench latency figure with the added cycle.
+     - Open. The bench's latency reads 265 cycles (264 before the change).
+   * - T3
+     - serious
+     - Stream input hold at SS. The minimum input delay of 0 counts from the mean arrival of registers behind the root gate, which the beat registers' always-on branch does not share. Data arrives at about 549 ps and is required at about 592 ps. Moving the beat registers 41 ps early at SS puts them about 50 ps early at FF, outside the port-skew bound, and the hold delay needed instead would toggle with the link data in idle.
+     - Each data and TLAST input is ANDed with TVALID beside its port buffer, and the hold delay is placed between the AND and the beat register by script. The flow's own hold repair may not put delay ahead of the AND.
+     - Idle-power check by class (link inputs). Sign-off hold at SS and FF on the stream inputs.
+     - Open.
+   * - T4
+     - serious
+     - The idle estimate left out the beat registers' D pins and the rest of the link-input line, and kept the gated distribution running between events under load, although the root gate closes in about 70 of every 337 cycles. Recomputed, idle is about 14.5% of full load, and 17% with the hold delay of T3 toggling.
+     - The budget is restated with the isolation of T3 (about 0.55 of 4.55 mW, about 12%), and the port buffers drive only their AND. Each line is measured.
+     - The idle-power check on the routed top, by class, against the restated budget.
+     - Open.
+   * - T5
+     - minor
+     - The root gate's enable path was given 330 ps. After the derates on both clock paths, clock-to-output and the gate's setup, it has about 255 ps.
+     - Stated as about 250 ps. The enable register sits beside the gate.
+     - Sign-off gating check.
+     - Open.
+   * - T6
+     - minor
+     - ``cs_clock_gate`` maps to the smallest ICG, which cannot drive the trunk within the 60 ps clock-pin slew limit.
+     - The first trunk buffer sits beside the root gate.
+     - Sign-off clocks (clock-pin slew) and the project's clock slew report.
+     - Open.
+   * - T7
+     - minor
+     - Scan chains stitched by location in the south strip cross between the two branches and need hold delay in shift at FF. A reset released with idle links would clock only one edge, leaving reset registers asserted until the next wake-up.
+     - Hold in shift is left to the flow's hold repair. A unit whose reset register is still asserted counts as active, so the root gate stays open until every unit has seen the release.
+     - Sign-off slack in shift mode. Top testbench: a reset released with idle links, followed by an event.
+     - Open.
+
 Known weaknesses
 ----------------
 

@@ -173,7 +173,7 @@ Any access while hresetn is asserted or being released    ``ahb_hreadyout`` is l
 Resets
 ------
 
-Both resets are asserted asynchronously at the pins and pass through two-flop synchronizers in every domain that uses them, so each reaches its synchronizer's output within two edges of the clock concerned. The core reset then passes one register on its way to each unit, so the output TVALID signals fall within four ``clk`` edges of the assertion of ``rst_n``.
+Both resets are asserted asynchronously at the pins and pass through two-flop synchronizers in every domain that uses them, so each reaches its synchronizer's output within two edges of the clock concerned. The core reset then passes one register on its way to each unit, so the output TVALID signals fall within four ``clk`` edges of the assertion of ``rst_n``. While the core is idle its clock is stopped, and an output is then already idle.
 
 ==========  ==============  ============================================================================================
 Reset       Minimum length  What it clears
@@ -182,7 +182,7 @@ rst_n       20 ns           every ``clk``-domain register: configuration, counte
 hresetn     20 ns           the AHB-Lite slave and the hclk end of the bridge. Event processing goes on
 ==========  ==============  ============================================================================================
 
-The 20 ns minimum covers the two-stage synchronizer in the slower ``hclk`` domain (three hclk edges with the phase offset), the tile's reset register, and the clock-gate enable register with the gate's latch, so that every gated register sees the reset while it is asserted.
+The 20 ns minimum covers the two-stage synchronizer in the slower ``hclk`` domain (three hclk edges with the phase offset). In ``clk`` it covers nine edges: the phase offset, the synchronizer, the root clock gate's enable register, the reset registers of the row and of the tile, and the clock-gate enable register with the gate's latch, so that every gated register sees the reset while it is asserted.
 
 During a core reset the output TVALID signals are low, beats on the input links are discarded, and the grid SRAM contents are kept. An access that starts in the first ``hclk`` cycle after the status clears is served normally.
 

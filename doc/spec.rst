@@ -130,7 +130,7 @@ An iteration takes six cycles. The masked minimum over G x 16 entries takes four
 Event rate
 ~~~~~~~~~~
 
-An event opens every 337 cycles. At the specified occupancy for G = 12 the east tile of a row finishes 280 cycles after the first beat of the event (21 + 16 + 9 + 234, from the latency table below). The row is then idle 57 cycles before the next event opens, and 97 cycles at the worst-case occupancy of 194. Events do not queue at the nominal rate, and the ghost reads of an event start at its first beat. The workload run of the top testbench at G = 12 gives an event interval of 337 cycles and no dropped events.
+An event opens every 337 cycles. At the specified occupancy for G = 12 the east tile of a row finishes 281 cycles after the first beat of the event (22 + 16 + 9 + 234, from the latency table below). The row is then idle 56 cycles before the next event opens, and 96 cycles at the worst-case occupancy of 194. Events do not queue at the nominal rate, and the ghost reads of an event start at its first beat. The workload run of the top testbench at G = 12 gives an event interval of 337 cycles and no dropped events.
 
 After an output has been held off, the row works through the waiting events. The tile then waits for ghost words that start only when it goes idle, which adds up to about 15 cycles to an event (planned). At about 290 cycles an event the backlog still drains against the 337-cycle rate.
 
@@ -142,17 +142,17 @@ Latency runs from the first input beat of an event on any link to its last outpu
 ===========================================================================  ======
 Step                                                                         Cycles
 ===========================================================================  ======
-16 beats with 4 cycles of link skew, south-edge register                     21
+16 beats with 4 cycles of link skew, south-edge and second beat registers    22
 median unit, then the event record to row r                                  16
 8 reads for the west tile, then the first read for the east tile             9
 east tile occupancy, specified at G = 16                                     274
 output buffer write and read, spine pipeline, 16 output beats                22
-total                                                                        342
+total                                                                        343
 ===========================================================================  ======
 
 A row starts the candidate reads of an event only once its nominal ghost pT is known. The median unit has it 15 cycles after the last beat of the event is registered at the south edge: the sums are loaded in the second cycle, then come nine selection steps, the last product step, two rounding cycles and the result register. The event record reaches rows 0 and 1 a cycle later and rows 2 and 3 two cycles later. The input buffer writes end within this time.
 
-The limit is 360 cycles. At the specified occupancy this leaves 18 cycles for G = 16 (274) and 58 for G = 12 (234). The workload run of the top testbench, with worst-case tiles and skewed links at G = 12, measures a latency of at most 264 cycles, 96 below the limit.
+The limit is 360 cycles. At the specified occupancy this leaves 17 cycles for G = 16 (274) and 57 for G = 12 (234). The workload run of the top testbench, with worst-case tiles and skewed links at G = 12, measures a latency of at most 265 cycles, 95 below the limit. The second beat register behind the root gate adds one cycle to every event.
 
 Summary
 ~~~~~~~
@@ -162,14 +162,14 @@ Budget                                          Figure  Limit  Margin  Source
 ==============================================  ======  =====  ======  ========
 tile occupancy, G = 12                          194     234    40      measured
 tile occupancy, G = 16                          222     274    52      measured
-event latency, G = 12                           264     360    96      measured
-event latency at specified occupancy, G = 16    342     360    18      derived
-row busy per event, G = 12                      240     337    97      derived
+event latency, G = 12                           265     360    95      measured
+event latency at specified occupancy, G = 16    343     360    17      derived
+row busy per event, G = 12                      241     337    96      derived
 event interval, G = 12                          337     337    0       measured
 buffer accesses per event                       32      337    305     planned
 ==============================================  ======  =====  ======  ========
 
-The measured top figures come from ``signoff run signoff/cloudbank_cs.toml --only lock,design,bench`` on the RTL with the registered median result.
+The measured top figures come from ``signoff run signoff/cloudbank_cs.toml --only bench`` on the RTL with the root clock gate.
 
 Event configuration and ghost reads
 -----------------------------------
@@ -234,14 +234,22 @@ derates                    5% early and late, 10% on SRAM paths
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the south edge under the spine and runs as a trunk up the spine. At each row a tap feeds the clock pins of both tiles, which sit at the same height, and the spine logic of the row. The SRAM clock pins hang on the register tree of the row rather than on a separate macro tree, to keep their arrival near that of the flops and the hold repair small.
+``clk`` enters at the south edge under the spine and meets the root clock gate (``u_root_gate``, an ASAP7 ICG behind ``cs_clock_gate``) at once. Everything of the top that runs on ``clk`` hangs below the root gate, tiles and SRAMs included, except a small always-on branch that leaves the entry ahead of it. The trunk starts at the gate's output, with its first ``BUFx12f`` beside the gate, since the smallest ICG cannot drive the trunk within the clock-pin slew limit. The trunk runs up the spine. At each row a tap feeds the clock pins of both tiles, which sit at the same height, and the spine logic of the row. The SRAM clock pins hang on the register tree of the row rather than on a separate macro tree, to keep their arrival near that of the flops and the hold repair small.
 
-The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle of the rows, then a binary tree along the spine: the middle node feeds one node for each pair of rows, and that node feeds the two rows' taps. Each row therefore sees the same wire and the same buffers at every corner. A chain of taps up the spine, tried first, put 58 ps of wire between successive rows at SS, and delay cells that evened the rows out at SS left them 50 ps apart at FF, because wire delay falls less than cell delay from SS to FF. The south and north strips hang on the nearest pair node. Each tap buffer drives a tile buffer for the row's two tile pins, a region root for the ungated registers of that part of the spine, and a gate root for its clock gates. A gate whose branch holds more than 100 registers (the median unit's) takes the tap directly. The script is ``flow/cloudbank_cs/clock_trunk.tcl``, and it finds the tiles, rows, spine and entry by query.
+The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle of the rows, then a binary tree along the spine: the middle node feeds one node for each pair of rows, and that node feeds the two rows' taps. Each row therefore sees the same wire and the same buffers at every corner. A chain of taps up the spine, tried first, put 58 ps of wire between successive rows at SS, and delay cells that evened the rows out at SS left them 50 ps apart at FF, because wire delay falls less than cell delay from SS to FF. The south and north strips hang on the nearest pair node. Each tap buffer drives a tile buffer for the row's two tile pins, a region root for the ungated registers of that part of the spine, and a gate root for its clock gates. A gate whose branch holds more than 100 registers (the median unit's) takes the tap directly. Each SRAM clock pin has a driver of its own in the tree stage. The script is ``flow/cloudbank_cs/clock_trunk.tcl``, and it finds the tiles, rows, spine, entry and root gate by query.
+
+The always-on branch clocks only what must see an event, an access or a reset arrive while the root gate is closed:
+
+* the four TVALID registers (``edge_valid_q``) and the four receivers' beat-register gates (``u_gate_edge``), with the beat registers below them;
+* the root gate's enable register (``root_enable_q``) and the register that holds the wake terms one more cycle (``wake_q``);
+* the core reset synchronizer and the request synchronizer of the bridge.
+
+It is balanced to the top's mean arrival, so that its port registers lie within 5% of the period of the mean at SS, TT and FF. Because the two branches share no clock path beyond the entry, every path between them is a register-to-register hop inside the south strip: the receivers take TVALID, TLAST and data from a second register behind the gate, and each unit takes the synchronized core reset through a reset register of its own behind the gate.
 
 Latency targets
 ~~~~~~~~~~~~~~~
 
-The top's registers that talk to a tile must see the clock when the tile's port registers do, because both ends of every spine path count from their own level's mean arrival. The target for every region root and gated branch of the top is therefore the mean arrival at the tiles' clock pins plus the tile's insertion delay, taken midway between the least and the most clock tree path of the tile's Liberty view at SS. The tree is built at SS, and after it the taps are evened out and buffers are added below each region root and below each clock gate until its registers' mean arrival is within 10 ps of the target. No balancing delay stands ahead of a clock gate.
+The top's registers that talk to a tile must see the clock when the tile's port registers do, because both ends of every spine path count from their own level's mean arrival. The target for every region root and gated branch of the top is therefore the mean arrival at the tiles' clock pins plus the tile's insertion delay, taken midway between the least and the most clock tree path of the tile's Liberty view at SS. The tree is built at SS, and after it the taps are evened out and buffers are added below each region root and below each clock gate until its registers' mean arrival is within 10 ps of the target. No balancing delay stands ahead of a clock gate. The root gate is clocked about 500 ps before the mean at SS, so the path from its enable register, which sits beside it, has about 250 ps after derates.
 
 Inside the tile every gated branch is brought the same way to one target, the latest branch's mean arrival less 10 ps, by buffers between the gate's output and its tree (``flow/scripts/clock_balance.tcl``).
 
@@ -266,9 +274,13 @@ top registers that talk to a tile      549.9-563.6  419.2-431.8
 
 Inside the tile the clock pin feeds a root buffer and the clock gates beside it (ASAP7 ICG behind ``cs_clock_gate``). There are gates for the control, the candidate slices, the ghost slices and the fill pipeline, one for each array row, one for each tree stage and one for the compare stage, 21 at G = 12 (25 at G = 16). An array row is clocked only in its write cycle and a tree stage only in its phase of the iteration. The enables are registered from next-cycle state next to the root. Each enable then has a short path to its gate, the fanout sits on the gated clock, and the enables can reach all slices within one cycle without SLVT cells. Between events the gates hold the array and the tree still.
 
-The top gates its registers in the same way, with 123 clock gates. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts. While idle, only control and the AHB-Lite block are clocked.
+The top gates its registers in the same way, with clock gates below the root gate. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts.
+
+The root gate's enable register is set by any raw TVALID, any TVALID register, a bridge request or release not yet taken by the core end, and the synchronized core reset. These wake terms are held one cycle more in ``wake_q``. The register then stays set while any unit behind the gate reports that it is active, that is, that it would still change state without a new beat, access or reset. The units' reports are ORed and registered behind the gate (``busy_q``), beside the enable register, so that no long path crosses between the branches. An event in flight is active from its first beat to its last output beat, tiles and transmitters included, and so are a bridge handshake in progress, receivers that are not armed and any unit whose reset register is still asserted. Because the TVALID registers are among the wake terms, the first cycle after the last beat of a burst is always clocked, and the receivers can arm after a drop or after a core reset released in mid-traffic. The wake terms are held one extra cycle because the activity register lags the units by one cycle: a unit woken by a beat or a request is then seen active before the wake terms fall. In ``test_mode`` the gate is opened through its test pin. While idle, only the always-on branch and the ``hclk`` domain are clocked.
 
 The south-edge beat registers of each link are the exception to registered enables. They must take the beat in the cycle in which TVALID is high, so TVALID drives the enable of their gate directly. It arrives 400 ps into the cycle and the gate's clock comes ahead of that of the registers, so nothing stands between the port and the enable: the gate sits beside the port registers, and the core reset opens it through the test pin (SE) of the ICG rather than through an OR gate on the enable. The TVALID register itself is not gated.
+
+Each data and TLAST input is ANDed with TVALID (a kit ``AND2x2`` beside its port buffer, ``g_input[i].u_and`` in each receiver) ahead of its beat register. The minimum input delay counts from the mean arrival of the registers behind the root gate, which the beat registers' branch does not share, so the inputs need hold delay. That delay is placed by script between the AND and the beat register, and the flow's own hold repair is kept from putting delay ahead of the AND. While TVALID is low, the delay cells and the beat registers' D pins then stay still, whatever the link data does.
 
 ``hclk`` reaches only the AHB-Lite slave and the hclk end of the bridge at the south end of the spine. An access to a core register, counter or grid SRAM crosses the bridge by one request and acknowledge handshake through two-flop synchronizers (``cs_sync``), with wait states on the bus until it returns.
 
@@ -294,23 +306,23 @@ Idle power
 
 Standard-cell power with the clock running and no events must be at most 15% of that at full load. Full load is the workload run of the top testbench, and its mean tile occupancy is stated with the figure, because the ratio depends on how busy the tiles are. At G = 12 that mean is 168.9 cycles, computed from the iteration counts of the reference model rather than measured in the tiles. Idle is the idle window of the same run. The top is gated as well as the tiles, because the plan put idle power at about 22% of full load with the top flops running all the time (about 3,500 in the plan, 4,571 to 4,642 as built) and a mean tile occupancy of about 130 cycles.
 
-The table gives the flops of the top that are clocked in an average cycle of the idle window and of the full-load window, from an RTL simulation of the workload run (``hclk`` flops per ``hclk`` cycle, tiles and SRAMs aside). The link data may change in any cycle while TVALID is low, as AXI4-Stream allows, so the beat registers of the receivers are gated by TVALID. Their framing, sums and write valid bits, the step control of the median unit, the configuration and answer registers and the held fields of the bridge are gated by their own state.
+The register-level gates of the top (the receivers by their valid bits, the rows and transmitters by their pending events, and so on) were not enough at the top. Release 1.1 measured 50.6% of full load, because the clock distribution ahead of those gates (trunk, taps, tile buffers, region and gate roots, SRAM clock pins) and about 2,000 hold buffers on the link inputs, which toggled with the link data while TVALID was low, kept running. The root clock gate stops all of that while the top is idle, and the gating of the inputs with TVALID keeps the inputs' hold delay still. The link data may change in any cycle while TVALID is low, as AXI4-Stream allows, and the workload run does so.
 
-=======================================  ======  =====  =========
-Unit                                     Flops   Idle   Full load
-=======================================  ======  =====  =========
-link receivers (4)                       942     4      50
-median unit                              302     0      13
-core registers                           286     7      8
-bridge, ``clk`` end                      49      6      6
-event control                            478     40     45
-row controllers (4)                      2,136   28     612
-transmitters (4)                         472     8      34
-``hclk`` flops and reset synchronizers   88      88     88
-all                                      4,753   181    857
-=======================================  ======  =====  =========
+The budget at TT is as follows. Full load loses the inputs' hold buffers and about a fifth of the gated distribution, because the root gate also closes in the cycles between events (an event lives about 265 of every 337 cycles).
 
-While idle, 3.8% of the flops of the top are clocked, and 18.0% under full load. What still runs while idle is the event control, the enable and reset registers and valid bits of the rows, transmitters and receivers, and the AHB-Lite block. The idle link data still reaches the port buffers and the D pins of the beat registers, which clock gating does not stop.
+=======================================================  ============
+Line                                                     Planned (mW)
+=======================================================  ============
+always-on branch and its registers                       0.10
+port buffers of the stream inputs                        0.30
+``hclk`` domain                                          0.05
+leakage                                                  0.10
+idle, all                                                0.55
+full load                                                4.55
+idle as a share of full load                             12%
+=======================================================  ============
+
+The port buffers are the largest line, so each drives only its AND. The margin is small, and each line is measured at global route before the top is routed.
 
 Tile port budgets
 -----------------
@@ -357,8 +369,10 @@ Minimum length
 Path from the pin                      Stages                                                                         Time
 =====================================  =============================================================================  ==============
 ``rst_n`` to the core-reset status     phase offset to the first ``hclk`` edge, two synchronizer flops                3 hclk, 15 ns
-``rst_n`` to the last gated register   phase offset and two flops in ``clk``, the reset register in the tile,          6 clk, 5.3 ns
-                                       the clock-gate enable register, the gate latch and the first gated edge
+``rst_n`` to the last gated register   phase offset and two flops in ``clk``, the root gate's enable register, the     9 clk, 8.0 ns
+                                       row's reset register, the row's tile reset register behind the row's gate,
+                                       the reset register in the tile, the clock-gate enable register with the
+                                       gate latch, and the first gated edge
 ``hresetn`` to the AHB-Lite slave      phase offset to the first ``hclk`` edge, two synchronizer flops                3 hclk, 15 ns
 =====================================  =============================================================================  ==============
 
@@ -367,7 +381,9 @@ The slowest path runs through the 5 ns ``hclk`` domain. Both resets have a minim
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* The synchronized core reset forces all clock gates on, through the enable or, at the south-edge beat registers, through the test pin. The enable registers would otherwise reset to idle and close the gates, and the gated flops would see no edge and keep their power-up state through the reset.
+* The synchronized core reset opens the root gate through its enable register and forces all clock gates on, through the enable or, at the south-edge beat registers, through the test pin. The enable registers would otherwise reset to idle and close the gates, and the gated flops would see no edge and keep their power-up state through the reset.
+* Each unit takes the synchronized reset through a reset register of its own behind the root gate. A unit whose reset register is still asserted counts as active, so the root gate stays open until every unit has seen the release.
+* The output TVALID signals fall within four ``clk`` edges of the assertion of ``rst_n``: two synchronizer edges, the transmitter's reset register and the output register. If the root gate is closed when the reset is asserted, the outputs are already idle, since a transmitter holding TVALID high keeps the gate open.
 * The hclk end of the bridge is not reset by the core reset. It sees the reset as a status and ends a pending access, and any new one, with the ERROR response until the status clears. This keeps the bus from hanging on a lost acknowledge and from taking transfers while the core is in reset. A write answered with ERROR may already have crossed and may or may not have taken effect.
 * Link beats are discarded during the reset and the outputs are idle. Afterwards the receivers arm together in the first cycle in which all four links are idle, so that all four start on the same event.
 * The grid SRAMs have no reset and keep their contents, and software need not reload the grids after a core reset.
@@ -394,7 +410,7 @@ top    11 of ``clk`` and one of 75 ``hclk`` flops, plus  4,571 to 4,642 in the t
 
 The top brings all 92 chains to its ports, numbered as in *Cloudbank-CS interface*, section "Clocks, resets and test". No chain holds more than 500 flops. The ``hclk`` flops of the top form separate chains.
 
-In ``func`` mode, ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` mode both clock pins run at 100 MHz, ``scan_en`` is 1, and ``test_mode`` forces the clock gates on (through the SE pin of the ICG) and the synchronized resets off.
+In ``func`` mode, ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` mode both clock pins run at 100 MHz, ``scan_en`` is 1, and ``test_mode`` forces the clock gates on, the root gate among them (through the SE pin of the ICG), and the synchronized resets off. The root gate's enable, wake and activity registers are scan flops in the top's chains like any other. The chains are stitched by location, so a chain in the south strip can pass between the always-on branch and the gated tree; the flow's hold repair in ``shift`` mode covers those hops.
 
 Verification
 ------------

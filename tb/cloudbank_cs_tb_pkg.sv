@@ -537,6 +537,7 @@ package cloudbank_cs_tb_pkg;
 
     // output matching
     static beat_t burst [4][16];
+    static realtime burst_time [4][16];
     static longint last_output_edge;
 
     static function logic burst_matches(input int k, input int id, input int variant);
@@ -551,8 +552,9 @@ package cloudbank_cs_tb_pkg;
     static function string describe_mismatch(input int k, input int id);
       for (int b = 0; b < 16; b++) begin
         if (burst[k][b] !== ev_expect[id][0][16 * k + b]) begin
-          return {$sformatf("output %0d event %0d beat %0d: got %016h, expected %016h (input %016h; ", k, id, b,
-                            burst[k][b], ev_expect[id][0][16 * k + b], ev_input[id][16 * k + b]),
+          return {$sformatf("output %0d event %0d beat %0d at %0.3f ns: got %016h, expected %016h (input %016h; ", k,
+                            id, b, burst_time[k][b], burst[k][b], ev_expect[id][0][16 * k + b],
+                            ev_input[id][16 * k + b]),
                   $sformatf("grid %0d, scale %04h, shift %0d, nominal pT %0d; %0d outcomes)", ev_config[id][0].grid_sel,
                             ev_config[id][0].scale, ev_config[id][0].shift, ev_nominal[id], ev_variants[id])};
         end

@@ -99,7 +99,7 @@ proc set_max_transition {args} {
 # The SDC counts the top's port budgets from the mean clock arrival at the
 # registers (at_mean_arrival, from sign-off's sdc.tcl). At the top's own
 # sign-off the tiles and SRAMs are blocks and their registers are not among
-# them; on the flat netlist they would be, which moved the reference 10 ps
+# them; on the flat netlist they would be, and the reference would move
 # later than the top's. The flat session takes the mean over the registers
 # that the top's own session sees: the measurement is wrapped, each time the
 # SDC sources sdc.tcl, to drop the clock pins inside a tile and the SRAMs'.

@@ -91,9 +91,9 @@ foreach inst [$block getInsts] {
 if {![llength $clock_gates]} {
   utl::error FLW 914 "No clock gate in the tile"
 }
-# The RTL's ICGx1 drove the long net to its branch's first buffer at up to
-# 264 ps of slew (first routed run); the LVT gate of four times the drive
-# has the same function and pins.
+# The RTL's ICGx1 is too weak for the long net to its branch's first buffer,
+# so the LVT gate of four times the drive, with the same function and pins,
+# takes its place.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach gate [lsort -command compare_names $clock_gates] {
   $gate swapMaster $strong_gate

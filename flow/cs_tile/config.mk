@@ -61,21 +61,14 @@ export MAX_ROUTING_LAYER = M6
 # CLOCK TREE
 export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# The stock tree balanced the gated branches and the 26 ungated enable
-# registers with 41 BUFx12f delay buffers ahead of the gates, which run in
-# every idle cycle: 0.57 of the tile's 0.63 mW idle power in the first routed
-# run. Each branch gets a tree of its own (cts_pre.tcl); nine delay buffers
-# stay on the enable registers' branch. Without the macro insertion delay
-# they went too, but setup after the tree fell from +50.7 to +19.6 ps.
+# Each gated branch gets a tree of its own (cts_pre.tcl), so that no delay
+# buffers stand ahead of the gates and run in idle cycles. The macro
+# insertion delay stays, for the setup it gives after the tree.
 TILE_DELAY_BUFFER_DERATE ?= 0
 # The root net's own tree (tree), or one buffer for the gates and one for the
 # enable registers with delay cells ahead of the latter (hand, cts_pre.tcl).
-# hand brought idle power from 22.1% to 12.4% at global route in a trial
-# ("Tile idle power: clock root trials"), for about 30 ps of setup; with tree
-# the tile's routed idle power was 22.0% of full load in release run 3,
-# against the specification's 15%. hand is the default from release run 4,
-# which signed both levels off with it (the tile 12.4% idle, setup +19.5 ps;
-# the top against its views after four ECO rounds, "Release runs").
+# hand meets the idle-power limit and tree does not ("Tile idle power: clock
+# root trials").
 export TILE_CLOCK_ROOT ?= hand
 export TILE_GATE_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
 export TILE_REGISTER_ROOT_CELL ?= BUFx8_ASAP7_75t_L

@@ -1,16 +1,14 @@
 # CLOCK NETS
-# Every gated branch gets a tree of its own. Without the list, the builder
-# balanced the branches against each other with chains of BUFx12f delay
-# buffers ahead of the gates, 41 in the first routed run, which run in every
-# idle cycle and took 0.57 of the tile's 0.63 mW idle power.
+# Every gated branch gets a tree of its own, listed here, because the
+# builder otherwise balances the branches with delay buffers ahead of the
+# gates, which run in every idle cycle.
 #
-# The root net: with TILE_CLOCK_ROOT = tree it gets a tree of its own
-# from the builder, 12 BUFx12f for the 21 gate clock pins and the 26
-# ungated enable registers in tile run 2, 0.131 mW of its 0.282 mW idle power.
-# With TILE_CLOCK_ROOT = hand (the default) it gets no tree: one TILE_GATE_ROOT_CELL drives
-# the gates beside the clock pin and one TILE_REGISTER_ROOT_CELL the enable
-# registers, each at the centre of its loads; cts_post.tcl then brings the
-# registers' branch to the mean arrival with small delay cells.
+# The root net gets a tree from the builder with TILE_CLOCK_ROOT = tree.
+# With hand it gets none, to save the root tree's idle power: one
+# TILE_GATE_ROOT_CELL drives the gates beside the clock pin and one
+# TILE_REGISTER_ROOT_CELL the enable registers, each at the centre of its
+# loads, and cts_post.tcl brings the registers' branch to the mean arrival
+# with small delay cells.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 set clock_nets {}

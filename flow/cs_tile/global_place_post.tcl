@@ -8,6 +8,6 @@ scan::stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_MAX)
 global_connect
 
 # BIT SLICES
-# The slices stay fixed: released, they were moved by up to 1.4 um by the
-# legalizer and the placement improvement, beyond the limit.
+# The slices stay fixed, since the legalizer and the placement improvement
+# would move them beyond the bit-slice limit.
 bitslice::report global_place $::env(REPORTS_DIR)/bitslice_global_place.rpt

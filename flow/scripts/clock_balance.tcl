@@ -1,11 +1,9 @@
 # BALANCING THE GATED BRANCHES
-# Each clock gate's branch gets a tree of its own, and the tree builder does
-# not balance the branches against each other: on the second routed tile the
-# compare gate's 38 registers were clocked at 146 ps at SS against a mean of
-# 204 ps. Every branch is brought here to one insertion target, the latest
-# branch's mean arrival less the tolerance, by buffers between the gate's
-# output and its tree, so that the added delay stops with the gate in idle
-# cycles. Nothing is added ahead of a gate or on the ungated branch.
+# The tree builder does not balance the gates' branches against each other,
+# so each branch is brought to one target, the latest branch's mean arrival
+# less the tolerance, by buffers between the gate's output and its tree. The
+# added delay then stops with the gate in idle cycles. Nothing is added ahead
+# of a gate or on the ungated branch.
 #
 # Needs a timed session with the clock propagated and clock_branch_procs.tcl.
 
@@ -13,12 +11,9 @@ namespace eval clock_balance {
   # Without targets: "latest" brings every gate's branch to the latest
   # branch's mean less the tolerance; "mean" only raises branches more than
   # the tolerance below the mean arrival over all registers, against which
-  # the port budgets count. The ECO stage measures its new buffers without
-  # wires (its extraction is of the routed nets only), so they come out later
-  # once routed: on the release build of the tile, "latest" in two ECO rounds
-  # raised the latest branch from 248 to 277 ps at SS and every other gated
-  # branch after it, while the ungated enable registers stayed at 220 ps,
-  # 50.2 ps from the mean against the 44.4 ps port-skew limit.
+  # the port budgets count. The ECO stage uses "mean": it measures its new
+  # buffers without wires, so they come out later once routed, and "latest"
+  # would ratchet the gated branches away from the ungated enable registers.
   variable target_rule latest
 
   # {branch {ps ...}}, with parasitics estimated again for new nets

@@ -1,14 +1,7 @@
 # GLOBAL-ROUTE EXPORT FOR POWER TRIALS
-# Writes a netlist, a database and a SPEF from a global-routed database
-# (5_1_grt.odb), so that the idle-power check (power.tcl) can judge a clock
-# trial before detailed routing. Clock nets get the clock wire RC: the SDC
-# is read and the clocks propagated before the estimate. On tile run 2 the
-# same procedure read 22.1% idle against 22.0% from the routed run, and on
-# release run 3's top 51.1% against 52.3%.
-#
-# Nets named like an instance (the clock trunk's) are renamed NAME_net, as
-# the top's ECO round 0 does, since the simulator and the SPEF reader take
-# such a name for the cell.
+# Clocks are propagated before the estimate, so that clock nets get the
+# clock wire RC. A net named like an instance is renamed NAME_net, since the
+# simulator and the SPEF reader take such a name for the cell.
 #
 # Environment: EXPORT_LIBS, EXPORT_DB, EXPORT_SDC, EXPORT_ODB, EXPORT_V,
 # EXPORT_SPEF, LAYER_PARASITICS_FILE, PLATFORM_DIR.
