@@ -48,7 +48,7 @@ Trial of the second-round fix. The same seed (release run 1's tile through ``5_r
 The rehearsal's top, built from synthesis against the views of the rehearsal's tile (the one that missed hold by 3.2 ps; its interface timing is the one the top sees):
 
 * Placement: the flow checks pass, the tiles' 80 scan inputs matched by ``TOP_UNCONSTRAINED_ALLOW``. Setup -1.3 ps at SS and hold -12.5 ps at FF with ideal clocks; after the tree +5.1 ps and -77.0 ps before hold repair; at global route -0.2 ps and +10.0 ps.
-* Detailed route: 1 h 3 min at 10 threads, 0 violations. Routed: setup -54.2 ps at SS, hold -7.1 ps at FF, 12 slew misses (the flow's final report), as top run 2's -65.6 and -18.5 ps before its ECO stage.
+* Detailed route: 1 h 3 min at 10 threads, 0 violations. Routed: setup -54.2 ps at SS, hold -7.1 ps at FF, 12 slew misses, as top run 2's -65.6 and -18.5 ps before its ECO stage. These figures are ECO round 1's first report, taken after its SRAM clock buffers, not the routed top's own (record "Top setup after detailed route").
 * ECO round 1: 10 SRAM clock buffers, 32 slew buffers, 126 hold buffers. Round 2 started from setup -13.5 ps, hold -17.0 ps and 4 slew misses on round 1's extraction; its repair left hold short (RSZ-0064) and the project's hold mend put 169 buffers on inputs whose paths have setup to spare, with no endpoint left short in its session.
 * After round 2 (the flow's final report, which reads the SDC that the ECO stage wrote, with the port delays' reference pin fixed where the stage chose it): hold +9.1 ps at FF, but setup -93.4 ps at SS (TNS -1,545 ps) on port-to-flop paths, worst ``m_axis0_tready`` into ``u_tx0/issue_q[1]`` through the port buffer and a ``HB4xp67`` hold buffer of repair_timing (``u_tx0/hold18508``, 199 ps at SS). The reference pin, ``u_tx1/m_tdata[24]``, sits behind four balancing buffers on its gate at 590.6 ps, so every input budget counts from there. Flop-to-flop +9.9 ps, into and out of the tiles +146.8 and +371.0 ps. Sign-off reads the committed SDC and chooses its reference anew; the top's sign-off run had not started when this record was written, so whether the miss stands there is not known.
 
