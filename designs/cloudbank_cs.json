@@ -40,7 +40,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=vectors", "+test=reset_skew", "+test=overflow", "+test=grid", "+test=framing", "+test=ahb_reset", "+test=resets", "+test=stalls", "+test=configs"]
+    "plusargs": ["+test=workload", "+test=vectors", "+test=reset_skew", "+test=overflow", "+test=grid", "+test=framing", "+test=ahb_reset", "+test=resets", "+test=stalls", "+test=configs", "+test=idle"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cs_model.py",

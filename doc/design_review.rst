@@ -105,8 +105,8 @@ The top's root clock gate was reviewed once more before it was built, by working
      - serious
      - The root gate's enable samples only raw TVALID. A core reset released while link 0 sends beat 5 keeps the receivers disarmed until the links fall idle, but the first all-idle cycle is not clocked, so they never arm. Each later event then wakes the tree with a beat still registered and is discarded and counted nowhere. A framing error with the links still sending does the same.
      - The TVALID registers are among the enable's wake terms, and receivers that are not armed count as active, so the first cycle after the last beat is always clocked.
-     - Top testbench: core reset released in each cycle of an event and a framing error in mid-event, each followed by an idle gap longer than the drain and then events checked against the model.
-     - Open: the tests are being written.
+     - Top testbench runs ``reset_skew`` (core reset released in each cycle of an event, then a quiet gap and checked events) and ``framing`` (errors in mid-event, each followed by a gap of 175 to 300 cycles without access and a checked event).
+     - Both runs pass on the RTL with the root gate. A copy of the RTL rebuilt to fail as this case describes (no TVALID-register wake, no wake hold, no unarmed, refresh or receiver activity) fails both runs; the bench before these tests caught it only in ``framing``.
    * - T2
      - serious
      - Paths from always-on registers into the gated tree share no clock path beyond the entry, so the derates act on about 1,100 ps of clock path at each end. The arming path from one receiver's beat register into another's framing count read -10.1 ps at global route in trial C.
@@ -142,10 +142,12 @@ The top's root clock gate was reviewed once more before it was built, by working
      - Scan chains stitched by location in the south strip cross between the two branches and need hold delay in shift at FF. A reset released with idle links would clock only one edge, leaving reset registers asserted until the next wake-up.
      - Hold in shift is left to the flow's hold repair. A unit whose reset register is still asserted counts as active, so the root gate stays open until every unit has seen the release.
      - Sign-off slack in shift mode. Top testbench: a reset released with idle links, followed by an event.
-     - Open.
+     - Top testbench run ``idle`` passes (a core reset from a quiet gap, released with idle links, then an event with no access in between). Sign-off in shift mode is open.
 
 Known weaknesses
 ----------------
+
+The top testbench may not refer to signals inside the design (sign-off's design check refuses it), so it cannot see the root clock gate. A root gate held open changes nothing at the ports and passes every run; the project's idle-power check is what catches it. Removing any single activity term of the root gate's enable also passes every run, because the terms overlap: the event control's record refresh, for example, keeps the gate open for about five cycles after any beat. Removing the wake terms of a bridge request or of the core reset, all the activity of the rows, or the wake hold together with the activity register fails the bench.
 
 These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
 

@@ -445,7 +445,8 @@ workload      events every 337 cycles with worst-case tiles and skewed links, th
               ``FIGURE latency_max_cycles``, ``FIGURE event_interval_cycles`` and ``FIGURE events_dropped``, and gives
               the activity for power
 vectors       top-level events with results from the reference model
-reset_skew    core reset released in each cycle of the 4-cycle link skew window
+reset_skew    core reset released in each cycle of an event, the 4-cycle link skew window included, each case
+              followed by a quiet gap and then events checked against the model
 overflow      one output held off until events are dropped, with the configuration switched between two waiting events
 grid          grid-select and grid-word writes in each phase of an event, and the first event after reset
 framing       window and framing errors on each link, a link that stops short without TLAST (caught by the
@@ -453,6 +454,10 @@ framing       window and framing errors on each link, a link that stops short wi
 ahb_reset     ``hresetn`` in mid-access, ``ahb_hreadyout`` held low, an access in the first cycle after release
 resets        each reset alone and both together at 20 ns, in mid-traffic, from a random start and in each cycle of a
               transfer across the bridge, and an access in the first cycle after each reset ends
+idle          events after quiet gaps of 3 to 2,000 cycles, outputs held off until all else is quiet, register, counter
+              and grid accesses after quiet gaps and in each of the 24 cycles after the last activity, core resets from
+              a quiet gap (released with idle links, then an event) and with an output's TVALID held high, and
+              ``hresetn`` alone while quiet
 ============  ===========================================================================================================
 
 R5 and the cases that the other runs cover are listed in *Cloudbank-CS design review*.

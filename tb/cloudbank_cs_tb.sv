@@ -11,6 +11,9 @@ module cloudbank_cs_tb;
   localparam int LOAD_EVENTS = 36;
   localparam int LATE_EVENTS = 8;
   localparam int STALLED_EVENTS = 40;
+  localparam int QUIET_GAP = 64;             // quiet cycles, far more than the root gate takes to close
+  localparam int TVALID_RESET_EDGES = 4;
+  localparam int TVALID_POWER_UP_EDGES = 9;
 
   // AHB-Lite responses as the master sees them
   localparam int RESP_OKAY = 0;
@@ -248,18 +251,32 @@ module cloudbank_cs_tb;
   beat_t stalled_data [4];
   logic stalled_last [4];
   logic in_burst [4];
-  int reset_edges;
   int gap_count;
+
+  // Output TVALID must be low within four clk edges of the assertion of rst_n (interface, section
+  // "Resets"). From power-up the state is unknown, so the whole reset path to the last gated register
+  // (nine edges) is allowed there. Edges are counted strictly after the assertion.
+  int reset_edges;
+  realtime core_reset_time;
+  int tvalid_reset_edges;
+  int tvalid_reset_seen;    // most edges after an assertion with an output TVALID still high
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_edges++;
+      if ($realtime > core_reset_time) begin
+        reset_edges++;
+      end
       for (int k = 0; k < 4; k++) begin
         burst_count[k] = 0;
         stalled[k] = 1'b0;
         in_burst[k] = 1'b0;
-        if (reset_edges > 6 && out_valid[k]) begin
-          bench::fail($sformatf("m_axis%0d_tvalid high during core reset", k));
+        if (tvalid_reset_edges == TVALID_RESET_EDGES && out_valid[k] === 1'b1 &&
+            reset_edges - 1 > tvalid_reset_seen) begin
+          tvalid_reset_seen = reset_edges - 1;
+        end
+        if (reset_edges > tvalid_reset_edges && out_valid[k]) begin
+          bench::fail($sformatf("m_axis%0d_tvalid high %0d clk edges after rst_n fell at %0.3f ns", k,
+                                reset_edges - 1, core_reset_time));
         end
       end
     end
@@ -280,6 +297,7 @@ module cloudbank_cs_tb;
         if (out_valid[k] && out_ready[k]) begin
           bench::last_output_edge = cycle;
           bench::burst[k][burst_count[k]] = out_data[k];
+          bench::burst_time[k][burst_count[k]] = $realtime;
           if (burst_count[k] == 0) begin
             bench::first_output_beat(k);
           end
@@ -516,10 +534,13 @@ module cloudbank_cs_tb;
     end
   end
 
+  longint last_bus_edge;
+
   task automatic ahb_run(input int count);
     request_count = count;
     ahb_start = 1'b1;
     wait (!ahb_start);
+    last_bus_edge = cycle;
   endtask
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output int resp);
@@ -602,6 +623,7 @@ module cloudbank_cs_tb;
   // RESETS
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    core_reset_time = $realtime;
     bench::flush_core();
   endtask
 
@@ -637,12 +659,15 @@ module cloudbank_cs_tb;
   task automatic power_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
+    core_reset_time = $realtime;
+    tvalid_reset_edges = TVALID_POWER_UP_EDGES;
     bench::flush_core();
     #50.3;
     hresetn = 1'b1;
     bus_started = 1'b1;
     #7.9;
     rst_n = 1'b1;
+    tvalid_reset_edges = TVALID_RESET_EDGES;
     wait_core_ready();
   endtask
 
@@ -686,6 +711,27 @@ module cloudbank_cs_tb;
       end
     end
     bench::settle_events();
+  endtask
+
+  // last link beat, output beat or bus transfer
+  function automatic longint last_activity_edge();
+    longint latest;
+    latest = bench::last_input_edge > bench::last_output_edge ? bench::last_input_edge : bench::last_output_edge;
+    return latest > last_bus_edge ? latest : last_bus_edge;
+  endfunction
+
+  // until links, outputs and bus have been quiet for the given number of cycles
+  task automatic wait_quiet(input int gap);
+    while (!links_quiet() || !outputs_idle() || ahb_start || cycle - last_activity_edge() < longint'(gap)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // until every owed burst is out, for events that must all come out
+  task automatic wait_outputs_done();
+    while (!links_quiet() || !outputs_idle() || bench::any_pending()) begin
+      @(posedge clk);
+    end
   endtask
 
   // COUNTERS
@@ -979,10 +1025,14 @@ module cloudbank_cs_tb;
   endtask
 
   // TEST: RESET SKEW
+  // The core reset is released in each cycle of an event with four cycles of link skew, from before
+  // its first beat to after its last. Nothing then reaches the design until the next event, a quiet
+  // gap far longer than the root gate takes to close, so the receivers must have armed on their own.
   task automatic test_reset_skew();
     int id;
     int straddled;
     longint base;
+    longint follow_end;
     int offsets [4];
     int swap;
     int pick;
@@ -990,11 +1040,11 @@ module cloudbank_cs_tb;
     start_common();
     id = bench::send_event(KIND_ACCEPT, cycle + 10, 4, 1'b0, 0);
     drain(2000);
-    for (int release_offset = -3; release_offset <= 6; release_offset++) begin
+    for (int release_offset = -3; release_offset <= 20; release_offset++) begin
       core_reset_assert();
       #(RESET_MIN_NS + 3.7);
 
-      // straddled event with four cycles of skew, links in random order
+      // straddled event, links in random order
       straddled = bench::new_event(KIND_MAYBE);
       bench::ev_absent_dropped_max[straddled] = 1;
       bench::ev_absent_frame_max[straddled] = 1;
@@ -1009,23 +1059,48 @@ module cloudbank_cs_tb;
       end
       base = cycle + 8;
       bench::schedule_event(straddled, base, offsets);
+
+      // On odd cycles three more events follow back to back, so that the links stay busy long after
+      // the reset has settled, and the receivers can only arm once the links fall idle.
+      follow_end = base + 20;
+      if (release_offset >= 0 && release_offset % 2 == 1) begin
+        for (int i = 1; i <= 3; i++) begin
+          id = bench::new_event(KIND_DISCARD);
+          bench::make_random_event(id);
+          for (int k = 0; k < 4; k++) begin
+            for (int b = 0; b < 16; b++) begin
+              bench::push_beat(k, base + longint'(offsets[k] + 16 * i + b), bench::ev_input[id][16 * k + b], b == 15,
+                               id, b == 0);
+            end
+          end
+        end
+        follow_end = base + 68;
+      end
       wait_edge(base + longint'(release_offset));
       #(period_ns * 0.37);
       core_reset_release();
 
-      // the following events must be right on every output
+      // first event after the quiet gap, on the configuration that the reset left
+      id = bench::send_event(KIND_ACCEPT, base + EVENT_PERIOD, 4, 1'b0, 0);
+      bench::ev_timed[id] = 1'b1;
+      wait_opened(id);
+      if (last_bus_edge > base || bench::ev_open_edge[id] - follow_end < QUIET_GAP) begin
+        bench::fail("reset skew: the event after the reset did not follow a quiet gap");
+      end
+      drain(3000);
+
+      // then the bus, a new configuration and another event
       wait_core_ready();
       set_config(bench::random_config());
-      id = bench::send_event(KIND_ACCEPT, base + EVENT_PERIOD, 4, 1'b0, 0);
-      id = bench::send_event(KIND_ACCEPT, base + 2 * EVENT_PERIOD, 4, release_offset % 3 == 0, release_offset % 2);
+      id = bench::send_event(KIND_ACCEPT, cycle + 20, 4, release_offset % 3 == 0, release_offset % 2);
       drain(3000);
       if (bench::ev_seen_count[straddled] == 4) begin
-        $display("reset released at cycle %0d of the skew window: straddled event accepted", release_offset);
+        $display("reset released at cycle %0d of the event: straddled event accepted", release_offset);
       end
       else begin
-        $display("reset released at cycle %0d of the skew window: straddled event not accepted", release_offset);
+        $display("reset released at cycle %0d of the event: straddled event not accepted", release_offset);
       end
-      check_counters($sformatf("reset at skew cycle %0d", release_offset));
+      check_counters($sformatf("reset at event cycle %0d", release_offset));
     end
   endtask
 
@@ -1813,10 +1888,297 @@ module cloudbank_cs_tb;
     check_counters("resets in a crossing");
   endtask
 
+  // TEST: IDLE
+  // The core clock stops whenever nothing is in flight. Events, accesses and resets therefore arrive
+  // here at every distance from the last activity, in each cycle of the root gate's closing and long
+  // after it, with the link data still changing while TVALID is low.
+  function automatic int counter_read_check(input int index, input logic [31:0] value);
+    int low [3];
+    int high [3];
+    bench::counter_bounds(low[0], high[0], low[1], high[1], low[2], high[2]);
+    if (index < 3) begin
+      return int'(value) >= low[index] && int'(value) <= high[index];
+    end
+    return int'(value) == bench::sent_count[index - 3];
+  endfunction
+
+  // first beat a given number of cycles after the last output beat of the event before
+  task automatic idle_wake_events();
+    int gaps [22];
+    int id;
+    longint base;
+    int shortest;
+    gaps = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 20, 24, 32, QUIET_GAP, 150, 300, 1000, 2000};
+    shortest = 1000000;
+    for (int i = 0; i < 22; i++) begin
+      wait_outputs_done();
+      base = bench::last_output_edge + longint'(gaps[i]);
+      base = base < cycle + 2 ? cycle + 2 : base;
+      shortest = int'(base - bench::last_output_edge) < shortest ? int'(base - bench::last_output_edge) : shortest;
+      if (i % 7 == 3) begin
+        for (int k = 0; k < 4; k++) begin
+          ready_mode[k] = bench::random_range(0, 1) == 0 ? READY_RANDOM : READY_HIGH;
+          ready_percent[k] = 60;
+        end
+      end
+      else begin
+        ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+      end
+      id = bench::send_event(KIND_ACCEPT, base, i % 5, i % 6 == 4, i % 2);
+      bench::ev_timed[id] = 1'b1;
+    end
+    ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+    drain(3000);
+    $display("idle: 22 events after gaps of %0d to 2000 cycles from the last output beat", shortest);
+  endtask
+
+  // registers, counters and grid words, each access from a quiet gap
+  task automatic idle_accesses();
+    logic [31:0] value;
+    logic [11:0] addr [7];
+    int index;
+    int id;
+    event_config_t config_value;
+    addr = '{REG_ACCEPTED, REG_DROPPED, REG_FRAME_ERRORS, REG_SENT0, REG_SENT0 + 12'h4, REG_SENT0 + 12'h8,
+             REG_SENT0 + 12'hc};
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_ID, ID_VALUE);
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_CTRL, {31'b0, bench::shadow_config.grid_sel});
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_SCALE, {16'b0, bench::shadow_config.scale});
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_SHIFT, {28'b0, bench::shadow_config.shift});
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_STATUS, 32'h1);
+    for (int i = 0; i < 7; i++) begin
+      wait_quiet(QUIET_GAP);
+      read_ok(addr[i], value);
+      if (counter_read_check(i, value) == 0) begin
+        bench::fail($sformatf("counter %03h read %0d with the core clock stopped", addr[i], value));
+      end
+    end
+
+    // grid words of both grids and a new configuration, then an event that uses them
+    for (int i = 0; i < 8; i++) begin
+      index = 64 * (i / 2) + 32 * bench::random_range(0, 1) + 16 * (i % 2);
+      index += bench::random_range(0, bench::num_ghosts - 1);
+      wait_quiet(QUIET_GAP);
+      read_expect(REG_GRID + 12'(4 * index), {11'b0, bench::shadow_grid[index]});
+      wait_quiet(QUIET_GAP);
+      write_ok(REG_GRID + 12'(4 * index), {11'b0, bench::shadow_grid[index] ^ 21'h0a0505});
+      wait_quiet(QUIET_GAP);
+      read_expect(REG_GRID + 12'(4 * index), {11'b0, bench::shadow_grid[index]});
+    end
+    config_value = bench::random_config();
+    wait_quiet(QUIET_GAP);
+    write_ok(REG_SCALE, {16'b0, config_value.scale});
+    wait_quiet(QUIET_GAP);
+    write_ok(REG_SHIFT, {28'b0, config_value.shift});
+    wait_quiet(QUIET_GAP);
+    write_ok(REG_CTRL, {31'b0, ~bench::shadow_config.grid_sel});
+    wait_quiet(QUIET_GAP);
+    read_expect(REG_SCALE, {16'b0, config_value.scale});
+    wait_quiet(QUIET_GAP);
+    id = bench::send_event(KIND_ACCEPT, cycle + 2, 4, 1'b0, 0);
+    bench::ev_timed[id] = 1'b1;
+    drain(3000);
+
+    // an access in each cycle of the root gate's closing, after an event and after an access
+    for (int gap = 0; gap < 24; gap++) begin
+      if (gap % 3 == 0) begin
+        id = bench::send_event(KIND_ACCEPT, cycle + 4, 4, 1'b0, 0);
+        wait_outputs_done();
+      end
+      wait_cycles(gap);
+      case (gap % 4)
+        0: read_expect(REG_SCALE, {16'b0, bench::shadow_config.scale});
+        1: write_ok(REG_SHIFT, {28'b0, 4'(bench::random_range(2, 8))});
+        2: begin
+          index = bench::random_range(0, 255);
+          read_expect(REG_GRID + 12'(4 * index), {11'b0, bench::shadow_grid[index]});
+        end
+        default: begin
+          read_ok(addr[gap % 7], value);
+          if (counter_read_check(gap % 7, value) == 0) begin
+            bench::fail($sformatf("counter %03h read %0d as the core clock stopped", addr[gap % 7], value));
+          end
+        end
+      endcase
+    end
+    wait_quiet(QUIET_GAP);
+    id = bench::send_event(KIND_ACCEPT, cycle + 2, 4, 1'b1, 1);
+    bench::ev_timed[id] = 1'b1;
+    drain(3000);
+    check_counters("accesses with the core clock stopped");
+  endtask
+
+  // core reset from a quiet gap, released with the links idle, then an event with no access between
+  task automatic idle_core_resets();
+    int delays [9];
+    int id;
+    longint release_edge;
+    string outcome;
+    delays = '{1, 3, 5, 7, 9, 12, 16, 40, 400};
+    for (int i = 0; i < 9; i++) begin
+      wait_quiet(QUIET_GAP);
+      #(period_ns * (0.1 + 0.08 * real'(i)));
+      core_reset_assert();
+      #(RESET_MIN_NS + 0.7 * real'(i));
+      core_reset_release();
+      release_edge = cycle;
+
+      // an access in the first cycle after the reset ends on every other pass
+      if (i % 2 == 1) begin
+        wait_core_ready();
+        wait_quiet(QUIET_GAP);
+      end
+
+      // An event that starts before the reset has reached every unit may be discarded whole.
+      id = bench::new_event(delays[i] < 12 && i % 2 == 0 ? KIND_MAYBE : KIND_ACCEPT);
+      bench::ev_absent_dropped_max[id] = 1;
+      bench::ev_absent_frame_max[id] = 1;
+      bench::ev_absent_accepted_max[id] = 1;
+      bench::make_random_event(id);
+      bench::schedule_event(id, (i % 2 == 1 ? cycle : release_edge) + longint'(delays[i]) + 2, '{0, 1, 2, 3});
+      drain(3000);
+      outcome = bench::ev_seen_count[id] == 4 ? "accepted" : "not accepted";
+      if (i % 2 == 1) begin
+        $display("idle: core reset, an access, a quiet gap, then an event: %s", outcome);
+      end
+      else begin
+        $display("idle: core reset, an event %0d cycles after its release: %s", delays[i] + 2, outcome);
+      end
+      if (i % 2 == 0) begin
+        wait_core_ready();
+      end
+      wait_quiet(QUIET_GAP);
+      set_config(base_config);
+      wait_quiet(QUIET_GAP);
+      id = bench::send_event(KIND_ACCEPT, cycle + 2, 4, i == 4, 0);
+      bench::ev_timed[id] = 1'b1;
+      drain(3000);
+      check_counters($sformatf("core reset from a quiet gap, event %0d cycles after", delays[i]));
+    end
+  endtask
+
+  // core reset with output TVALID held high, the root gate open
+  task automatic open_gate_core_resets();
+    int id;
+    int held;
+    for (int i = 0; i < 6; i++) begin
+      held = bench::random_range(1, 15);
+      for (int k = 0; k < 4; k++) begin
+        ready_mode[k] = held[k] ? READY_LOW : READY_HIGH;
+      end
+      id = bench::send_event(KIND_MAYBE, cycle + 4, 4, 1'b0, 0);
+      while (!((out_valid[0] && !out_ready[0]) || (out_valid[1] && !out_ready[1]) ||
+               (out_valid[2] && !out_ready[2]) || (out_valid[3] && !out_ready[3]))) begin
+        @(posedge clk);
+      end
+      wait_cycles(bench::random_range(0, 12));
+      #(period_ns * (0.05 + 0.15 * real'(i)));
+      core_reset_assert();
+      #(RESET_MIN_NS);
+      core_reset_release();
+      ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+      wait_core_ready();
+      set_config(base_config);
+      id = bench::send_event(KIND_ACCEPT, cycle + 10, 4, 1'b0, 1);
+      drain(3000);
+      check_counters("core reset with output TVALID high");
+    end
+    $display("idle: output TVALID low at most %0d clk edges after rst_n fell", tvalid_reset_seen);
+  endtask
+
+  // hresetn alone from a quiet gap, an access in the first cycle after it, then an event
+  task automatic idle_bus_resets();
+    int id;
+    for (int i = 0; i < 4; i++) begin
+      wait_quiet(QUIET_GAP);
+      #(0.9 + 1.3 * real'(i));
+      hresetn = 1'b0;
+      #(RESET_MIN_NS + 1.1 * real'(i));
+      hresetn = 1'b1;
+      if (i % 2 == 0) begin
+        set_request(0, 1'b0, REG_SCALE, 32'h0);
+        set_request(1, 1'b0, REG_CTRL, 32'h0);
+        ahb_run(2);
+        if (res_resp[0] != RESP_OKAY || res_resp[1] != RESP_OKAY ||
+            res_rdata[0] !== {16'b0, bench::shadow_config.scale} ||
+            res_rdata[1] !== {31'b0, bench::shadow_config.grid_sel}) begin
+          bench::fail($sformatf("access right after hresetn from a quiet gap: %0d %0d %08h %08h", res_resp[0],
+                                res_resp[1], res_rdata[0], res_rdata[1]));
+        end
+        wait_quiet(QUIET_GAP);
+      end
+      id = bench::send_event(KIND_ACCEPT, cycle + 3 + longint'(i), 4, 1'b0, 1);
+      bench::ev_timed[id] = 1'b1;
+      drain(3000);
+    end
+
+    // both resets from a quiet gap, then an event before any access
+    wait_quiet(QUIET_GAP);
+    #(0.45);
+    hresetn = 1'b0;
+    core_reset_assert();
+    #(RESET_MIN_NS);
+    core_reset_release();
+    #(1.3);
+    hresetn = 1'b1;
+    wait_quiet(QUIET_GAP);
+    id = bench::send_event(KIND_ACCEPT, cycle + 2, 4, 1'b0, 0);
+    bench::ev_timed[id] = 1'b1;
+    drain(3000);
+    wait_core_ready();
+    check_counters("resets from a quiet gap");
+  endtask
+
+  // An output held off long after the rest of the design has gone quiet, then freed, or served a
+  // beat at a time with long waits between.
+  task automatic idle_held_outputs();
+    int id;
+    int held;
+    for (int i = 0; i < 6; i++) begin
+      held = i < 4 ? 1 << i : bench::random_range(1, 15);
+      for (int k = 0; k < 4; k++) begin
+        ready_mode[k] = held[k] ? READY_LOW : READY_HIGH;
+      end
+      id = bench::send_event(KIND_ACCEPT, cycle + 4, 4, i == 5, 0);
+      while (!(held[0] && out_valid[0] || held[1] && out_valid[1] || held[2] && out_valid[2] ||
+               held[3] && out_valid[3])) begin
+        @(posedge clk);
+      end
+      wait_cycles(QUIET_GAP + bench::random_range(0, 200));
+      for (int k = 0; k < 4; k++) begin
+        ready_mode[k] = held[k] && i >= 4 ? READY_RANDOM : READY_HIGH;
+        ready_percent[k] = 3;
+      end
+      drain(4000);
+      ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+    end
+    check_counters("outputs held off with the rest quiet");
+  endtask
+
+  task automatic test_idle();
+    watchdog_ns = 150000.0;
+    start_common();
+    idle_wake_events();
+    idle_held_outputs();
+    idle_accesses();
+    idle_core_resets();
+    open_gate_core_resets();
+    idle_bus_resets();
+  endtask
+
   // MAIN
   initial begin
     logic [63:0] seed;
     reset_edges = 0;
+    core_reset_time = 0.0;
+    tvalid_reset_edges = TVALID_POWER_UP_EDGES;
+    tvalid_reset_seen = 0;
+    last_bus_edge = 0;
     gap_count = 0;
     hang_limit = 400;
     hreset_edges_after = 1000;
@@ -1870,6 +2232,7 @@ module cloudbank_cs_tb;
       "framing": test_framing();
       "ahb_reset": test_ahb_reset();
       "resets": test_resets();
+      "idle": test_idle();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -549,17 +549,27 @@ package cloudbank_cs_tb_pkg;
       return 1'b1;
     endfunction
 
+    // the first wrong beat, and how many of the 16 are wrong
     static function string describe_mismatch(input int k, input int id);
+      int first;
+      int wrong;
+      first = -1;
+      wrong = 0;
       for (int b = 0; b < 16; b++) begin
         if (burst[k][b] !== ev_expect[id][0][16 * k + b]) begin
-          return {$sformatf("output %0d event %0d beat %0d at %0.3f ns: got %016h, expected %016h (input %016h; ", k,
-                            id, b, burst_time[k][b], burst[k][b], ev_expect[id][0][16 * k + b],
-                            ev_input[id][16 * k + b]),
-                  $sformatf("grid %0d, scale %04h, shift %0d, nominal pT %0d; %0d outcomes)", ev_config[id][0].grid_sel,
-                            ev_config[id][0].scale, ev_config[id][0].shift, ev_nominal[id], ev_variants[id])};
+          first = first < 0 ? b : first;
+          wrong++;
         end
       end
-      return "no difference";
+      if (first < 0) begin
+        return "no difference";
+      end
+      return {$sformatf("output %0d event %0d beat %0d at %0.3f ns: got %016h, expected %016h (input %016h; ", k,
+                        id, first, burst_time[k][first], burst[k][first], ev_expect[id][0][16 * k + first],
+                        ev_input[id][16 * k + first]),
+              $sformatf("grid %0d, scale %04h, shift %0d, nominal pT %0d; %0d outcomes; %0d of 16 beats wrong)",
+                        ev_config[id][0].grid_sel, ev_config[id][0].scale, ev_config[id][0].shift, ev_nominal[id],
+                        ev_variants[id], wrong)};
     endfunction
 
     static function void first_output_beat(input int k);
@@ -612,7 +622,8 @@ package cloudbank_cs_tb_pkg;
         ev_seen_count[id]++;
         return;
       end
-      fail($sformatf("output %0d sent an event that was not expected, first beat %016h", k, burst[k][0]));
+      fail($sformatf("output %0d sent an event that was not expected, first beat %016h at %0.3f ns", k, burst[k][0],
+                     burst_time[k][0]));
     endfunction
 
     static function logic definite_pending();
