@@ -149,7 +149,7 @@ Known weaknesses
 
 The top testbench may not refer to signals inside the design (sign-off's design check refuses it), so it cannot see the root clock gate. A root gate held open changes nothing at the ports and passes every run; the project's idle-power check is what catches it. Removing any single activity term of the root gate's enable also passes every run, because the terms overlap: the event control's record refresh, for example, keeps the gate open for about five cycles after any beat. Removing the wake terms of a bridge request or of the core reset, all the activity of the rows, or the wake hold together with the activity register fails the bench.
 
-These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
+These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw, on the RTL with the root clock gate) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +161,15 @@ These were found by the mutants check of sign-off (``signoff run signoff/cloudba
    * - 6
      - The test enable of the control clock gate in tile 6 stuck at 1.
      - Power only. The gate closes only while the sequencer is idle, and there every register behind it loads its own value again.
-   * - 14
-     - In ``cs_cdc_bridge``, the write flag of a pending core access reloads while it should hold.
-     - It matters only if ``hresetn`` abandons a grid read and a new write is taken before the row serves that read. The earliest new address phase comes about 35 ns later (20 ns minimum reset and two ``hclk`` edges), and the read waits at most the 21 ns of the row's ghost reads, so it is always served first. A dropped event ends its ghost reads early, and the read is served before the next event can start new ones.
-   * - 22
-     - In ``cs_row_ctrl`` of row 1, the choice of which tile's result word is taken first inverted.
+   * - 11
+     - The reset value of the phase that shares the record refresh among the four rows, in ``cs_event_ctrl``, inverted (2 instead of 0).
+     - The rotation starts from another row after reset, so each row's record is loaded in another cycle of every round of four. Only the cycle in which a row starts an event moves, by less than four cycles and within the latency limit. The phase also stops while the root gate is closed, so its value at an event's first beat is not fixed by the specification either.
+   * - 24
+     - In ``cs_row_ctrl`` of row 1, the test of a tile that still has result words to unload inverted, which changes which tile owns the output buffer's write port first.
      - Buffer addresses come from each side's own count, so contents and burst order are unchanged. Only the cycle in which the burst starts moves, within the latency limit. Found by reading the logic, not proved.
    * - 94
-     - The wake term of row 1's clock gates stuck at 1, so the row and its tile port registers are clocked in every cycle.
-     - Power only. While the row is idle its registers hold their own values, and the tile port registers already hold what the idle tiles and the empty record give them. Found by reading the logic, not proved.
-   * - 96
-     - The reset value of the phase that shares the record refresh among the four rows, in ``cs_event_ctrl``, inverted (1 instead of 0).
-     - The rotation runs one cycle ahead from reset on, so each row's record is loaded in another cycle of every round of four. Only the cycle in which a row starts an event moves, by less than four cycles and within the latency limit.
+     - The wake term of row 1's clock gates stuck at 1, so the row, its tile port registers and, through the row's activity, the root clock gate are clocked in every cycle.
+     - Power only. While the row is idle its registers hold their own values, and the tile port registers already hold what the idle tiles and the empty record give them. The idle-power check, not the bench, sees it. Found by reading the logic, not proved.
 
 An earlier draw with seed 2 on the tile left a carry-save bit in a distance unit that errs only at shifts of 7 and above for a few percent of offsets. The seed-2 draw on the current RTL no longer contains it and catches 30 of 30 and 20 of 20. The directed tile vectors now also put every candidate exactly on the lower edge of one code, for every code that such an offset reaches at shifts 1 to 15, so a sum that comes out low takes a ghost from candidate 0 or, on the edge of code 63, starts the loop. Of the 422 faults that hold one carry-save bit of distance unit 5 at 0 or at 1 and change a code, the directed run alone then misses 10, where all five runs missed 21 before. The unit of candidate 0 gains nothing, since candidate 0 wins every tie in these cases, so this stays a weakness of the tile bench.
 
