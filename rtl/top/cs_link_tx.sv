@@ -158,7 +158,10 @@ module cs_link_tx #(
                 || read_q || sent_q;
 
   // ACTIVITY
-  assign active = tx_busy || tx_enable_q || !tx_rst_n_q;
+  // From the transmitter's own registers only, since this runs the length of the die to the root
+  // gate. A complete event arriving here is already active in its row.
+  assign active = pending_q != 5'd0 || burst_q || flight_valid_q != '0 || out_valid_q || read_q || sent_q
+               || tx_enable_q || !tx_rst_n_q;
 
   assign read = read_q;
   assign read_addr = read_addr_q;
