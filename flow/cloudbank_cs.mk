@@ -5,6 +5,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/cloudbank_cs/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/cloudbank_cs/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/cloudbank_cs/$(TOP_VARIANT)
 TOP_CORES = 6
+# the delivered func SDC and what only the flow needs
+TOP_FLOW_SDC = flow/cloudbank_cs/flow.sdc
 
 # Tile views: the hand-off views of the routed tile (make views-tile), or an
 # early abstract of a placed tile written there by top-tile-abstract
@@ -17,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 # openroad sessions of our own read the libraries and layers that the flow used
 TOP_SESSION = $(TOP_ORFS) --eval='top-session-%: ; @$$(OPENROAD_CMD) -no_splash $$(ROOT_SCRIPT)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-cells top-cells-place top-flow-check top-check top-timing top-image top-early
+.PHONY: top-views top-synth top-floorplan top-place top-cells top-cells-place top-flow-check top-check top-inputs top-timing top-image top-early
 top-views:
 	@for view in $(TOP_TILE_VIEWS)/cs_tile.lef $(TOP_TILE_VIEWS)/cs_tile_SS.lib $(TOP_TILE_VIEWS)/cs_tile_FF.lib; do \
 		test -f $$view || { echo "top-views: $$view is missing; make top-tile-abstract writes early views"; exit 1; }; \
@@ -32,26 +34,26 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
-	$(MAKE) --no-print-directory top-flow-check top-timing top-cells-place top-check
+	$(MAKE) --no-print-directory top-flow-check top-timing top-cells-place top-check top-inputs INPUTS_STAGE=3_place
 
 # Clock tree to GDS, each stage from the saved database of the stage before it
 .PHONY: top top-cts top-grt top-route top-finish top-timing-cts top-timing-grt top-cells-final top-eco top-eco-round top-timing-final
 top: top-place
 	$(TOP_ORFS) cts
-	$(MAKE) --no-print-directory top-timing-cts
+	$(MAKE) --no-print-directory top-timing-cts top-inputs INPUTS_STAGE=4_cts
 	$(TOP_ORFS) grt
-	$(MAKE) --no-print-directory top-timing-grt
+	$(MAKE) --no-print-directory top-timing-grt top-inputs INPUTS_STAGE=5_1_grt
 	$(TOP_ORFS) route
 	$(TOP_ORFS) finish
 	$(MAKE) --no-print-directory top-eco
 
 top-cts:
 	$(TOP_ORFS) do-cts
-	$(MAKE) --no-print-directory top-timing-cts
+	$(MAKE) --no-print-directory top-timing-cts top-inputs INPUTS_STAGE=4_cts
 
 top-grt:
 	$(TOP_ORFS) do-grt
-	$(MAKE) --no-print-directory top-timing-grt
+	$(MAKE) --no-print-directory top-timing-grt top-inputs INPUTS_STAGE=5_1_grt
 
 top-route:
 	$(TOP_ORFS) do-route
@@ -61,48 +63,29 @@ top-finish:
 	$(TOP_ORFS) do-gds
 	$(MAKE) --no-print-directory top-cells-final top-timing-final
 
-# ECO on the routed top, in rounds. The first round's new clock buffers and
-# nets have no extracted wires while it repairs, and on top run 2 the SRAMs
-# that they feed came out clocked later than it saw (hold -23.0 ps at FF
-# into u_grid0's ce_in). Each later round repairs on the extraction of the
-# round before; a round that finds nothing to repair changes nothing and
-# ends the stage. TOP_ECO_ROUNDS caps the rounds. In release run 4 the
-# second round read setup +11.0 ps after its repair and -0.3 ps once its
-# wires were routed and extracted, on u_bridge/access_addr[0] into
-# u_regs/access_rdata[14], an AHB-Lite read path where its first move was a
-# pin swap. A third round is therefore allowed, and rounds from the third on
-# repair to a setup margin of TOP_ECO_LATE_SETUP_MARGIN ps (5 + that
-# 11.3 ps, rounded up) in place of SETUP_SLACK_MARGIN. The third round, so
-# set, read -0.3 -> +24.6 ps and routed to -0.6 ps on the same path, again
-# after a pin swap there. A pin swap reconnects the nets at the cell's
-# inputs, which then have no extracted wires in the session, so its gain
-# reads too high; a VT swap keeps them (a probe on the third round's
-# database: eight R-to-L swaps on that path read +80.2 ps, the same with the
-# SPEF read again). A fourth round is therefore allowed, and rounds from the
-# fourth on repair without pin swaps (eco.tcl, ECO_SKIP_PIN_SWAP).
-# Round 0 only mends names that the SPEF reader misreads (eco.tcl), and the
-# flow's final report extracts the database again under the new names.
-# ECO_SCAN_HOLD: the stage also repairs hold from the tiles' scan inputs,
-# which only the shift mode times at sign-off (the func SDC).
+# ECO on the routed top, in rounds. Each round repairs on the extraction of
+# the round before, and a round that finds nothing to repair ends the stage;
+# TOP_ECO_ROUNDS caps the rounds. A round's new cells have no extracted
+# wires in its own session, so rounds from the third on repair to a setup
+# margin of TOP_ECO_LATE_SETUP_MARGIN ps in place of SETUP_SLACK_MARGIN.
+# No round swaps pins (ECO_SKIP_PIN_SWAP), since a swap's gain is read on
+# reconnected nets of zero length.
 ECO_ROUND ?= 1
 TOP_ECO_ROUNDS ?= 4
 TOP_ECO_LATE_SETUP_MARGIN ?= 17
 top-eco:
-	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=0 ECO_RENAME_ONLY=1
-	@if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_0.log; then true; else $(TOP_ORFS) do-6_report; fi
 	@changed=0; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 		late=; if [ $$round -ge 3 ]; then late=SETUP_SLACK_MARGIN=$(TOP_ECO_LATE_SETUP_MARGIN); fi; \
-		if [ $$round -ge 4 ]; then late="$$late ECO_SKIP_PIN_SWAP=1"; fi; \
 		$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$round $$late || exit 1; \
 		if grep -q "nothing to repair" $(TOP_LOGS)/7_eco_$$round.log; then break; fi; \
 		changed=1; $(TOP_ORFS) do-6_report || exit 1; \
 	done; \
 	if [ $$changed = 1 ]; then $(TOP_ORFS) do-gds || exit 1; fi
-	$(MAKE) --no-print-directory top-cells-final top-timing-final
+	$(MAKE) --no-print-directory top-cells-final top-timing-final top-inputs
 
 top-eco-round:
-	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cloudbank_cs_func.sdc \
-		ECO_SCAN_HOLD=1 2>&1 | tee $(TOP_LOGS)/7_eco_$(ECO_ROUND).log
+	$(TOP_SESSION) top-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=$(TOP_FLOW_SDC) \
+		ECO_SKIP_PIN_SWAP=1 2>&1 | tee $(TOP_LOGS)/7_eco_$(ECO_ROUND).log
 
 top-timing-final:
 	$(TOP_SESSION) top-session-timing ROOT_SCRIPT=flow/cloudbank_cs/report_paths.tcl \
@@ -138,13 +121,19 @@ top-cells-place:
 TOP_UNCONSTRAINED_ALLOW = u_tile*/scan_in*
 top-flow-check:
 	$(TOP_SESSION) top-session-flow ROOT_SCRIPT=flow/scripts/check_flow.tcl \
-		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=constraints/cloudbank_cs_func.sdc CHECK_UNCONSTRAINED=1 \
+		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_FLOW_SDC) CHECK_UNCONSTRAINED=1 \
 		CHECK_UNCONSTRAINED_ALLOW='$(TOP_UNCONSTRAINED_ALLOW)' \
 		CHECK_LOGS="$(wildcard $(TOP_LOGS)/2_*.log $(TOP_LOGS)/3_*.log)" | tee $(TOP_REPORTS)/flow_check_place.rpt
-	$(TOP_SESSION) top-session-func ROOT_SCRIPT=flow/scripts/check_flow.tcl TEST_PINS_FREE=0 \
+	$(TOP_SESSION) top-session-func ROOT_SCRIPT=flow/scripts/check_flow.tcl \
 		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=constraints/cloudbank_cs_func.sdc | tee $(TOP_REPORTS)/flow_check_func.rpt
 	$(TOP_SESSION) top-session-shift ROOT_SCRIPT=flow/scripts/check_flow.tcl \
 		CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=constraints/cloudbank_cs_shift.sdc | tee $(TOP_REPORTS)/flow_check_shift.rpt
+
+# The stream inputs' path from port to beat register (check_inputs.tcl)
+INPUTS_STAGE ?= 6_final
+top-inputs:
+	$(TOP_SESSION) top-session-inputs ROOT_SCRIPT=flow/cloudbank_cs/check_inputs.tcl \
+		CHECK_DB=$(TOP_RESULTS)/$(INPUTS_STAGE).odb | tee $(TOP_REPORTS)/inputs_$(INPUTS_STAGE).rpt
 
 top-check:
 	$(TOP_SESSION) top-session-check ROOT_SCRIPT=flow/checks/check_top.tcl \

@@ -24,7 +24,10 @@ export SYNTH_HDL_FRONTEND = slang
 export YOSYS_FLAGS = -v 3 -m slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SDC_FILE = constraints/cloudbank_cs_func.sdc
+# The flow's SDC reads the delivered func SDC and then what only the flow
+# needs; synthesis maps for the delivered core period.
+export SDC_FILE = flow/cloudbank_cs/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' constraints/cloudbank_cs_func.sdc | head -1)
 export CORNER = WC
 # No SLVT: the top's paths are set by logic depth and wires, and leaving it
 # out keeps the top clear of the specification's 25% cap.
@@ -41,9 +44,6 @@ export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_SLOW_LIB)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_FAST_LIB)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
-
-# The flow times scan_en and test_mode as ordinary inputs; sign-off holds them per mode.
-export TEST_PINS_FREE = 1
 
 # FLOORPLAN
 # Sizes in um; the tile and SRAM sizes come from their LEF.
@@ -82,6 +82,10 @@ export POST_DETAIL_PLACE_TCL = flow/cloudbank_cs/detail_place_post.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global route's setup repair keeps a wider margin than the other stages
+# (global_route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = flow/cloudbank_cs/global_route_pre.tcl
+export GRT_SETUP_SLACK_MARGIN = 20
 
 # CLOCK TREE
 export LAYER_PARASITICS_FILE = flow/scripts/asap7_rc.tcl
@@ -97,21 +101,26 @@ export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_MAX = 24
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
-# Idle-power options of the clock trunk (clock_trunk.tcl), both off: each
-# gate beside its gate root (TOP_GATE_CLUSTER), and the gates of branches
-# that capture input ports on their tap (TOP_INPUT_BRANCHES_ON_TAP). At
-# global route on release run 3's placement they took the top's idle power
-# from 51.1% to 50.2% and 50.4%, against 15% ("Top idle power: clock
-# trials"); the second cost 16 ps of setup.
-export TOP_GATE_CLUSTER ?= 0
-export TOP_INPUT_BRANCHES_ON_TAP ?= 0
+# The always-on branch runs in every idle cycle: its delay is made of delay
+# cells, which take about a fifth of a buffer's power for each ps, coarse
+# and then fine.
+export CLOCK_AWAKE_CELLS = HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+# Each SRAM's clock pin gets a driver of its own after the tree (cts_post.tcl).
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+# Stream inputs: the hold delay between each input's AND and its beat
+# register, coarse and then fine cells, to this hold margin at both corners
+# and keeping this much setup slack at SS (input_hold.tcl)
+export INPUT_HOLD_TCL = flow/cloudbank_cs/input_hold.tcl
+export INPUT_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+export INPUT_HOLD_MARGIN = 15
+export INPUT_HOLD_SETUP_MARGIN = 20
 # Hold misses that repair leaves where a short and a long path share an
 # endpoint (mend_hold.tcl), in the ECO stage on the routed top
 export MEND_HOLD_TCL = flow/scripts/mend_hold.tcl
 export MEND_HOLD_CELL = BUFx2_ASAP7_75t_R
 # ECO stage: SRAM clock pins on a leaf whose pins pass more than 60 ps get
 # their own buffer (eco.tcl); slew repaired with a 15% margin
-export ECO_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export ECO_SRAM_CLOCK_CELL = $(SRAM_CLOCK_CELL)
 export ECO_CLOCK_PIN_SLEW = 60
 export ECO_SLEW_MARGIN = 15
 # Hold repair in the ECO stage keeps 40 ps of setup slack on the paths that

@@ -19,18 +19,20 @@ foreach inst [$block getInsts] {
 utl::report "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
 # CLOCK TRUNK AND CLOCK NETS
-# The trunk up the spine, the tile buffers and the roots of each part of the
-# spine are built by clock_trunk.tcl. The tree builder then gets each region
-# root, each gate root, every gated branch and hclk as clock nets of their
-# own, and leaves the trunk alone. With the stock tree, the first routed run
-# balanced the gated branches and the tiles' inner latency with 259 BUFx12f
-# delay buffers, which put the spine's registers 860 ps behind the clock pin
-# and ran in every idle cycle.
+# The trunk up the spine behind the root gate, the tile buffers, the roots
+# of each part of the spine and the always-on roots are built by
+# clock_trunk.tcl. The tree builder then gets each region root, each gate
+# root, each always-on root, every gated branch below the root gate and hclk
+# as clock nets of their own, and leaves the trunk alone. With the stock
+# tree, the first routed run balanced the gated branches and the tiles' inner
+# latency with 259 BUFx12f delay buffers, which put the spine's registers
+# 860 ps behind the clock pin.
 source $::env(TOP_CLOCK_TRUNK_TCL)
 set clock_nets [clock_trunk::build]
 lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
+set root_gate [clock_trunk::root_gate]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $root_gate} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
     lappend clock_nets [$gated getName]

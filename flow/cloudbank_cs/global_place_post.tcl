@@ -30,3 +30,60 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
   [lindex $buffers 0] setLocation $x $y
 }
+
+# ROOT GATE
+# The root gate and its enable register, with any inverter between them,
+# stand at the clock entry. The gate is clocked about 500 ps before the
+# registers, so the enable has about 250 ps to reach it and must stay local.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+source $::env(TOP_CLOCK_TRUNK_TCL)
+set gate [clock_trunk::root_gate]
+set entry_cells [list $gate]
+set net [[$gate findITerm ENA] getNet]
+while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+  set driver [[$net getFirstOutput] getInst]
+  lappend entry_cells $driver
+  if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+}
+if {![[[lindex $entry_cells end] getMaster] isSequential]} {
+  utl::error FLW 924 "no enable register found behind [$gate getName]/ENA"
+}
+foreach inst $entry_cells {
+  $inst setLocation $entry_x [$core yMin]
+  utl::report "Root gate: [$inst getName] at the clock entry"
+}
+
+# STREAM INPUTS
+# Each data and TLAST input reaches its beat register through an AND with
+# TVALID, which goes beside the port buffer so that the buffer drives only
+# that short net. The nets ahead of the AND are dont_touch: the flow's hold
+# repair must put no delay there, since it would toggle with the link's data
+# while TVALID is low; the hold delay goes behind the AND (input_hold.tcl).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gated_inputs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_rx[0-9]+/g_input.*u_and/u_cell$} [$inst getName]]} continue
+  set found 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set port_net [[[$driver getInst] findITerm A] getNet]
+    if {$port_net eq "NULL" || [llength [$port_net getBTerms]] != 1} continue
+    set port [lindex [$port_net getBTerms] 0]
+    if {![regexp {^s_axis[0-9]+_(tdata\[[0-9]+\]|tlast)$} [$port getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation $x [expr {$y + $row_height}]
+    $port_net setDoNotTouch 1
+    $net setDoNotTouch 1
+    set found 1
+    incr gated_inputs
+  }
+  if {!$found} {
+    utl::error FLW 925 "[$inst getName] has no stream input behind a port buffer"
+  }
+}
+utl::report "Stream inputs: $gated_inputs ANDs beside their port buffers, the nets ahead of them dont_touch"

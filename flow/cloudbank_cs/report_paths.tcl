@@ -101,3 +101,78 @@ dict for {key value} $groups {
 # HOLD AT THE FAST CORNER
 puts "\n### worst hold at FF"
 report_checks -path_delay min -scenes FF -format full_clock_expanded -fields {slew cap} -digits 1
+
+# ALWAYS-ON BRANCH AND CROSSINGS
+# The registers clocked ahead of the root gate, their arrival against the
+# mean of every register at each corner, and the paths between them and the
+# registers behind the gate, setup at the slow corner and hold at the fast.
+set block [ord::get_db_block]
+if {[$block findNet clk_awake_registers] ne "NULL"} {
+  source $::env(TOP_CLOCK_TRUNK_TCL)
+  # the mean arrival as the SDC counts it; a stage's written SDC does not load it
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  set awake {}
+  foreach root {clk_awake_registers clk_awake_gates} {
+    set iterms [clock_trunk::registers_below [$block findNet $root]]
+    set offsets [clock_trunk::awake_offsets clk $iterms]
+    puts [format "\n%s: %d registers, %s %+.1f ps and %s %+.1f ps from the mean" $root [llength $iterms] \
+      $slow [dict get $offsets $slow] $fast [dict get $offsets $fast]]
+    lappend awake {*}[lmap iterm $iterms {[$iterm getInst] getName}]
+  }
+  set gated [lmap iterm [clock_trunk::registers_below [[[clock_trunk::root_gate] findITerm GCLK] getNet]] {
+    [$iterm getInst] getName
+  }]
+  set awake_cells [lmap name $awake {sta::find_instance $name}]
+  set gated_cells [lmap name $gated {sta::find_instance $name}]
+  puts [format "\n%-22s %9s %12s %12s" crossing endpoints "setup $slow" "hold $fast"]
+  set worst_paths {}
+  foreach {name from to} [list "always-on to gated" $awake_cells $gated_cells "gated to always-on" $gated_cells $awake_cells] {
+    set line [format "%-22s" $name]
+    set count 0
+    foreach {side corner} [list max $slow min $fast] {
+      set worst ""
+      set ends {}
+      foreach path [find_timing_paths -path_delay $side -from $from -to $to -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e9] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+        incr count
+      }
+      if {$side eq "max"} {
+        append line [format " %9d" $count]
+      }
+      if {$worst eq ""} {
+        append line [format " %12s" --]
+      } else {
+        append line [format " %12.1f" $worst]
+      }
+      if {[llength $ends]} {
+        lappend worst_paths $name $side $corner $ends
+      }
+    }
+    puts $line
+  }
+  foreach {name side corner ends} $worst_paths {
+    lassign $ends start end
+    puts "\n### worst $name, [expr {$side eq "max" ? "setup" : "hold"}] at $corner"
+    report_checks -path_delay $side -scenes $corner -format full_clock_expanded -fields {slew cap} -digits 1 \
+      -from [path_point $start] -to [path_point $end]
+  }
+
+  # SRAM CLOCK PINS
+  puts [format "\n%-24s %-20s %10s" "SRAM clock pin" driver "slew, ps"]
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    puts [format "%-24s %-20s %10.1f" [$inst getName] [[[[$iterm getNet] getFirstOutput] getInst] getName] \
+      [get_property $pin slew_max]]
+  }
+}

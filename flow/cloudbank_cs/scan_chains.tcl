@@ -104,6 +104,31 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Whether a clock pin sees the clock ahead of the root gate u_root_gate
+proc always_on {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[string match u_root_gate/* [$inst getName]]} {
+        return 0
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return 0
+}
+
 # Source of a data pin through buffers and inverters: {port NAME},
 # {flop INSTANCE}, or {logic} for anything else
 proc data_source {iterm} {
@@ -151,6 +176,7 @@ foreach tile [instances_of cs_tile] {
 # budget or from the other domain, may not end a chain: its output would then
 # reach a port as well as the second stage.
 set flops {clk {} hclk {}}
+set ::always_on_flops {}
 set first_stages {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -159,6 +185,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 921 "[$inst getName] is clocked from '$domain', not clk or hclk"
   }
   dict lappend flops $domain $inst
+  if {[always_on [$inst findITerm CLK]]} {
+    dict set ::always_on_flops [$inst getName] 1
+  }
   lassign [data_source [$inst findITerm D]] kind source
   if {$kind eq "port" && $source in {rst_n hresetn}} {
     lappend first_stages $inst
@@ -169,14 +198,19 @@ foreach inst [$block getInsts] {
 
 # CHAIN ORDER
 # Each domain is cut into columns of equal count, and each column is one
-# chain from the south edge, where its scan input is, to the north edge.
+# chain from the south edge, where its scan input is, to the north edge. The
+# always-on registers of a column come first, so that a chain crosses
+# between the always-on branch and the gated tree once, since each crossing
+# needs hold delay in shift.
 proc order_chains {insts count} {
   set by_x [lsort -command compare_x $insts]
   set size [expr {int(ceil([llength $by_x] / double($count)))}]
   set chains {}
   for {set k 0} {$k < $count} {incr k} {
     set column [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
-    lappend chains [lsort -command compare_y $column]
+    set first [lmap inst $column {expr {[dict exists $::always_on_flops [$inst getName]] ? $inst : [continue]}}]
+    set rest [lmap inst $column {expr {[dict exists $::always_on_flops [$inst getName]] ? [continue] : $inst}}]
+    lappend chains [concat [lsort -command compare_y $first] [lsort -command compare_y $rest]]
   }
   return $chains
 }

@@ -40,7 +40,7 @@ if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
   # parasitics, as below, it was chosen on unextracted wires, and on top of
   # the flow's own SDC of the stage: on release run 2's top the session saw
   # setup +4.4 ps and hold +8.9 ps where sign-off read -5.3 ps on scan_out[18]
-  # and -3.3 ps at FF on u_rx2's stream inputs. Here the committed SDC alone
+  # and -3.3 ps at FF on u_rx2's stream inputs. Here the SDC of ECO_SDC_FILE alone
   # is read, after the parasitics, and each bound counts from the register
   # that sign-off's session of its corner chooses (port_reference.tcl): on
   # that top the session then reads -5.1 ps and -3.3 ps, on the paths that
@@ -56,28 +56,14 @@ if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
   } else {
     log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
   }
-  # The routed top's clock trunk nets shared their names with their
-  # drivers, and the SPEF reader took their nodes for pins of those cells:
-  # on release run 2's routed top the trunk read no parasitics in the first
-  # round, and the registers' mean arrival at SS read 443.8 ps, against
-  # 629.2 ps once extracted under plain names. A round of its own
-  # (ECO_RENAME_ONLY) mends the names and writes the database, and the
-  # flow's final report extracts it again before the first repair round.
-  # Extraction in this session is no way round: it rewrites the routed
-  # wires, and the detailed router then broke 408 connections and crashed.
+  # A misread name leaves its net without parasitics, and extraction in this
+  # session is no way round (it rewrites the routed wires), so the scripts
+  # that create cells and nets name them plainly and the session stops here
+  # on any name that the reader would misread.
   set block [ord::get_db_block]
   set renamed [plain_names $block]
-  if {[env_var_equals ECO_RENAME_ONLY 1]} {
-    if {!$renamed} {
-      utl::report "ECO: nothing to repair, the routed database stands"
-      exit
-    }
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    exit
-  }
   if {$renamed} {
-    error "ECO: $renamed cells and nets had names that the SPEF reader misreads; the rename round (ECO_RENAME_ONLY) mends them before the parasitics are read"
+    error "ECO: $renamed cells and nets have names that the SPEF reader misreads; the script that created them must name them plainly"
   }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -110,20 +96,6 @@ if {![info exists renamed]} {
   set renamed [plain_names $block]
 }
 
-# ECO_RENAME_ONLY writes the renamed database and stops: the top's first ECO
-# on its routed run 2 left 1,816 M1 and M2 spacing violations after three
-# rounds of detailed routing and was stopped, and the names still had to be
-# mended for sign-off.
-if {[env_var_equals ECO_RENAME_ONLY 1]} {
-  if {!$renamed} {
-    utl::report "ECO: nothing to repair, the routed database stands"
-    exit
-  }
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
 # CELLS AND CONNECTIONS BEFORE THE CHANGES
 # Repair also changes nets without touching a cell on them (a buffer
 # removed, pins swapped, loads split): every net whose pins differ
@@ -147,6 +119,12 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# The routed design's own figures, before the stage changes anything
+lassign [worst_slacks] setup_before hold_before
+set slew_misses [sta::max_slew_violation_count]
+utl::report [format "ECO before: setup %.1f ps, hold %.1f ps, %d slew misses" \
+  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slew_misses]
 
 # CLOCK BRANCHES
 # Where the flow asks for it, the gated branches are balanced on the
@@ -174,14 +152,11 @@ if {[env_var_equals ECO_BALANCE_CLOCK 1]} {
 }
 
 # SRAM CLOCK PINS
-# An SRAM's clock pin was hung on the nearest leaf of its row's register
-# tree after the tree was built, up to 68 um from that leaf's driver, and
-# the leaf that took three of them passed 127.7 ps of slew to its 14 clock
-# pins (top run 2). Where a leaf with an SRAM on it passes more than
-# ECO_CLOCK_PIN_SLEW ps at the slow corner, each SRAM on it gets a buffer of its
-# own, fed from the net above that leaf and placed at the SRAM's clock pin:
-# the leaf then drives its registers only, and the SRAM sees the same depth
-# of tree.
+# Where a leaf with an SRAM on it passes more than ECO_CLOCK_PIN_SLEW ps at
+# the slow corner, each SRAM on it gets a buffer of its own, fed from the
+# net above that leaf and placed at the SRAM's clock pin, so that the SRAM
+# sees the same depth of tree without the leaf's slew. The top's tree stage
+# already gives each SRAM its own driver, and then nothing is found here.
 # Fill cells go first so that new and resized cells find room.
 if {!$balanced} {
   remove_fillers
@@ -241,10 +216,6 @@ if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_CELL]} {
   }
 }
 
-lassign [worst_slacks] setup_before hold_before
-set slew_misses [sta::max_slew_violation_count]
-utl::report [format "ECO before: setup %.1f ps, hold %.1f ps, %d slew misses" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slew_misses]
 # With ECO_SIGNOFF_VIEW the round repairs wherever a slack is under the
 # margin that repair works to (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN): the
 # fourth ECO round on release run 2's top read hold +8.9 ps against a 10 ps
@@ -289,11 +260,9 @@ if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
 repair_design_helper
 # ECO_SKIP_PIN_SWAP: setup repair without pin swaps. A pin swap reconnects
 # the nets at the cell's inputs, which then have no extracted wires in this
-# session, so its gain reads too high: in release run 4's third round one
-# swap on u_regs/access_rdata[14]'s path read -0.3 -> +11.3 ps, and the
-# routed and extracted result was -0.6 ps. A VT swap or resize keeps the
-# wires. (The flow's own SKIP_PIN_SWAP does not reach this session from the
-# command line.)
+# session, so its gain is read on wires of zero length. A VT swap or resize
+# keeps the wires. (The flow's own SKIP_PIN_SWAP does not reach this session
+# from the command line.)
 if {[env_var_equals ECO_SKIP_PIN_SWAP 1]} {
   set ::env(SKIP_PIN_SWAP) 1
   utl::report "ECO: setup repair without pin swaps"

@@ -39,11 +39,16 @@ namespace eval mend_hold {
     return $found
   }
 
-  # setup_extra: setup slack, in ps, kept beyond the buffers' own delay
-  proc run {fast slow cell margin max_cells {setup_extra 10}} {
+  # setup_extra: setup slack, in ps, kept beyond the buffers' own delay;
+  # from: only endpoints of paths from these pins or ports
+  proc run {fast slow cell margin max_cells {setup_extra 10} {from {}}} {
     # names first: path objects do not outlive a change to the netlist
     set endpoints {}
-    foreach path_end [find_timing_paths -path_delay min -corner $fast -group_path_count 2000 \
+    set start {}
+    if {[llength $from] > 0} {
+      set start [list -from $from]
+    }
+    foreach path_end [find_timing_paths {*}$start -path_delay min -corner $fast -group_path_count 2000 \
                         -endpoint_path_count 1 -slack_max $margin] {
       set endpoint [get_property $path_end endpoint]
       if {![get_property $endpoint is_port]} {
@@ -69,6 +74,9 @@ namespace eval mend_hold {
         set budget [expr {40.0 * $count + $setup_extra}]
         set load ""
         foreach pin_name [path_inputs $path] {
+          # no delay on a dont_touch net, such as a stream input's ahead of its AND
+          set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+          if {$net ne "NULL" && [$net isDoNotTouch]} continue
           if {[setup_through [sta::find_pin $pin_name] $slow] >= $budget} {
             set load $pin_name
             break
