@@ -128,9 +128,9 @@ The top's root clock gate was reviewed once more before it was built, by working
    * - T5
      - minor
      - The root gate's enable path was given 330 ps. After the derates on both clock paths, clock-to-output and the gate's setup, it has about 255 ps.
-     - Stated as about 250 ps. The enable register sits beside the gate.
+     - The enable register sits beside the gate. As built, the register must be clocked near the mean, because a raw TVALID reaches it, and the path has about 100 ps, not 250 ps.
      - Sign-off gating check.
-     - Open.
+     - Open. The first global-routed trial read +20.9 ps of setup on this path at SS.
    * - T6
      - minor
      - ``cs_clock_gate`` maps to the smallest ICG, which cannot drive the trunk within the 60 ps clock-pin slew limit.

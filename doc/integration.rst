@@ -25,6 +25,10 @@ Mode       ``scan_en``  ``test_mode``  Behaviour
 ``shift``  1            1              every flop shifts, clock gates pass every edge, resets held off
 =========  ===========  =============  ===================================================================
 
+Each mode has one delivered SDC, ``constraints/cloudbank_cs_func.sdc`` and ``constraints/cloudbank_cs_shift.sdc``, with no switches. The implementation flow reads ``flow/cloudbank_cs/flow.sdc`` on top of the func SDC: it frees ``scan_en`` and ``test_mode`` so that shift paths get hold repair, and keeps the hold check of the tiles' scan inputs.
+
+In ``func`` mode the top stops its whole core clock, tiles and SRAMs included, whenever it has nothing to do: the root clock gate at the clock entry closes when no link shows TVALID, no output shows TVALID, no register access is pending and no unit has work left. Only the receivers' TVALID and beat registers, the gate's enable, the reset and request synchronizers and the ``hclk`` domain stay clocked. The clock restarts from the first TVALID, access or reset, and nothing at the ports depends on it.
+
 Top ports and budgets
 ---------------------
 

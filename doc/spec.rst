@@ -236,7 +236,7 @@ Clock structure
 
 ``clk`` enters at the south edge under the spine and meets the root clock gate (``u_root_gate``, an ASAP7 ICG behind ``cs_clock_gate``) at once. Everything of the top that runs on ``clk`` hangs below the root gate, tiles and SRAMs included, except a small always-on branch that leaves the entry ahead of it. The trunk starts at the gate's output, with its first ``BUFx12f`` beside the gate, since the smallest ICG cannot drive the trunk within the clock-pin slew limit. The trunk runs up the spine. At each row a tap feeds the clock pins of both tiles, which sit at the same height, and the spine logic of the row. The SRAM clock pins hang on the register tree of the row rather than on a separate macro tree, to keep their arrival near that of the flops and the hold repair small.
 
-The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle of the rows, then a binary tree along the spine: the middle node feeds one node for each pair of rows, and that node feeds the two rows' taps. Each row therefore sees the same wire and the same buffers at every corner. A chain of taps up the spine, tried first, put 58 ps of wire between successive rows at SS, and delay cells that evened the rows out at SS left them 50 ps apart at FF, because wire delay falls less than cell delay from SS to FF. The south and north strips hang on the nearest pair node. Each tap buffer drives a tile buffer for the row's two tile pins, a region root for the ungated registers of that part of the spine, and a gate root for its clock gates. A gate whose branch holds more than 100 registers (the median unit's) takes the tap directly. Each SRAM clock pin has a driver of its own in the tree stage. The script is ``flow/cloudbank_cs/clock_trunk.tcl``, and it finds the tiles, rows, spine, entry and root gate by query.
+The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle of the rows, then a binary tree along the spine: the middle node feeds one node for each pair of rows, and that node feeds the two rows' taps. Each row therefore sees the same wire and the same buffers at every corner. A chain of taps up the spine, tried first, put 58 ps of wire between successive rows at SS, and delay cells that evened the rows out at SS left them 50 ps apart at FF, because wire delay falls less than cell delay from SS to FF. The south strip's tap hangs on the first trunk buffer, with delay to bring its registers to the rows' arrival, and the north strip's on the upper pair node. Each tap buffer drives a tile buffer for the row's two tile pins, a region root for the ungated registers of that part of the spine, and a gate root for its clock gates. A gate whose branch holds more than 100 registers (the median unit's) takes the tap directly. Each SRAM clock pin has a ``BUFx12f`` of its own beside the pin, fed from the net above the nearest leaf of its row's tree and added ahead of any timing repair, so that every repair sees the SRAM's real clock arrival. The script is ``flow/cloudbank_cs/clock_trunk.tcl``, and it finds the tiles, rows, spine, entry and root gate by query.
 
 The always-on branch clocks only what must see an event, an access or a reset arrive while the root gate is closed:
 
@@ -244,12 +244,14 @@ The always-on branch clocks only what must see an event, an access or a reset ar
 * the root gate's enable register (``root_enable_q``) and the register that holds the wake terms one more cycle (``wake_q``);
 * the core reset synchronizer and the request synchronizer of the bridge.
 
-It is balanced to the top's mean arrival, so that its port registers lie within 5% of the period of the mean at SS, TT and FF. Because the two branches share no clock path beyond the entry, every path between them is a register-to-register hop inside the south strip: the receivers take TVALID, TLAST and data from a second register behind the gate, and each unit takes the synchronized core reset through a reset register of its own behind the gate.
+It leaves the entry in two roots, one for the registers and one for the four beat-register gates. Each root is a chain of ``HB4xp67`` and then ``HB1xp67`` delay cells, which take about a fifth of a buffer's power for each picosecond of delay, since the branch runs in every idle cycle. Its length is chosen so that the branch's registers lie as far before the top's mean arrival at FF as after it at SS, and a final trim after the tree stage's repair brings back what the repair moved. The port registers on it (the beat registers) must lie within 5% of the period of the mean at SS, TT and FF, like every port register. Because the two branches share no clock path beyond the entry, every path between them is a register-to-register hop inside the south strip: the receivers take TVALID, TLAST and data from a second register behind the gate, and each unit takes the synchronized core reset through a reset register of its own behind the gate.
 
 Latency targets
 ~~~~~~~~~~~~~~~
 
-The top's registers that talk to a tile must see the clock when the tile's port registers do, because both ends of every spine path count from their own level's mean arrival. The target for every region root and gated branch of the top is therefore the mean arrival at the tiles' clock pins plus the tile's insertion delay, taken midway between the least and the most clock tree path of the tile's Liberty view at SS. The tree is built at SS, and after it the taps are evened out and buffers are added below each region root and below each clock gate until its registers' mean arrival is within 10 ps of the target. No balancing delay stands ahead of a clock gate. The root gate is clocked about 500 ps before the mean at SS, so the path from its enable register, which sits beside it, has about 250 ps after derates.
+The top's registers that talk to a tile must see the clock when the tile's port registers do, because both ends of every spine path count from their own level's mean arrival. The target for every region root and gated branch of the top is therefore the mean arrival at the tiles' clock pins plus the tile's insertion delay, taken midway between the least and the most clock tree path of the tile's Liberty view at SS. The tree is built at SS, and after it the taps are evened out and buffers are added below each region root and below each clock gate until its registers' mean arrival is within 10 ps of the target. No balancing delay stands ahead of a clock gate.
+
+The root gate is clocked about 540 ps before the mean at SS, but its enable register must be clocked near the mean, because a raw TVALID reaches it with the stream inputs' 400 ps input delay. The enable register and its one gate therefore sit beside the root gate, and the enable path has about 100 ps of the period after the register's clock-to-output, the ICG's setup of 67 ps at SS and the derates.
 
 Inside the tile every gated branch is brought the same way to one target, the latest branch's mean arrival less 10 ps, by buffers between the gate's output and its tree (``flow/scripts/clock_balance.tcl``).
 
