@@ -2,12 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # PLAIN NAMES
 # Cells and nets named after a bit of a bus port, such as scan_in[3]_scan,
-# are read by SPEF readers as bus bits, and their pins were left without
-# parasitics at sign-off. Scan stitching now names them plainly; older
-# databases are renamed here.
-# A net that shares its name with a cell stops the gate-level netlist's
-# reader and loses its parasitics: the first balancing buffers of the tile
-# were named from one counter with their nets.
+# are read by SPEF readers as bus bits and lose their parasitics, and a net
+# that shares its name with a cell stops the gate-level netlist's reader.
+# Such names are mended here where the session reads the SDC first.
 proc plain_names {block} {
   set renamed 0
   foreach object [concat [$block getInsts] [$block getNets]] {
@@ -36,15 +33,10 @@ proc plain_names {block} {
 if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
   # ECO_SIGNOFF_VIEW: the session reads the design as sign-off reads it.
   # The SDC's port budgets count from the register nearest the mean clock
-  # arrival, chosen when the SDC is read (at_mean_arrival). Read before the
-  # parasitics, as below, it was chosen on unextracted wires, and on top of
-  # the flow's own SDC of the stage: on release run 2's top the session saw
-  # setup +4.4 ps and hold +8.9 ps where sign-off read -5.3 ps on scan_out[18]
-  # and -3.3 ps at FF on u_rx2's stream inputs. Here the SDC of ECO_SDC_FILE alone
-  # is read, after the parasitics, and each bound counts from the register
-  # that sign-off's session of its corner chooses (port_reference.tcl): on
-  # that top the session then reads -5.1 ps and -3.3 ps, on the paths that
-  # sign-off names.
+  # arrival, chosen when the SDC is read (at_mean_arrival), so the SDC of
+  # ECO_SDC_FILE alone is read after the parasitics, and each bound counts
+  # from the register that sign-off's session of its corner chooses
+  # (port_reference.tcl).
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
@@ -217,9 +209,8 @@ if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_CELL]} {
 }
 
 # With ECO_SIGNOFF_VIEW the round repairs wherever a slack is under the
-# margin that repair works to (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN): the
-# fourth ECO round on release run 2's top read hold +8.9 ps against a 10 ps
-# margin and changed nothing.
+# margin that repair works to (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN), not
+# only where it is negative, since sign-off can read a few ps less.
 set setup_floor 0
 set hold_floor 0
 if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
@@ -241,17 +232,15 @@ if {$setup_before >= $setup_floor && $hold_before >= $hold_floor && !$slew_misse
 }
 
 # REPAIR
-# Slew first (sign-off found 39 pins over 320 ps on the first routed tile),
-# then setup and hold at both corners, on the extracted wires.
-# ECO_SLEW_MARGIN: sign-off's extraction read 11 pins over the limit where
-# this session's read 5 (top run 2), so slew is repaired with a margin here.
+# Slew first, then setup and hold at both corners, on the extracted wires.
+# ECO_SLEW_MARGIN: sign-off's extraction reads more slew than this session,
+# so slew is repaired with a margin.
 if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 }
-# ECO_DONT_USE: cells that no repair of this stage may insert or size to.
-# Release run 2's top reached sign-off with three HB1xp67 wire buffers of the
-# placement's repair on s_axis3_tdata[62]'s path, 99 to 108 ps each at SS
-# (setup -41.6 ps); barred here, setup repair may size them to buffers.
+# ECO_DONT_USE: cells that no repair of this stage may insert or size to,
+# so that setup repair can size slow HB cells left by earlier repairs to
+# buffers.
 if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
   set barred [get_lib_cells $::env(ECO_DONT_USE)]
   utl::report "ECO: repair without [llength $barred] library cells ($::env(ECO_DONT_USE))"
@@ -269,26 +258,18 @@ if {[env_var_equals ECO_SKIP_PIN_SWAP 1]} {
 }
 # ECO_HOLD_SETUP_MARGIN: the cells that this session adds have no extracted
 # wires until the round has been routed, so their delay at SS is read short.
-# On the rehearsal's top the second round's hold repair put an HB4xp67 on
-# m_axis0_tready's path, which took 199 ps at SS once routed, and setup fell
-# from +5.4 ps to -93.4 ps at SS. Where the margin is set, setup is repaired
-# first, and hold repair then keeps this much setup slack on every path that
-# it delays (mend_hold.tcl likewise).
-# The HB delay cells are barred (ECO_DONT_USE): that HB4xp67 read 120.8 ps
-# at SS without its wires and 199.1 ps routed, where the path needed about
-# 13 ps at FF; a slow cell with a weak drive gains the most delay from the
-# wires that it will get. The ECO's misses are small, and plain buffers
-# mend them.
+# Where the margin is set, setup is repaired first, and hold repair then
+# keeps this much setup slack on every path that it delays (mend_hold.tcl
+# likewise). The HB delay cells are barred (ECO_DONT_USE), since a slow cell
+# with a weak drive gains the most delay from the wires that it will get.
 set hold_setup_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   repair_timing_helper -setup
   # The hold mend goes first: its buffers sit at the endpoint's own input,
-  # on the short path, where their new wires are short. With repair_timing
-  # first, the rehearsal's second round put two BUFx2 on the net after
-  # m_axis3_tready's port buffer, ahead of the 64 data registers' enables
-  # as well as the short paths that needed them: 126 ps at SS once routed,
-  # and setup -47.3 ps at SS (the flow's final report).
+  # on the short path, where their new wires are short, while repair_timing
+  # would put them on a shared net such as a TREADY port's, ahead of the 64
+  # data registers' enables as well.
   if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
     source $::env(MEND_HOLD_TCL)
     mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
@@ -311,8 +292,7 @@ lassign [worst_slacks] setup_after hold_after
 utl::report [format "ECO after repair, new wires unextracted: setup %.1f ps, hold %.1f ps, %d slew misses" \
   [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] [sta::max_slew_violation_count]]
 # Only new and resized cells move: the cells that stand as they were are
-# locked while the placer legalises (a free placer shifted 582 um of cells
-# on the top's first ECO).
+# locked while the placer legalises, since a free placer shifts many cells.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -352,9 +332,8 @@ foreach net [$block getNets] {
   dict set changed $name $net
 }
 # ECO_ROUTE_ALL: every signal net loses its wires and is routed again along
-# its global route. The top's ECO that rerouted only the touched nets left
-# 1,173 M1 spacing violations after each round, the same count whatever the
-# edits were (top run 2), while its first detailed route had converged.
+# its global route, for a routed database whose touched nets alone do not
+# route clean.
 if {[env_var_equals ECO_ROUTE_ALL 1]} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -368,12 +347,11 @@ foreach net [dict values $changed] {
   }
 }
 utl::report "ECO: [dict size $changed] nets to route again, [expr {[dict size $changed] - $by_cells}] of them for their pins alone"
-# The tree builder gave every clock net a non-default rule of double
+# The tree builder gives every clock net a non-default rule of double
 # spacing. Read back from a routed database, the access vias of those nets
-# count against it, beside the cells' own M1 pins and the rails: the top's
-# first ECO stopped at the same 1,173 M1 and about 600 M2 spacing
-# violations after every round, all on clock nets. The rule only guided the
-# first route; the ECO's router keeps the default rules.
+# count against it, beside the cells' own M1 pins and the rails, and the
+# ECO's router does not converge, so the rule, which only guided the first
+# route, is taken off.
 set rules_off 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
