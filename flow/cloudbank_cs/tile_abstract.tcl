@@ -35,9 +35,9 @@ file mkdir $::env(TILE_ABSTRACT_DIR)
 write_timing_model -library_name cs_tile_$corner $lib_file
 
 # Before the tree, the model's clock tree path is the unbuffered clock nets
-# behind the tile's clock gates (about 2.4 ns), and the top, timed with ideal
-# clocks, took it off every output arc: clock to res_data read -2062 ps. The
-# arcs already count an ideal clock at the registers, so the path is zeroed.
+# behind the tile's clock gates, which the top, timed with ideal clocks,
+# would take off every output arc. The arcs already count an ideal clock at
+# the registers, so the path is zeroed.
 if {!$clock_tree} {
   set handle [open $lib_file]
   set text [read $handle]

@@ -4,10 +4,8 @@
 # nearest the mean over all registers. Sign-off times one corner in each
 # session and so picks that register for each corner on its own; a session
 # that loads the slow and the fast corner together picks one register for
-# both, the one nearest the mean at both. On release run 2's top the two-
-# corner session's register arrived 7.7 ps earlier at FF than sign-off's FF
-# register, and the ECO stage saw hold met on stream inputs that sign-off
-# found 6.1 ps short.
+# both, the one nearest the mean at both, and would then miss hold misses
+# that sign-off finds at FF.
 #
 # Sourced before the SDC is read, this makes every -max port delay with a
 # reference pin count from the register that a session of the slow corner
