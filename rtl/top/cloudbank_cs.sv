@@ -118,14 +118,19 @@ module cloudbank_cs #(
   // Everything but the receivers' edge registers, the reset and request synchronizers and the gate's
   // own enable is clocked behind the root gate, tiles and SRAMs included. The enable is set by any
   // beat on its way in, a bridge request and the core reset, and held while any unit reports that it
-  // still has work. The activity is registered behind the gate and the wake terms are held one more
-  // cycle ahead of it, so that the activity register has caught up with a unit woken by a beat or
-  // a request before the wake terms fall.
+  // still has work. Each unit registers its activity beside itself, and busy_q registers their OR
+  // beside the enable, so every path to the enable is a register-to-register hop. The wake terms
+  // are held two more cycles and busy_q one more, to cover the two cycles by which busy_q lags the
+  // units: the root gate then stays open from the first wake term until the whole core has been
+  // idle for four cycles. The transmitters report nothing, because each row counts its events from
+  // their first load until its transmitter has sent them, and stays active so long.
   logic       core_clk;
   logic       root_enable_q;
   logic       wake;
   logic       wake_q;
+  logic       wake_hold_q;
   logic       busy_q;
+  logic       busy_hold_q;
   logic [3:0] link_edge_valid;
   logic [3:0] rx_active;
   logic       event_active;
@@ -134,18 +139,19 @@ module cloudbank_cs #(
   logic       bridge_active;
   logic       regs_active;
   logic [3:0] row_active;
-  logic [3:0] tx_active;
 
   assign wake = s_tvalid != 4'd0 || link_edge_valid != 4'd0 || bridge_pending || !core_rst_n;
 
   always_ff @(posedge clk) begin
     wake_q <= wake;
-    root_enable_q <= wake || wake_q || busy_q;
+    wake_hold_q <= wake_q;
+    busy_hold_q <= busy_q;
+    root_enable_q <= wake || wake_q || wake_hold_q || busy_q || busy_hold_q;
   end
 
   always_ff @(posedge core_clk) begin
     busy_q <= rx_active != 4'd0 || event_active || median_active || bridge_active || regs_active
-           || row_active != 4'd0 || tx_active != 4'd0;
+           || row_active != 4'd0;
   end
 
   cs_clock_gate u_root_gate (
@@ -1054,7 +1060,6 @@ module cloudbank_cs #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .active    (tx_active[0]),
     .complete  (tx_complete[0]),
     .read      (tx_read[0]),
     .read_addr (tx_read_addr[0]),
@@ -1072,7 +1077,6 @@ module cloudbank_cs #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .active    (tx_active[1]),
     .complete  (tx_complete[1]),
     .read      (tx_read[1]),
     .read_addr (tx_read_addr[1]),
@@ -1090,7 +1094,6 @@ module cloudbank_cs #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .active    (tx_active[2]),
     .complete  (tx_complete[2]),
     .read      (tx_read[2]),
     .read_addr (tx_read_addr[2]),
@@ -1108,7 +1111,6 @@ module cloudbank_cs #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .active    (tx_active[3]),
     .complete  (tx_complete[3]),
     .read      (tx_read[3]),
     .read_addr (tx_read_addr[3]),

@@ -23,6 +23,10 @@ module cs_cdc_bridge (
   input  logic        access_done
 );
 
+  // ACTIVITY REPORT TO THE ROOT GATE, registered beside the unit
+  logic working;
+  logic working_q;
+
   logic        req_q;
   logic        ack_sync;
   logic        req_sync;
@@ -116,7 +120,13 @@ module cs_cdc_bridge (
 
   // ACTIVITY
   assign pending = req_sync != ack_q;
-  assign active = busy_q || start_q || !bridge_rst_n_q;
+  assign working = busy_q || start_q || !bridge_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    working_q <= working;
+  end
+
+  assign active = working_q;
 
   assign access_start = start_q;
   assign access_addr = addr_q;

@@ -46,6 +46,10 @@ module cs_event_ctrl (
   output logic [3:0][13:0] record_nominal
 );
 
+  // ACTIVITY REPORT TO THE ROOT GATE, registered beside the unit
+  logic working;
+  logic working_q;
+
   // RESET
   logic event_rst_n_q;
 
@@ -369,7 +373,13 @@ module cs_event_ctrl (
   // ACTIVITY
   // The receivers arm in a clocked cycle with all links idle, so an unarmed controller keeps the root
   // gate open. The record phase only advances while the gate is open.
-  assign active = !armed_q || open_q || commit_q || median_start_q || median_busy_q || refresh_q != 3'd0
-               || !event_rst_n_q;
+  assign working = !armed_q || open_q || commit_q || median_start_q || median_busy_q || refresh_q != 3'd0
+                || !event_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    working_q <= working;
+  end
+
+  assign active = working_q;
 
 endmodule

@@ -36,6 +36,10 @@ module cs_link_rx #(
   output logic [63:0] buffer_wdata
 );
 
+  // ACTIVITY REPORT TO THE ROOT GATE, registered beside the unit
+  logic working;
+  logic working_q;
+
   // SOUTH-EDGE REGISTERS
   logic        edge_clk;
   logic        edge_valid_q;
@@ -283,8 +287,14 @@ module cs_link_rx #(
 
   // ACTIVITY
   // a beat, framing state or write in hand keeps the root gate open
-  assign active = beat_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid || row_valid_q
-               || !rx_rst_n_q;
+  assign working = beat_valid_q || started_q || finished_q || even_add_q || odd_add_q || mid_valid || row_valid_q
+                || !rx_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    working_q <= working;
+  end
+
+  assign active = working_q;
 
   assign buffer_we = row_valid_q;
   assign buffer_addr = row_addr_q;

@@ -5,7 +5,6 @@ module cs_link_tx #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  output logic        active,
 
   // ROW
   input  logic        complete,       // all 16 words of the next event are in the buffer
@@ -156,12 +155,6 @@ module cs_link_tx #(
 
   assign tx_busy = complete || pending_q != 5'd0 || burst_q || flight_valid_q != '0 || out_valid_q
                 || read_q || sent_q;
-
-  // ACTIVITY
-  // From the transmitter's own registers only, since this runs the length of the die to the root
-  // gate. A complete event arriving here is already active in its row.
-  assign active = pending_q != 5'd0 || burst_q || flight_valid_q != '0 || out_valid_q || read_q || sent_q
-               || tx_enable_q || !tx_rst_n_q;
 
   assign read = read_q;
   assign read_addr = read_addr_q;

@@ -37,11 +37,20 @@ module cs_median (
   logic       work_clk;
 
   // the whole unit is clocked from the scale load to the result, and keeps the root gate open
-  assign active = scale_load || start || select_q || multiply_q || round_q || saturate_q || done_q || !median_rst_n_q;
+  logic work;
+  logic working_q;
+
+  assign work = scale_load || start || select_q || multiply_q || round_q || saturate_q || done_q || !median_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    working_q <= work;
+  end
+
+  assign active = working_q;
 
   cs_clock_gate u_gate_work (
     .clk         (clk),
-    .enable      (active),
+    .enable      (work),
     .test_enable (test_mode),
     .gated_clk   (work_clk)
   );

@@ -37,6 +37,10 @@ module cs_regs (
   input  logic [3:0][20:0] grid_rdata
 );
 
+  // ACTIVITY REPORT TO THE ROOT GATE, registered beside the unit
+  logic working;
+  logic working_q;
+
   // RESET
   logic regs_rst_n_q;
 
@@ -192,6 +196,12 @@ module cs_regs (
   assign access_rdata = rdata_q;
 
   // ACTIVITY
-  assign active = request_q || done_q || increment_q != 7'd0 || !regs_rst_n_q;
+  assign working = request_q || done_q || increment_q != 7'd0 || !regs_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    working_q <= working;
+  end
+
+  assign active = working_q;
 
 endmodule

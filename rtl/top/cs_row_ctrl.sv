@@ -82,6 +82,10 @@ module cs_row_ctrl #(
   output logic [1:0]       res_ready
 );
 
+  // ACTIVITY REPORT TO THE ROOT GATE, registered beside the unit
+  logic working;
+  logic working_q;
+
   localparam logic [4:0] LAST_READ = 5'(2 * NUM_GHOSTS - 1);
   localparam logic [1:0] OWNER_NONE = 2'd0;
   localparam logic [1:0] OWNER_WEST = 2'd1;
@@ -777,7 +781,13 @@ module cs_row_ctrl #(
 
   // The row keeps the root gate open one cycle past its own gate, and while a spine stage or a
   // reset register has not settled.
-  assign active = row_busy || row_enable_q || south_stage_busy || north_stage_busy || event_sent_q
-               || !row_rst_n_q || tile_rst_n_q != 2'b11;
+  assign working = row_busy || row_enable_q || south_stage_busy || north_stage_busy || event_sent_q
+                || !row_rst_n_q || tile_rst_n_q != 2'b11;
+
+  always_ff @(posedge clk) begin
+    working_q <= working;
+  end
+
+  assign active = working_q;
 
 endmodule
