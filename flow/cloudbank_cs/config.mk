@@ -114,6 +114,9 @@ export INPUT_HOLD_TCL = flow/cloudbank_cs/input_hold.tcl
 export INPUT_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export INPUT_HOLD_MARGIN = 15
 export INPUT_HOLD_SETUP_MARGIN = 20
+# TREADY inputs: hold delay on their short paths to this margin at FF
+# (cts_post.tcl)
+export TREADY_HOLD_MARGIN = 20
 # Hold misses that repair leaves where a short and a long path share an
 # endpoint (mend_hold.tcl), in the ECO stage on the routed top
 export MEND_HOLD_TCL = flow/scripts/mend_hold.tcl

@@ -126,10 +126,12 @@ estimate_parasitics -placement
 # STREAM READY INPUTS
 # TREADY reaches a few registers by short paths and the 64 output data
 # enables by long ones. Its hold delay goes on the short paths' own inputs,
-# since repair would put it on the shared net ahead of the enables.
+# since repair would put it on the shared net ahead of the enables. The
+# margin is wider than repair's, so that global route's estimate leaves
+# repair nothing to add there.
 source $::env(MEND_HOLD_TCL)
 mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
-  $::env(HOLD_SLACK_MARGIN) 12 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports m_axis*_tready]
+  $::env(TREADY_HOLD_MARGIN) 12 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports m_axis*_tready]
 estimate_parasitics -placement
 
 # TIMING REPAIR
