@@ -106,11 +106,11 @@ The top's root clock gate was reviewed once more before it was built, by working
      - The root gate's enable samples only raw TVALID. A core reset released while link 0 sends beat 5 keeps the receivers disarmed until the links fall idle, but the first all-idle cycle is not clocked, so they never arm. Each later event then wakes the tree with a beat still registered and is discarded and counted nowhere. A framing error with the links still sending does the same.
      - The TVALID registers are among the enable's wake terms, and receivers that are not armed count as active, so the first cycle after the last beat is always clocked.
      - Top testbench runs ``reset_skew`` (core reset released in each cycle of an event, then a quiet gap and checked events) and ``framing`` (errors in mid-event, each followed by a gap of 175 to 300 cycles without access and a checked event).
-     - Both runs pass on the RTL with the root gate. A copy of the RTL rebuilt to fail as this case describes (no TVALID-register wake, no wake hold, no unarmed, refresh or receiver activity) fails both runs; the bench before these tests caught it only in ``framing``.
+     - Both runs pass on the RTL with the root gate. On the first version of that RTL, a copy rebuilt to fail as this case describes (no TVALID-register wake, no wake hold, no unarmed, refresh or receiver activity) fails both runs; the bench before these tests caught it only in ``framing``.
    * - T2
      - serious
      - Paths from always-on registers into the gated tree share no clock path beyond the entry, so the derates act on about 1,100 ps of clock path at each end. The arming path from one receiver's beat register into another's framing count read -10.1 ps at global route in trial C.
-     - Every crossing between the branches is a local register-to-register hop in the south strip. The receivers take TVALID, TLAST and data from a second register behind the gate (one added cycle of latency), each unit takes the core reset through a reset register of its own behind the gate, and the units' activity is registered behind the gate beside the enable register.
+     - Every crossing between the branches is a local register-to-register hop in the south strip. The receivers take TVALID, TLAST and data from a second register behind the gate (one added cycle of latency), each unit takes the core reset through a reset register of its own behind the gate, and each unit registers its activity beside itself, with the OR of those reports registered again beside the enable register.
      - Placed and routed top: slack of the crossing paths reported as a group. Top testbench latency figure with the added cycle.
      - Open. The bench's latency reads 265 cycles (264 before the change).
    * - T3
@@ -147,7 +147,7 @@ The top's root clock gate was reviewed once more before it was built, by working
 Known weaknesses
 ----------------
 
-The top testbench may not refer to signals inside the design (sign-off's design check refuses it), so it cannot see the root clock gate. A root gate held open changes nothing at the ports and passes every run; the project's idle-power check is what catches it. Removing any single activity term of the root gate's enable also passes every run, because the terms overlap: the event control's record refresh, for example, keeps the gate open for about five cycles after any beat. Removing the wake terms of a bridge request or of the core reset, all the activity of the rows, or the wake hold together with the activity register fails the bench.
+The top testbench may not refer to signals inside the design (sign-off's design check refuses it), so it cannot see the root clock gate. A root gate held open changes nothing at the ports and passes every run; the project's idle-power check is what catches it. Removing any single activity term of the root gate's enable also passes every run, because the terms overlap: the event control's record refresh, for example, keeps the gate open for about five cycles after any beat. On the first version of the root gate's RTL, removing the wake terms of a bridge request or of the core reset, all the activity of the rows, or the wake hold together with the activity register failed the bench; these hand-made faults were not run again on the RTL with registered reports.
 
 These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw, on the RTL with the root clock gate) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
 

@@ -241,7 +241,7 @@ The trunk is a common run of ``BUFx12f`` repeaters from the entry to the middle 
 The always-on branch clocks only what must see an event, an access or a reset arrive while the root gate is closed:
 
 * the four TVALID registers (``edge_valid_q``) and the four receivers' beat-register gates (``u_gate_edge``), with the beat registers below them;
-* the root gate's enable register (``root_enable_q``) and the register that holds the wake terms one more cycle (``wake_q``);
+* the root gate's enable register (``root_enable_q``) and the registers that hold the wake terms and ``busy_q`` for the extra cycles (``wake_q``, ``wake_hold_q``, ``busy_hold_q``);
 * the core reset synchronizer and the request synchronizer of the bridge.
 
 It leaves the entry in two roots, one for the registers and one for the four beat-register gates. Each root is a chain of ``HB4xp67`` and then ``HB1xp67`` delay cells, which take about a fifth of a buffer's power for each picosecond of delay, since the branch runs in every idle cycle. Its length is chosen so that the branch's registers lie as far before the top's mean arrival at FF as after it at SS, and a final trim after the tree stage's repair brings back what the repair moved. The port registers on it (the beat registers) must lie within 5% of the period of the mean at SS, TT and FF, like every port register. Because the two branches share no clock path beyond the entry, every path between them is a register-to-register hop inside the south strip: the receivers take TVALID, TLAST and data from a second register behind the gate, and each unit takes the synchronized core reset through a reset register of its own behind the gate.
@@ -278,7 +278,9 @@ Inside the tile the clock pin feeds a root buffer and the clock gates beside it 
 
 The top gates its registers in the same way, with clock gates below the root gate. The link receivers and the spine stages are gated by their valid bits, and the row controllers and transmitters by their pending-event counts.
 
-The root gate's enable register is set by any raw TVALID, any TVALID register, a bridge request or release not yet taken by the core end, and the synchronized core reset. These wake terms are held one cycle more in ``wake_q``. The register then stays set while any unit behind the gate reports that it is active, that is, that it would still change state without a new beat, access or reset. The units' reports are ORed and registered behind the gate (``busy_q``), beside the enable register, so that no long path crosses between the branches. An event in flight is active from its first beat to its last output beat, tiles and transmitters included, and so are a bridge handshake in progress, receivers that are not armed and any unit whose reset register is still asserted. Because the TVALID registers are among the wake terms, the first cycle after the last beat of a burst is always clocked, and the receivers can arm after a drop or after a core reset released in mid-traffic. The wake terms are held one extra cycle because the activity register lags the units by one cycle: a unit woken by a beat or a request is then seen active before the wake terms fall. In ``test_mode`` the gate is opened through its test pin. While idle, only the always-on branch and the ``hclk`` domain are clocked.
+The root gate's enable register is set by any raw TVALID, any TVALID register, a bridge request or release not yet taken by the core end, and the synchronized core reset. The register then stays set while any unit behind the gate reports that it is active, that is, that it would still change state without a new beat, access or reset. An event in flight is active from its first beat to its last output beat, tiles included, and so are a bridge handshake in progress, receivers that are not armed and any unit whose reset register is still asserted. The transmitters report nothing of their own: each row counts its events from their first load until its transmitter reports them sent, so the row stays active as long as its transmitter has work, and an output with TVALID high keeps the gate open.
+
+Each unit registers its report beside itself, and the OR of the reports is registered again beside the enable register (``busy_q``), so every path into the enable is a register-to-register hop. The report therefore lags a unit by two cycles. The wake terms are held two cycles more (``wake_q``, ``wake_hold_q``) and ``busy_q`` one cycle more (``busy_hold_q``), so a quiescent core can only become active through a wake term that the enable still holds, and the gate stays open from the first wake term until the whole core has been idle for four cycles. Because the TVALID registers are among the wake terms, the cycle after the last beat of a burst is always clocked, and the receivers can arm after a drop or after a core reset released in mid-traffic. In ``test_mode`` the gate is opened through its test pin. While idle, only the always-on branch and the ``hclk`` domain are clocked.
 
 The south-edge beat registers of each link are the exception to registered enables. They must take the beat in the cycle in which TVALID is high, so TVALID drives the enable of their gate directly. It arrives 400 ps into the cycle and the gate's clock comes ahead of that of the registers, so nothing stands between the port and the enable: the gate sits beside the port registers, and the core reset opens it through the test pin (SE) of the ICG rather than through an OR gate on the enable. The TVALID register itself is not gated.
 
