@@ -1,0 +1,23 @@
+Top idle power: root clock gate
+===============================
+
+Release 1.1 missed the idle-power limit at the top by far (``check-power-top`` of release run 4: 50.6% of full load, 2.769 of 5.468 mW at TT), and none of the three clock trials of "Top idle power: clock trials" came near it. The RTL now gates the whole core tree at its root (*Cloudbank-CS specification*, sections "Clock structure" and "Idle power"). The trials below build the top from synthesis to global route against release run 4's tile views (``TOP_TILE_VIEWS`` of that run's build), each in a work folder of its own, and judge it there before any detailed routing. Setup is the flow's report at SS and hold at FF; idle power is ``make check-power-top-grt`` on the global-routed database, at TT, on the committed testbench's workload.
+
+=====  ================================  =========  =========  ========  ======  ========  ==============
+Trial  Design                            Setup      TNS        Hold      Hold    Idle      Cells at
+                                         SS (ps)    SS (ps)    SS (ps)   FF(ps)  (TT)      global route
+=====  ================================  =========  =========  ========  ======  ========  ==============
+R1     RTL ab49dba, first flow            -98.9      -1,835.8   +10.5     +9.3    6.2%      27,500
+R2     RTL 5fd228a, flow 9e0f68d          -62.0      -792.5     -1.8      +9.9    not run   not counted
+=====  ================================  =========  =========  ========  ======  ========  ==============
+
+Trial R1 (thread count 6). Idle power passed at 6.2% (0.285 of 4.573 mW). By class in idle: other logic, mostly the link inputs' port buffers, 0.105 mW; the always-on and ``hclk`` clock roots 0.095 mW; the 85 registers still clocked (the always-on registers and the ``hclk`` domain) 0.033 mW; the always-on branch's delay cells 0.022 mW; stopped registers' leakage 0.014 mW; dummy loads 0.008 mW; the stopped gated tree 0.006 mW. The twelve SRAM clock pins had 26.2 to 28.7 ps of slew, the always-on branch's registers sat +23.9, -3.6 and -16.3 ps from the mean at SS, TT and FF, and the worst port register 30.7 ps from it. Each stream input had 1 to 3 delay cells between its AND and its beat register (345 in all), and the input check passed. The crossing paths read +19.7 ps of setup at SS and +9.3 ps of hold at FF from the always-on branch into the gated tree (330 endpoints), +399.5 and +86.5 ps the other way (2). Two setup failures stopped the trial before detailed routing:
+
+* ``u_row1/tx_complete`` through ``u_tx1`` to ``busy_q``, -98.9 ps. The transmitter's activity took the row's complete flag combinationally, so the path crossed the die twice.
+* ``m_axis2_tready`` into ``u_tx2/m_tdata[*]``, -82.0 ps on 49 endpoints. Hold repair had put about 145 ps of buffers on the shared TREADY net ahead of the 64 output data enables.
+
+The root gate's enable path read +20.9 ps at SS. The enable register must be clocked near the mean because a raw TVALID reaches it, so the path has about 100 ps, not the 250 ps first planned.
+
+Trial R2 (thread count 6) took the transmitter's activity from its own registers and put the TREADY hold delay on the short paths in the tree stage (``mend_hold.tcl``, 37 buffers at a 10 ps margin at FF). It still failed setup at SS: -62.0 ps from ``u_tx1/flight_valid_q`` to ``busy_q`` (the length of the die through an OR tree, about 300 ps of wire), and -37.9 ps on ``m_axis2_tready`` into ``u_tx2/m_tdata[0]``, where global route's repair had again put two hold buffers (113 ps at SS) on the shared net, since the tree stage's margin did not survive the global-route estimate. The clock branches at SS had a mean of 598.5 ps and the port registers were at most 32.4 ps from it (27.0 ps at TT, 32.9 ps at FF). The crossing paths read +31.9 ps setup and +10.2 ps hold (330 endpoints) and +392.0 and +71.5 ps (2). Idle power and the cell count were not run on this trial.
+
+After R2 every unit registers its activity beside itself and ``busy_q`` registers their OR beside the enable, with the wake terms and ``busy_q`` held for the extra cycles (commit bbece82), and the TREADY hold delay goes to a 20 ps margin (commit a9674ed).
