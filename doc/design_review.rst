@@ -149,7 +149,7 @@ Known weaknesses
 
 The top testbench may not refer to signals inside the design (sign-off's design check refuses it), so it cannot see the root clock gate. A root gate held open changes nothing at the ports and passes every run; the project's idle-power check is what catches it. Removing any single activity term of the root gate's enable also passes every run, because the terms overlap: the event control's record refresh, for example, keeps the gate open for about five cycles after any beat. On the first version of the root gate's RTL, removing the wake terms of a bridge request or of the core reset, all the activity of the rows, or the wake hold together with the activity register failed the bench; these hand-made faults were not run again on the RTL with registered reports.
 
-These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw, on the RTL with the root clock gate) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
+These were found by the mutants check of sign-off (``signoff run signoff/cloudbank_cs.toml --only mutants``, default draw, on the RTL with the root clock gate and registered activity reports: 26 of 30 and 19 of 20) and by reading the logic that it pointed at. Each survivor below changes nothing that the interface specifies at the ports, so no test of the specification can catch it, and every top run passes with any one of them in place. They are listed here rather than hidden. The draw of the tile alone catches 30 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +164,9 @@ These were found by the mutants check of sign-off (``signoff run signoff/cloudba
    * - 11
      - The reset value of the phase that shares the record refresh among the four rows, in ``cs_event_ctrl``, inverted (2 instead of 0).
      - The rotation starts from another row after reset, so each row's record is loaded in another cycle of every round of four. Only the cycle in which a row starts an event moves, by less than four cycles and within the latency limit. The phase also stops while the root gate is closed, so its value at an event's first beat is not fixed by the specification either.
+   * - 14
+     - In ``cloudbank_cs``, the held wake term (``wake_hold_q``) inverted in the root gate's enable, so the root gate stays open in every cycle but the two after a wake term.
+     - Power only. A gate that is open more than it must be changes nothing at the ports; the idle-power check sees it. The bench may not look inside the design, and the design is not changed to expose the gate.
    * - 24
      - In ``cs_row_ctrl`` of row 1, the test of a tile that still has result words to unload inverted, which changes which tile owns the output buffer's write port first.
      - Buffer addresses come from each side's own count, so contents and burst order are unchanged. Only the cycle in which the burst starts moves, within the latency limit. Found by reading the logic, not proved.
