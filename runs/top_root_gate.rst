@@ -9,6 +9,7 @@ Trial  Design                            Setup      TNS        Hold      Hold   
 =====  ================================  =========  =========  ========  ======  ========  ==============
 R1     RTL ab49dba, first flow            -98.9      -1,835.8   +10.5     +9.3    6.2%      27,500
 R2     RTL 5fd228a, flow 9e0f68d          -62.0      -792.5     -1.8      +9.9    not run   not counted
+R3     RTL bbece82, flow a9674ed          +15.3      0          -20.5     +10.0   6.2%      not counted
 =====  ================================  =========  =========  ========  ======  ========  ==============
 
 Trial R1 (thread count 6). Idle power passed at 6.2% (0.285 of 4.573 mW). By class in idle: other logic, mostly the link inputs' port buffers, 0.105 mW; the always-on and ``hclk`` clock roots 0.095 mW; the 85 registers still clocked (the always-on registers and the ``hclk`` domain) 0.033 mW; the always-on branch's delay cells 0.022 mW; stopped registers' leakage 0.014 mW; dummy loads 0.008 mW; the stopped gated tree 0.006 mW. The twelve SRAM clock pins had 26.2 to 28.7 ps of slew, the always-on branch's registers sat +23.9, -3.6 and -16.3 ps from the mean at SS, TT and FF, and the worst port register 30.7 ps from it. Each stream input had 1 to 3 delay cells between its AND and its beat register (345 in all), and the input check passed. The crossing paths read +19.7 ps of setup at SS and +9.3 ps of hold at FF from the always-on branch into the gated tree (330 endpoints), +399.5 and +86.5 ps the other way (2). Two setup failures stopped the trial before detailed routing:
@@ -21,3 +22,7 @@ The root gate's enable path read +20.9 ps at SS. The enable register must be clo
 Trial R2 (thread count 6) took the transmitter's activity from its own registers and put the TREADY hold delay on the short paths in the tree stage (``mend_hold.tcl``, 37 buffers at a 10 ps margin at FF). It still failed setup at SS: -62.0 ps from ``u_tx1/flight_valid_q`` to ``busy_q`` (the length of the die through an OR tree, about 300 ps of wire), and -37.9 ps on ``m_axis2_tready`` into ``u_tx2/m_tdata[0]``, where global route's repair had again put two hold buffers (113 ps at SS) on the shared net, since the tree stage's margin did not survive the global-route estimate. The clock branches at SS had a mean of 598.5 ps and the port registers were at most 32.4 ps from it (27.0 ps at TT, 32.9 ps at FF). The crossing paths read +31.9 ps setup and +10.2 ps hold (330 endpoints) and +392.0 and +71.5 ps (2). Idle power and the cell count were not run on this trial.
 
 After R2 every unit registers its activity beside itself and ``busy_q`` registers their OR beside the enable, with the wake terms and ``busy_q`` held for the extra cycles (commit bbece82), and the TREADY hold delay goes to a 20 ps margin (commit a9674ed).
+
+Trial R3 (thread count 10) met setup at global route: +15.3 ps at SS with no failing endpoint, after +5.1 ps after the tree stage, where R1 and R2 had read -153.9 and -181.3 ps there. The tree stage's TREADY mend placed 152 buffers on 73 endpoints (one left short), and global route's repair put none on the TREADY nets. Hold met at FF (+10.0 ps) but not at SS: -20.5 ps from ``s_axis0_tvalid`` into its TVALID register ``u_rx0/edge_valid_q``, which global route's repair left (RSZ-0064) because the TVALID net also feeds the beat gate, the ANDs and the root gate's enable, and -10.4 to -6.3 ps on three data inputs of ``u_rx2``, where the input hold script had stopped at its setup margin. The crossing paths read +22.4 ps of setup and +10.1 ps of hold (331 endpoints) and +403.7 and +72.2 ps (3). Idle power passed at 6.2% (0.287 of 4.608 mW at TT): other logic 0.105 mW, clock roots 0.094 mW, the 87 registers still clocked 0.036 mW, the always-on branch's delay cells 0.022 mW, stopped registers 0.014 mW, dummy loads 0.009 mW, the stopped gated tree 0.006 mW. With setup met and the hold misses small and local, R3 went on to detailed routing and the ECO stage at 12 threads.
+
+The TVALID register's hold delay now goes on its own input in the tree stage, at SS (``mend_hold.tcl`` on the paths from ``s_axis*_tvalid``).

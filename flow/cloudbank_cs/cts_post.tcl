@@ -132,6 +132,13 @@ estimate_parasitics -placement
 source $::env(MEND_HOLD_TCL)
 mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
   $::env(TREADY_HOLD_MARGIN) 12 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports m_axis*_tready]
+
+# TVALID reaches its register by a short path and the beat gate, the ANDs
+# and the root gate's enable by long ones, so the register's hold delay goes
+# on its own input as well. SS is the harder corner for it: the register is
+# on the always-on branch, which lies later than the mean at SS.
+mend_hold::run [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
+  $::env(TREADY_HOLD_MARGIN) 4 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports s_axis*_tvalid] 25.0
 estimate_parasitics -placement
 
 # TIMING REPAIR

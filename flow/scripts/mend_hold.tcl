@@ -40,8 +40,9 @@ namespace eval mend_hold {
   }
 
   # setup_extra: setup slack, in ps, kept beyond the buffers' own delay;
-  # from: only endpoints of paths from these pins or ports
-  proc run {fast slow cell margin max_cells {setup_extra 10} {from {}}} {
+  # from: only endpoints of paths from these pins or ports; step: the hold,
+  # in ps, that one buffer gives at the corner of the hold check
+  proc run {fast slow cell margin max_cells {setup_extra 10} {from {}} {step 12.0}} {
     # names first: path objects do not outlive a change to the netlist
     set endpoints {}
     set start {}
@@ -70,7 +71,7 @@ namespace eval mend_hold {
         # a BUFx2 gives about 12 ps at FF and costs up to 40 ps at SS; the
         # buffers go on the input nearest the endpoint whose setup slack
         # covers them all
-        set count [expr {min($max_cells - $cells, int(ceil(($margin - $hold) / 12.0)))}]
+        set count [expr {min($max_cells - $cells, int(ceil(($margin - $hold) / $step)))}]
         set budget [expr {40.0 * $count + $setup_extra}]
         set load ""
         foreach pin_name [path_inputs $path] {
