@@ -138,7 +138,7 @@ mend_hold::run [lindex $::env(CORNERS) end] [lindex $::env(CORNERS) 0] $::env(ME
 # on its own input as well. SS is the harder corner for it: the register is
 # on the always-on branch, which lies later than the mean at SS.
 mend_hold::run [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) 0] $::env(MEND_HOLD_CELL) \
-  $::env(TREADY_HOLD_MARGIN) 4 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports s_axis*_tvalid] 25.0
+  $::env(TREADY_HOLD_MARGIN) 4 $::env(INPUT_HOLD_SETUP_MARGIN) [get_ports s_axis*_tvalid] 25.0 1
 estimate_parasitics -placement
 
 # TIMING REPAIR

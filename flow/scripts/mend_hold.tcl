@@ -41,8 +41,10 @@ namespace eval mend_hold {
 
   # setup_extra: setup slack, in ps, kept beyond the buffers' own delay;
   # from: only endpoints of paths from these pins or ports; step: the hold,
-  # in ps, that one buffer gives at the corner of the hold check
-  proc run {fast slow cell margin max_cells {setup_extra 10} {from {}} {step 12.0}} {
+  # in ps, that one buffer gives at the corner of the hold check; own_input:
+  # the endpoint's own pin is tried first, for an endpoint that has a net
+  # of its own behind a shared driver
+  proc run {fast slow cell margin max_cells {setup_extra 10} {from {}} {step 12.0} {own_input 0}} {
     # names first: path objects do not outlive a change to the netlist
     set endpoints {}
     set start {}
@@ -74,7 +76,11 @@ namespace eval mend_hold {
         set count [expr {min($max_cells - $cells, int(ceil(($margin - $hold) / $step)))}]
         set budget [expr {40.0 * $count + $setup_extra}]
         set load ""
-        foreach pin_name [path_inputs $path] {
+        set candidates [path_inputs $path]
+        if {$own_input} {
+          set candidates [linsert $candidates 0 $endpoint_name]
+        }
+        foreach pin_name $candidates {
           # no delay on a dont_touch net, such as a stream input's ahead of its AND
           set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
           if {$net ne "NULL" && [$net isDoNotTouch]} continue
