@@ -26,3 +26,14 @@ After R2 every unit registers its activity beside itself and ``busy_q`` register
 Trial R3 (thread count 10) met setup at global route: +15.3 ps at SS with no failing endpoint, after +5.1 ps after the tree stage, where R1 and R2 had read -153.9 and -181.3 ps there. The tree stage's TREADY mend placed 152 buffers on 73 endpoints (one left short), and global route's repair put none on the TREADY nets. Hold met at FF (+10.0 ps) but not at SS: -20.5 ps from ``s_axis0_tvalid`` into its TVALID register ``u_rx0/edge_valid_q``, which global route's repair left (RSZ-0064) because the TVALID net also feeds the beat gate, the ANDs and the root gate's enable, and -10.4 to -6.3 ps on three data inputs of ``u_rx2``, where the input hold script had stopped at its setup margin. The crossing paths read +22.4 ps of setup and +10.1 ps of hold (331 endpoints) and +403.7 and +72.2 ps (3). Idle power passed at 6.2% (0.287 of 4.608 mW at TT): other logic 0.105 mW, clock roots 0.094 mW, the 87 registers still clocked 0.036 mW, the always-on branch's delay cells 0.022 mW, stopped registers 0.014 mW, dummy loads 0.009 mW, the stopped gated tree 0.006 mW. With setup met and the hold misses small and local, R3 went on to detailed routing and the ECO stage at 12 threads.
 
 The TVALID register's hold delay now goes on its own input in the tree stage, at SS (``mend_hold.tcl`` on the paths from ``s_axis*_tvalid``).
+
+Detailed route of R3 (12 threads): 39 min, 0 violations. The routed top read +15.7 ps of setup at SS, against +15.3 ps at global route, so the 50 to 60 ps that earlier builds lost between global route and their ECO stage did not come back (record "Top setup after detailed route"); no SRAM clock buffer was added after the tree. Hold read -30.1 ps at SS and -7.7 ps at FF, 27,354 cells. The ECO stage then worked on the stream inputs' hold at SS:
+
+=====  ===========================  ===========================  ====================================
+Round  Before (setup / hold, ps)    After, unextracted            Repair
+=====  ===========================  ===========================  ====================================
+1      +15.7 / -28.4, 10 slew       +15.7 / -20.4                 207 mend buffers, 45 hold buffers
+2      -27.4 / -17.4                +5.1 / -1.6                   65 mend buffers, 13 hold buffers
+=====  ===========================  ===========================  ====================================
+
+The misses sit on the data inputs of ``u_rx2`` and ``u_rx3``. Each input's hold path at SS runs from the port through its AND's data pin to the beat register, and its setup path from ``s_axis*_tvalid`` through the receiver's TVALID buffers (two load buffers of repair, about 100 ps at SS) to the AND's other pin and on through the same hold delay. The delay behind the AND serves the first and costs the second, so the two checks leave a window of setup plus hold slack: 55 ps for ``u_rx2/edge_data_q[42]`` after round 1 (hold +7.5 ps, setup +47.5 ps at SS), less on the inputs at the end of the link. Round 1's buffers, read without their wires, cost 43 ps of setup once routed, and round 2 repaired setup again. The window has to be widened before the ECO stage, by bringing TVALID to the ANDs faster than the repair's buffer chains do.
