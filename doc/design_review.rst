@@ -112,19 +112,19 @@ The top's root clock gate was reviewed once more before it was built, by working
      - Paths from always-on registers into the gated tree share no clock path beyond the entry, so the derates act on about 1,100 ps of clock path at each end. The arming path from one receiver's beat register into another's framing count read -10.1 ps at global route in trial C.
      - Every crossing between the branches is a local register-to-register hop in the south strip. The receivers take TVALID, TLAST and data from a second register behind the gate (one added cycle of latency), each unit takes the core reset through a reset register of its own behind the gate, and each unit registers its activity beside itself, with the OR of those reports registered again beside the enable register.
      - Placed and routed top: slack of the crossing paths reported as a group. Top testbench latency figure with the added cycle.
-     - Open. The bench's latency reads 265 cycles (264 before the change).
+     - Open until a routed top is signed off. The bench's latency reads 265 cycles (264 before the change). The crossing group at global route of trial R3 ("Top idle power: root clock gate"): +22.4 ps setup at SS and +10.1 ps hold at FF on 331 endpoints from the always-on branch, +403.7 and +72.2 ps on 3 the other way.
    * - T3
      - serious
      - Stream input hold at SS. The minimum input delay of 0 counts from the mean arrival of registers behind the root gate, which the beat registers' always-on branch does not share. Data arrives at about 549 ps and is required at about 592 ps. Moving the beat registers 41 ps early at SS puts them about 50 ps early at FF, outside the port-skew bound, and the hold delay needed instead would toggle with the link data in idle.
      - Each data and TLAST input is ANDed with TVALID beside its port buffer, and the hold delay is placed between the AND and the beat register by script. The flow's own hold repair may not put delay ahead of the AND.
      - Idle-power check by class (link inputs). Sign-off hold at SS and FF on the stream inputs.
-     - Open.
+     - Open. The input check (``make top-inputs``) passes at every stage of trial R3: nothing but the port buffer stands ahead of an AND. The stream inputs' hold at SS is not yet met after routing, because their hold delay behind the AND also delays their setup path from TVALID (run record, trial R3).
    * - T4
      - serious
      - The idle estimate left out the beat registers' D pins and the rest of the link-input line, and kept the gated distribution running between events under load, although the root gate closes in about 70 of every 337 cycles. Recomputed, idle is about 14.5% of full load, and 17% with the hold delay of T3 toggling.
      - The budget is restated with the isolation of T3 (about 0.55 of 4.55 mW, about 12%), and the port buffers drive only their AND. Each line is measured.
      - The idle-power check on the routed top, by class, against the restated budget.
-     - Open.
+     - Open until the routed top is measured. At global route, trials R1 and R3 read 6.2% (0.287 of 4.608 mW for R3), with the lines in *Cloudbank-CS specification*, section "Idle power".
    * - T5
      - minor
      - The root gate's enable path was given 330 ps. After the derates on both clock paths, clock-to-output and the gate's setup, it has about 255 ps.
@@ -136,7 +136,7 @@ The top's root clock gate was reviewed once more before it was built, by working
      - ``cs_clock_gate`` maps to the smallest ICG, which cannot drive the trunk within the 60 ps clock-pin slew limit.
      - The first trunk buffer sits beside the root gate.
      - Sign-off clocks (clock-pin slew) and the project's clock slew report.
-     - Open.
+     - Open until a routed top is signed off. The first trunk buffer is placed beside the gate by the clock trunk script.
    * - T7
      - minor
      - Scan chains stitched by location in the south strip cross between the two branches and need hold delay in shift at FF. A reset released with idle links would clock only one edge, leaving reset registers asserted until the next wake-up.
