@@ -34,6 +34,10 @@ Round  Before (setup / hold, ps)    After, unextracted            Repair
 =====  ===========================  ===========================  ====================================
 1      +15.7 / -28.4, 10 slew       +15.7 / -20.4                 207 mend buffers, 45 hold buffers
 2      -27.4 / -17.4                +5.1 / -1.6                   65 mend buffers, 13 hold buffers
+3      -1.9 / -0.3                  stopped                       setup repair at the 17 ps margin of
+                                                                  round 3 stopped with RSZ-0074
 =====  ===========================  ===========================  ====================================
 
 The misses sit on the data inputs of ``u_rx2`` and ``u_rx3``. Each input's hold path at SS runs from the port through its AND's data pin to the beat register, and its setup path from ``s_axis*_tvalid`` through the receiver's TVALID buffers (two load buffers of repair, about 100 ps at SS) to the AND's other pin and on through the same hold delay. The delay behind the AND serves the first and costs the second, so the two checks leave a window of setup plus hold slack: 55 ps for ``u_rx2/edge_data_q[42]`` after round 1 (hold +7.5 ps, setup +47.5 ps at SS), less on the inputs at the end of the link. Round 1's buffers, read without their wires, cost 43 ps of setup once routed, and round 2 repaired setup again. The window has to be widened before the ECO stage, by bringing TVALID to the ANDs faster than the repair's buffer chains do.
+
+Round 3 found 119 endpoints under its 17 ps setup margin, the worst ``u_tx0/m_tdata[34]`` at -1.9 ps (a TREADY path, which the first two rounds' hold buffers had slowed), and its setup repair stopped at once with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tx0/_541_/Y' and net 'u_tx0/_274_' ... found route to 1 pins, expected 3``: the session's incremental global route held a route for that net that no longer reached its loads. The ECO stage ended there with an error, so trial R3 has no finished database and sign-off was not run on it. What the next trial needs: the stream inputs' window widened before the ECO stage, so that its rounds stay small, and the RSZ-0074 case understood (a net whose pins changed in an earlier round and whose guide was kept) before the ECO stage is run again.

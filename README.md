@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 Release 1.1 (release run 4, with the tile's hand-built clock root; "Release runs" and *Cloudbank-CS release notes* give its commits) is signed off by the sign-off command at both levels, and `signoff run --release` passes at both. It is not signed off against its specification: the top's idle power, the project's own check, reads 50.6% of full load against 15%.
 
-The head of the repository changes the top to close that. A root clock gate at the clock entry now stops the whole core tree, tiles and SRAMs included, whenever the top is idle, and the link inputs are gated with TVALID ahead of their beat registers. Trial R3 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT and setup +15.3 ps at SS at global route, and routed to setup +15.7 ps with no violations. Its ECO stage has not yet closed the stream inputs' hold at SS, whose delay behind the TVALID AND also delays their setup path from TVALID; that is the next fix. No top with the root gate has been signed off, so the head is not released; release 1.2 will be the first whole build with it. The tile is unchanged. `signoff/pending` holds the idle-power row.
+The head of the repository changes the top to close that. A root clock gate at the clock entry now stops the whole core tree, tiles and SRAMs included, whenever the top is idle, and the link inputs are gated with TVALID ahead of their beat registers. Trial R3 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT and setup +15.3 ps at SS at global route, and routed to setup +15.7 ps with no violations. Its ECO stage did not close the stream inputs' hold at SS, whose delay behind the TVALID AND also delays their setup path from TVALID, and its third round stopped with a router-tree error (RSZ-0074) in setup repair; both are the next fixes. No top with the root gate has been signed off, so the head is not released; release 1.2 will be the first whole build with it. The tile is unchanged. `signoff/pending` holds the idle-power row.
 
 `make ci` passed from a clean clone with an empty HOME at de10143 (17.7 min), with the RTL and flow of the head; later commits are records and documents.
 
