@@ -41,3 +41,8 @@ Round  Before (setup / hold, ps)    After, unextracted            Repair
 The misses sit on the data inputs of ``u_rx2`` and ``u_rx3``. Each input's hold path at SS runs from the port through its AND's data pin to the beat register, and its setup path from ``s_axis*_tvalid`` through the receiver's TVALID buffers (two load buffers of repair, about 100 ps at SS) to the AND's other pin and on through the same hold delay. The delay behind the AND serves the first and costs the second, so the two checks leave a window of setup plus hold slack: 55 ps for ``u_rx2/edge_data_q[42]`` after round 1 (hold +7.5 ps, setup +47.5 ps at SS), less on the inputs at the end of the link. Round 1's buffers, read without their wires, cost 43 ps of setup once routed, and round 2 repaired setup again. The window has to be widened before the ECO stage, by bringing TVALID to the ANDs faster than the repair's buffer chains do.
 
 Round 3 found 119 endpoints under its 17 ps setup margin, the worst ``u_tx0/m_tdata[34]`` at -1.9 ps (a TREADY path, which the first two rounds' hold buffers had slowed), and its setup repair stopped at once with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tx0/_541_/Y' and net 'u_tx0/_274_' ... found route to 1 pins, expected 3``: the session's incremental global route held a route for that net that no longer reached its loads. The ECO stage ended there with an error, so trial R3 has no finished database and sign-off was not run on it. What the next trial needs: the stream inputs' window widened before the ECO stage, so that its rounds stay small, and the RSZ-0074 case understood (a net whose pins changed in an earlier round and whose guide was kept) before the ECO stage is run again.
+
+Two probes followed, neither in the flow:
+
+* Round 3 again, on a copy of the database after round 2, with setup repair told to skip buffering, and then also gate cloning: both stopped with the same error, on ``u_tx3/_256_`` (``u_tx3/_542_/Y``) after 36 repair iterations, so the error is not confined to rebuffering.
+* A fan-out of its own for each link's TVALID, built right after the ANDs are placed: a second port buffer on the TVALID port and one ``BUFx16f`` at the centroid of the link's 65 ANDs, both nets dont_touch, while the first port buffer keeps the beat gate, the TVALID register and the wake logic. Built from floorplan to global route at 3 threads on the head's flow (de10143), against R3 at global route: TVALID's delay from the port to the ANDs at SS went from 39-179 ps to 74-91 ps, the smallest setup-plus-hold window of a beat register from 20.8 ps (link 2) to 113.8 ps, and hold at SS from -20.5 to +10.1 ps on every register, while setup at SS fell from +15.3 to +3.7 ps on ``m_axis0_tready`` into ``u_tx0/m_tdata[44]`` (an AND3x4 with 67 loads), which the change does not touch. Not run on it: detailed route, the ECO stage, idle power and the cell count.
