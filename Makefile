@@ -23,6 +23,8 @@ all: tile
 
 # TILE
 TILE_WORK = build/cs_tile
+# the delivered func SDC and what only the flow needs
+TILE_FLOW_SDC = flow/cs_tile/flow.sdc
 # A ghost count given on the command line is a trial, built apart from the main run.
 TILE_VARIANT = $(if $(filter command line,$(origin NUM_GHOSTS)),g$(NUM_GHOSTS),base)
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cs_tile/$(TILE_VARIANT)
@@ -97,7 +99,7 @@ tile-eco:
 	$(MAKE) --no-print-directory tile-cells-final tile-timing-final
 
 tile-eco-round:
-	$(TILE_SESSION) tile-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=constraints/cs_tile_func.sdc \
+	$(TILE_SESSION) tile-session-eco ROOT_SCRIPT=flow/scripts/eco.tcl ECO_SDC_FILE=$(TILE_FLOW_SDC) \
 		2>&1 | tee $(TILE_LOGS)/7_eco_$(ECO_ROUND).log
 
 # CLOCK BRANCHES
@@ -145,7 +147,7 @@ tile-place:
 
 tile-floorplan-check:
 	$(TILE_SESSION) tile-session-floorplan ROOT_SCRIPT=flow/scripts/check_flow.tcl \
-		CHECK_DB=$(TILE_RESULTS)/2_floorplan.odb CHECK_SDC=constraints/cs_tile_func.sdc \
+		CHECK_DB=$(TILE_RESULTS)/2_floorplan.odb CHECK_SDC=$(TILE_FLOW_SDC) \
 		CHECK_LOGS="$(TILE_LOGS)/2_1_floorplan.log" | tee $(TILE_REPORTS)/flow_check_floorplan.rpt
 
 tile-cells:
@@ -159,9 +161,9 @@ tile-cells-place:
 # The flow's SDC on the placed tile, then the sign-off modes for names that match nothing.
 tile-flow-check:
 	$(TILE_SESSION) tile-session-flow ROOT_SCRIPT=flow/scripts/check_flow.tcl \
-		CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=constraints/cs_tile_func.sdc CHECK_UNCONSTRAINED=1 \
+		CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=$(TILE_FLOW_SDC) CHECK_UNCONSTRAINED=1 \
 		CHECK_LOGS="$(wildcard $(TILE_LOGS)/2_*.log $(TILE_LOGS)/3_*.log)" | tee $(TILE_REPORTS)/flow_check_place.rpt
-	$(TILE_SESSION) tile-session-func ROOT_SCRIPT=flow/scripts/check_flow.tcl TEST_PINS_FREE=0 \
+	$(TILE_SESSION) tile-session-func ROOT_SCRIPT=flow/scripts/check_flow.tcl \
 		CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=constraints/cs_tile_func.sdc | tee $(TILE_REPORTS)/flow_check_func.rpt
 	$(TILE_SESSION) tile-session-shift ROOT_SCRIPT=flow/scripts/check_flow.tcl \
 		CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=constraints/cs_tile_shift.sdc | tee $(TILE_REPORTS)/flow_check_shift.rpt

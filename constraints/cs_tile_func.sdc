@@ -4,14 +4,10 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST PINS
-# The implementation flow sets TEST_PINS_FREE to 1 and times scan_en and
-# test_mode as ordinary inputs, so that shift paths also get hold repair.
-if {![info exists ::env(TEST_PINS_FREE)] || $::env(TEST_PINS_FREE) ne "1"} {
-  # functional mode: every flop captures its D input
-  set_case_analysis 0 [get_ports scan_en]
-  # functional mode: the clock gates follow their enables
-  set_case_analysis 0 [get_ports test_mode]
-}
+# functional mode: every flop captures its D input
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: the clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

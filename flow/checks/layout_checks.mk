@@ -56,7 +56,7 @@ define flat_sessions
 				FF) top_spef=$(FLAT_TOP_SPEF_FF); tile_spef=$(FLAT_TILE_SPEF_FF) ;; esac; \
 			if [ "$(FLAT_PARASITICS)" = 0 ]; then top_spef=; tile_spef=; fi; \
 			log=$(CHECKS_OUT)/$(1)/$${mode}_$$corner.log; \
-			env -u TEST_PINS_FREE FLAT_CHECK=$(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
+			FLAT_CHECK=$(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
 				FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 				FLAT_TOP_SPEF=$$top_spef FLAT_TILE_SPEF=$$tile_spef FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
 				FLAT_LIB_DIR=$(FLAT_LIB_DIR) FLAT_PATHS=$(FLAT_PATHS) \

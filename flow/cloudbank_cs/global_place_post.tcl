@@ -87,3 +87,74 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Stream inputs: $gated_inputs ANDs beside their port buffers, the nets ahead of them dont_touch"
+
+# STREAM VALID FAN-OUT
+# Repair's load buffers on the shared TVALID net put about 100 ps at SS on
+# the setup path through each AND, which shares the delay behind the AND with
+# the input's hold path. Each link's TVALID therefore reaches its 65 ANDs
+# through a port buffer of its own and one strong buffer at their centroid,
+# on dont_touch nets; the other TVALID loads stay on the first port buffer.
+proc valid_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] == 1} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+set db [$block getDataBase]
+set valid_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set port_master [$db findMaster BUFx4f_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {![regexp {^s_axis([0-9]+)_tvalid$} [$port getName] -> link]} continue
+  set gates {}
+  set x 0
+  set y 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_rx${link}/g_input.*u_and/u_cell\$" [$inst getName]]} continue
+    set pin [$inst findITerm B]
+    if {[valid_port $pin] ne $port} {
+      utl::error FLW 926 "[$inst getName]/B is not driven from [$port getName]"
+    }
+    lappend gates $pin
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  if {[llength $gates] != 65} {
+    utl::error FLW 927 "[$port getName] reaches [llength $gates] ANDs, not 65"
+  }
+
+  set port_net [$port getNet]
+  set feed_net [odb::dbNet_create $block s_axis${link}_tvalid_and_feed]
+  set gate_net [odb::dbNet_create $block s_axis${link}_tvalid_and]
+  set feed [odb::dbInst_create $block $port_master s_axis${link}_tvalid_and_port]
+  set driver [odb::dbInst_create $block $valid_master s_axis${link}_tvalid_and_buffer]
+  [$feed findITerm A] connect $port_net
+  [$feed findITerm Y] connect $feed_net
+  [$driver findITerm A] connect $feed_net
+  [$driver findITerm Y] connect $gate_net
+  foreach pin $gates {
+    $pin disconnect
+    $pin connect $gate_net
+  }
+
+  set bbox [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set pin_y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $feed setLocation $pin_x [expr {$pin_y + $row_height}]
+  $feed setPlacementStatus PLACED
+  $driver setLocation [expr {$x / 65}] [expr {$y / 65 + 2 * $row_height}]
+  $driver setPlacementStatus PLACED
+  $feed_net setDoNotTouch 1
+  $gate_net setDoNotTouch 1
+  utl::report "Stream valid: [$port getName] drives its 65 ANDs through [$feed getName] and [$driver getName]"
+}
+global_connect

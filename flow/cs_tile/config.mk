@@ -9,7 +9,8 @@ export VERILOG_FILES = $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/cs_clock_gate.s
 export VERILOG_TOP_PARAMS = NUM_GHOSTS $(NUM_GHOSTS)
 export SYNTH_HDL_FRONTEND = slang
 export YOSYS_FLAGS = -v 3 -m slang
-export SDC_FILE = constraints/cs_tile_func.sdc
+# the delivered func SDC and what only the flow needs
+export SDC_FILE = flow/cs_tile/flow.sdc
 export CORNER = WC
 
 # LVT comes first, for the flops and clock buffers. The Makefile bars SLVT in
@@ -33,8 +34,6 @@ export SETUP_SLACK_MARGIN = 5
 # Hold inside a block is a few ps worse when timed flat across the hierarchy.
 export HOLD_SLACK_MARGIN = 10
 
-# The flow times scan_en and test_mode as ordinary inputs; sign-off holds them per mode.
-export TEST_PINS_FREE = 1
 
 # FLOORPLAN
 export TILE_UTILIZATION = 58

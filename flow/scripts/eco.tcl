@@ -74,6 +74,25 @@ if {[env_var_equals ECO_SIGNOFF_VIEW 1]} {
   }
 }
 
+# RSZ-0074: in a routed design repair builds a net's buffer tree from the
+# session's global route, and stops where that route does not reach all of
+# the net's loads. The round then repairs again with sizing and
+# threshold-voltage swaps only, which build no trees and change no net's pins.
+proc guarded_repair {args} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing_helper {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return 0
+  }
+  if {[string first {RSZ-0074]} $text] < 0} {
+    error $message
+  }
+  utl::report "ECO: repair stopped on RSZ-0074; it runs again with sizing and threshold-voltage swaps only"
+  repair_timing_helper {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  return 1
+}
+
 proc worst_slacks {} {
   set found {}
   foreach side {max min} {
@@ -265,7 +284,7 @@ if {[env_var_equals ECO_SKIP_PIN_SWAP 1]} {
 set hold_setup_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
-  repair_timing_helper -setup
+  guarded_repair -setup
   # The hold mend goes first: its buffers sit at the endpoint's own input,
   # on the short path, where their new wires are short, while repair_timing
   # would put them on a shared net such as a TREADY port's, ahead of the 64
@@ -277,10 +296,10 @@ if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   }
   set setup_margin_saved [env_var_or_empty SETUP_SLACK_MARGIN]
   set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
-  repair_timing_helper -hold
+  guarded_repair -hold
   set ::env(SETUP_SLACK_MARGIN) $setup_margin_saved
 } else {
-  repair_timing_helper
+  guarded_repair
 }
 # hold misses where a short and a long path share an endpoint (mend_hold.tcl)
 if {[env_var_exists_and_non_empty MEND_HOLD_TCL]} {
