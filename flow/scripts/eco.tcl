@@ -384,10 +384,50 @@ set end_iter 64
 if {[env_var_exists_and_non_empty ECO_DROUTE_END_ITER]} {
   set end_iter $::env(ECO_DROUTE_END_ITER)
 }
-# the violations are written after each round, so that a round that does
-# not converge can be read while it runs
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $end_iter -verbose 1
+# The violations are written after each round, so that a round that does
+# not converge can be read while it runs. The router can stop with DRT-1231
+# on a pin of a net that was not touched, whose kept wires leave the pin no
+# access point beside the new cells: that net's wires go as well and the
+# route runs again, at most three times.
+proc eco_detailed_route {end_iter} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $end_iter -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error $message
+    }
+    set nets {}
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin_name
+      set pin_name [string map {\\ {}} $pin_name]
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: DRT-1231 names pin $pin_name, whose cell the block does not hold"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "ECO: DRT-1231 on pin $pin_name, which has no signal net"
+      }
+      dict set nets [$net getName] $net
+    }
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::report "ECO: detailed route stopped on DRT-1231 at [llength $pins] pins; the wires of their [dict size $nets] nets ([join [dict keys $nets] {, }]) go too and the route runs again"
+  }
+}
+eco_detailed_route $end_iter
 
 # FILL
 filler_placement $::env(FILL_CELLS)
