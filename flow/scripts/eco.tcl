@@ -406,9 +406,13 @@ proc eco_detailed_route {end_iter} {
     set nets {}
     foreach line $pins {
       regexp {Pin (\S+) does not} $line -> pin_name
-      set pin_name [string map {\\ {}} $pin_name]
       set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+      # the router prints the database's name, brackets escaped as it holds them
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
       if {$inst eq "NULL"} {
         error "ECO: DRT-1231 names pin $pin_name, whose cell the block does not hold"
       }
