@@ -118,13 +118,13 @@ The top's root clock gate was reviewed once more before it was built, by working
      - Stream input hold at SS. The minimum input delay of 0 counts from the mean arrival of registers behind the root gate, which the beat registers' always-on branch does not share. Data arrives at about 549 ps and is required at about 592 ps. Moving the beat registers 41 ps early at SS puts them about 50 ps early at FF, outside the port-skew bound, and the hold delay needed instead would toggle with the link data in idle.
      - Each data and TLAST input is ANDed with TVALID beside its port buffer, and the hold delay is placed between the AND and the beat register by script. The flow's own hold repair may not put delay ahead of the AND.
      - Idle-power check by class (link inputs). Sign-off hold at SS and FF on the stream inputs.
-     - Open. The input check (``make top-inputs``) passes at every stage of trial R3: nothing but the port buffer stands ahead of an AND. The stream inputs' hold at SS is not yet met after routing, because their hold delay behind the AND also delays their setup path from TVALID (run record, trial R3).
+     - Open until a routed top is signed off. The input check (``make top-inputs``) passes at every stage of trials R3 and R4: nothing but the port buffer stands ahead of an AND. In R3 the stream inputs' hold at SS was not met after routing, because their hold delay behind the AND also delays their setup path from TVALID. Each link's TVALID now reaches its ANDs through a fan-out of its own; trial R4 read +10.1 ps of hold at SS on every stream input at global route and +14.0 ps at SS routed (run record, trial R4).
    * - T4
      - serious
      - The idle estimate left out the beat registers' D pins and the rest of the link-input line, and kept the gated distribution running between events under load, although the root gate closes in about 70 of every 337 cycles. Recomputed, idle is about 14.5% of full load, and 17% with the hold delay of T3 toggling.
      - The budget is restated with the isolation of T3 (about 0.55 of 4.55 mW, about 12%), and the port buffers drive only their AND. Each line is measured.
      - The idle-power check on the routed top, by class, against the restated budget.
-     - Open until the routed top is measured. At global route, trials R1 and R3 read 6.2% (0.287 of 4.608 mW for R3), with the lines in *Cloudbank-CS specification*, section "Idle power".
+     - Open until the routed top is measured. At global route, trials R1, R3 and R4 read 6.2% (0.287 of 4.602 mW for R4), with the lines in *Cloudbank-CS specification*, section "Idle power".
    * - T5
      - minor
      - The root gate's enable path was given 330 ps. After the derates on both clock paths, clock-to-output and the gate's setup, it has about 255 ps.

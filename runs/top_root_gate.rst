@@ -46,3 +46,13 @@ Two probes followed, neither in the flow:
 
 * Round 3 again, on a copy of the database after round 2, with setup repair told to skip buffering, and then also gate cloning: both stopped with the same error, on ``u_tx3/_256_`` (``u_tx3/_542_/Y``) after 36 repair iterations, so the error is not confined to rebuffering.
 * A fan-out of its own for each link's TVALID, built right after the ANDs are placed: a second port buffer on the TVALID port and one ``BUFx16f`` at the centroid of the link's 65 ANDs, both nets dont_touch, while the first port buffer keeps the beat gate, the TVALID register and the wake logic. Built from floorplan to global route at 3 threads on the head's flow (de10143), against R3 at global route: TVALID's delay from the port to the ANDs at SS went from 39-179 ps to 74-91 ps, the smallest setup-plus-hold window of a beat register from 20.8 ps (link 2) to 113.8 ps, and hold at SS from -20.5 to +10.1 ps on every register, while setup at SS fell from +15.3 to +3.7 ps on ``m_axis0_tready`` into ``u_tx0/m_tdata[44]`` (an AND3x4 with 67 loads), which the change does not touch. Not run on it: detailed route, the ECO stage, idle power and the cell count.
+
+Round 3 of R3 once more (``p3``), on a copy of the database after round 2, with the ECO stage of commit d2cdfea: its setup repair stopped with RSZ-0074 on ``u_tx0/_274_`` at iteration 0 and ran again with sizing and VT swaps only (``VTSwapSpeed SizeUpMove``), which reached +17.4 ps at SS before routing; the hold mend and hold repair left -0.3 ps at FF (6 endpoints short at the 40 ps setup margin), 130 nets were routed again with 0 violations. Two other probes of the same round did not clear the error: a fresh ``global_route`` of the whole top in the session before the incremental one, and the parasitics source set to placement (``repair_timing`` sets it to detailed routing again on a routed design). A third, dont_touch on the named net and repair again, stopped with ODB-0373 when a gate clone was connected to that net, and dont_touch on the driver left the error as it was. So the error is a limit of repair's tree builder on that net, not a stale route; the stage now falls back to sizing for the round (``guarded_repair`` in ``eco.tcl``).
+
+Trial R4 (thread count 6, commit d2cdfea) adds the TVALID fan-out per link to the flow (``global_place_post.tcl``): a second port buffer (``BUFx4f``) on each ``s_axis*_tvalid`` port and one ``BUFx16f`` at the centroid of the link's 65 ANDs, on dont_touch nets. Built from synthesis against release run 4's tile views; global route from 21:29 to 21:59, detailed route 21:59 to 23:08.
+
+At global route: setup +3.7 ps at SS (``m_axis0_tready`` into ``u_tx0/m_tdata[44]``, through an ``AND3x4`` with 67 loads), hold +10.1 ps at SS on every stream input, +4.4 ps at FF (``m_axis3_tready`` into ``u_tx3/m_tdata[63]``). The crossing paths read +24.9 ps of setup and +10.1 ps of hold (331 endpoints) and +371.0 and +85.9 ps (3). The always-on registers sat +14.4 and -20.6 ps from the mean at SS and FF. Idle power passed at 6.2% (0.287 of 4.602 mW at TT), the same lines as R3's within 1 uW.
+
+Routed (the flow's final report, before the ECO stage): setup -10.4 ps at SS (TNS -15.6 ps) with the stage SDC, +9.8 ps in the ECO session's sign-off view; hold +14.0 ps at SS and -33.7 ps at FF (TNS -951.4 ps), 18 slew misses. The worst hold is ``u_rx1/buffer_wdata[58]`` into ``u_ibuf1``'s write data: the SRAM's clock arrives at 400 ps at FF through the row-1 region's six balance buffers and its own driver, the launching register at 306 ps from the south tap, and the SRAM asks 50 ps of hold. At global route the same trunk nets read 13 to 15 ps less each at FF than routed (``clkbuf_trunk_entry_1`` 29.1 against 42.2 ps, ``clkbuf_trunk_row0_row1`` 40.1 against 55.3 ps), while the south tap hangs ahead of them. The crossing group read +111.2 ps of setup and +6.9 ps of hold (331) and +362.6 and +98.9 ps (3).
+
+ECO round 1 read setup +9.8 ps, hold -33.7 ps and 18 slew misses, added 83 slew buffers, mended 454 endpoints under the 10 ps hold margin at FF with 780 buffers on inputs whose paths have setup to spare, and 43 hold buffers of repair, and ended at setup +9.8 ps and hold +10.0 ps before routing; 1,400 nets to route again. The router stopped about 9 minutes in with DRT-1231 on the scan-enable pins of ``u_rx0/buffer_wdata[59]`` and ``u_rx2/buffer_wdata[4]``, whose nets the round had not touched. The stage now destroys those nets' wires too and routes again (commits 17eaef9 and 402f7c9; the first of them looked the cell up by a name without the escapes and stopped).
