@@ -386,9 +386,11 @@ if {[env_var_exists_and_non_empty ECO_DROUTE_END_ITER]} {
 }
 # The violations are written after each round, so that a round that does
 # not converge can be read while it runs. The router can stop with DRT-1231
-# on a pin of a net that was not touched, whose kept wires leave the pin no
-# access point beside the new cells: that net's wires go as well and the
-# route runs again, at most three times.
+# on a pin of a net that the round did not touch, whose kept wires leave the
+# pin no access point beside the new cells. That net's wires go as well and
+# the route runs again, up to three times; if it stops so a fourth time,
+# every signal net's wires go and the whole block is routed again along its
+# guides.
 proc eco_detailed_route {end_iter} {
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
@@ -400,8 +402,21 @@ proc eco_detailed_route {end_iter} {
       return $attempt
     }
     set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
-    if {$attempt >= 3 || ![llength $pins]} {
+    if {$attempt >= 4 || ![llength $pins]} {
       error $message
+    }
+    if {$attempt == 3} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr count
+        }
+      }
+      utl::report "ECO: detailed route stopped on DRT-1231 again; the wires of all $count routed signal nets go and the block is routed again along its guides"
+      continue
     }
     set nets {}
     foreach line $pins {
