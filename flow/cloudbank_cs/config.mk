@@ -137,6 +137,10 @@ export ECO_DONT_USE = */HB*
 # bound from the reference register that sign-off chooses at the bound's
 # corner (eco.tcl, port_reference.tcl); it repairs to the slack margins.
 export ECO_SIGNOFF_VIEW = 1
+# A round that changes more nets than this routes the whole top again along
+# its guides, since the router cannot fit that many new wires among the kept
+# ones (eco.tcl)
+export ECO_ROUTE_ALL_NETS = 1000
 export PORT_REFERENCE_TCL = flow/scripts/port_reference.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -delay_buffer_derate 0
 # Port budgets count from the tree's mean arrival: timing repair waits for

@@ -350,14 +350,21 @@ foreach net [$block getNets] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
   dict set changed $name $net
 }
+utl::report "ECO: [dict size $changed] nets to route again, [expr {[dict size $changed] - $by_cells}] of them for their pins alone"
 # ECO_ROUTE_ALL: every signal net loses its wires and is routed again along
 # its global route, for a routed database whose touched nets alone do not
-# route clean.
-if {[env_var_equals ECO_ROUTE_ALL 1]} {
+# route clean. ECO_ROUTE_ALL_NETS: so also for a round that changes more
+# nets than this, since the router then cannot fit the new wires among the
+# kept ones.
+set ::routed_all 0
+if {[env_var_equals ECO_ROUTE_ALL 1] || ([env_var_exists_and_non_empty ECO_ROUTE_ALL_NETS]
+    && [dict size $changed] > $::env(ECO_ROUTE_ALL_NETS))} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set changed [$net getName] $net
   }
+  set ::routed_all 1
+  utl::report "ECO: every signal net is routed again along its guides"
 }
 foreach net [dict values $changed] {
   set wire [$net getWire]
@@ -365,7 +372,6 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO: [dict size $changed] nets to route again, [expr {[dict size $changed] - $by_cells}] of them for their pins alone"
 # The tree builder gives every clock net a non-default rule of double
 # spacing. Read back from a routed database, the access vias of those nets
 # count against it, beside the cells' own M1 pins and the rails, and the
@@ -387,37 +393,58 @@ if {[env_var_exists_and_non_empty ECO_DROUTE_END_ITER]} {
 # The violations are written after each round, so that a round that does
 # not converge can be read while it runs. The router can stop with DRT-1231
 # on a pin of a net that the round did not touch, whose kept wires leave the
-# pin no access point beside the new cells. That net's wires go as well and
-# the route runs again, up to three times; if it stops so a fourth time,
-# every signal net's wires go and the whole block is routed again along its
-# guides.
+# pin no access point beside the new cells: that net's wires go as well and
+# the route runs again, up to three times. A fourth such stop, or a route
+# that ends with violations, clears every signal net's wires and routes the
+# whole block again along its guides; violations left after that stop the
+# stage.
+proc destroy_all_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  set ::routed_all 1
+  return $count
+}
 proc eco_detailed_route {end_iter} {
   set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
+  set retries 0
+  while {1} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -drc_report_iter_step 1 \
       -droute_end_iter $end_iter -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      return $attempt
-    }
-    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
-    if {$attempt >= 4 || ![llength $pins]} {
-      error $message
-    }
-    if {$attempt == 3} {
-      set count 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr count
-        }
+      set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+      if {![llength $counts]} {
+        error "ECO: the router's log gives no violation count"
       }
-      utl::report "ECO: detailed route stopped on DRT-1231 again; the wires of all $count routed signal nets go and the block is routed again along its guides"
+      set violations [lindex $counts end]
+      if {$violations == 0} {
+        return
+      }
+      if {$::routed_all} {
+        error "ECO: $violations routing violations remain after the whole block was routed again"
+      }
+      set count [destroy_all_wires $block]
+      utl::report "ECO: the route ended with $violations violations; the wires of all $count routed signal nets go and the block is routed again along its guides"
       continue
     }
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
+    if {![llength $pins] || $::routed_all} {
+      error $message
+    }
+    if {$retries == 3} {
+      set count [destroy_all_wires $block]
+      utl::report "ECO: detailed route stopped on DRT-1231 a fourth time; the wires of all $count routed signal nets go and the block is routed again along its guides"
+      continue
+    }
+    incr retries
     set nets {}
     foreach line $pins {
       regexp {Pin (\S+) does not} $line -> pin_name
