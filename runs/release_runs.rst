@@ -295,3 +295,12 @@ layout checks          ``check-layout`` on the sign-off runs' netlists and SPEF 
 
 Wall time of the continuation: 04:43 to 09:35:46, with the second ECO round's route again, two more rounds, the probe, top trial C, two CI runs and the power figures beside it. Release 1.1 is this build ("Cloudbank-CS release notes").
 
+
+Run 5: commit b92a74f, the root clock gate (in progress)
+---------------------------------------------------------
+
+The first build of the top with the root clock gate (issue of release 1.2; "Top idle power: root clock gate"). Command ``make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, started at 01:06:51 at commit b92a74f; the top's thread count is the one of trial R4, whose flow it runs. No script of the clone is changed while it runs.
+
+Four earlier starts of the run were stopped during the tile's build, each when trial R4 showed a fault of the top's ECO stage that the run would have met later with no way to change its scripts: at d2cdfea (22:15, stopped at 23:40 in the tile's first ECO round) for DRT-1231 in R4's first round; at 17eaef9 (23:40 to 23:55) because the retry of that commit looked the cell up by an unescaped name; at 402f7c9 (23:55 to 00:41) because R4's retry met DRT-1231 again on another pin; at 39bb5af (00:41 to 01:06) because R4's round, once past DRT-1231, ended at 1,650 routing violations after 64 iterations. None of them reached the top; their build folders were emptied before the next start.
+
+The tile differs from release run 4's from placement on. Its func SDC is now one text and the flow reads ``flow/cs_tile/flow.sdc``, which frees scan enable and test mode; in release run 4 both were held at 0 from synthesis through global route (the SDC that synthesis wrote holds the case analysis, and each stage reads the SDC of the stage before it), so the ``TEST_PINS_FREE`` switch did not act there. At placement the first start read 628 repair buffers and 181 port buffers against 526 and 179.

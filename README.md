@@ -10,9 +10,11 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 Release 1.1 (release run 4, with the tile's hand-built clock root; "Release runs" and *Cloudbank-CS release notes* give its commits) is signed off by the sign-off command at both levels, and `signoff run --release` passes at both. It is not signed off against its specification: the top's idle power, the project's own check, reads 50.6% of full load against 15%.
 
-The head of the repository changes the top to close that. A root clock gate at the clock entry now stops the whole core tree, tiles and SRAMs included, whenever the top is idle, and the link inputs are gated with TVALID ahead of their beat registers. Trial R3 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT and setup +15.3 ps at SS at global route, and routed to setup +15.7 ps with no violations. Its ECO stage did not close the stream inputs' hold at SS, whose delay behind the TVALID AND also delays their setup path from TVALID, and its third round stopped with a router-tree error (RSZ-0074) in setup repair; both are the next fixes. No top with the root gate has been signed off, so the head is not released; release 1.2 will be the first whole build with it. The tile is unchanged. `signoff/pending` holds the idle-power row.
+The head of the repository changes the top to close that. A root clock gate at the clock entry stops the whole core tree, tiles and SRAMs included, whenever the top is idle; the link inputs are gated with TVALID ahead of their beat registers, and each link's TVALID reaches its 65 gates through a fan-out of its own. Trial R4 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT, setup +3.7 ps at SS and hold +10.1 ps at SS and +4.4 ps at FF at global route, and routed with no violations; routed, its FF hold read -33.7 ps (SRAM write data), which its first ECO round mended with about 900 buffers. That round's incremental route stopped on a pin without access (DRT-1231) and then did not converge (1,650 shorts), so the ECO stage now routes a round of more than 1,000 changed nets whole along its guides; R4's first round was running again that way when this was written. No top with the root gate has been signed off. Release run 5, `make signoff` from a clean clone of b92a74f, was started at 01:06 and continues in the next session from the last stage it saves; release 1.2 waits on it. `signoff/pending` holds the idle-power row.
 
-`make ci` passed from a clean clone with an empty HOME at de10143 (17.7 min), with the RTL and flow of the head; later commits are records and documents.
+The tile's func SDC is now one text, with the flow's test-pin overlay in `flow/cs_tile/flow.sdc`. Release run 4's tile had scan enable and test mode held at 0 from synthesis through global route (the SDC that its synthesis stage wrote holds the case analysis, and each later stage reads the SDC of the stage before it), so the flow's switch did not act there; the tile of release run 5 is therefore a new build, with scan enable buffered from placement on (628 repair buffers at placement against 526).
+
+`make ci` passed from a clean clone with an empty HOME at 402f7c9 (19.8 min); later code changes touch only the top's ECO stage and its settings, which CI does not run.
 
 Figures below are from release run 4 ("Release runs"), sign-off's whole runs at each level and the project's own checks of that build. Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
@@ -36,7 +38,8 @@ Figures below are from release run 4 ("Release runs"), sign-off's whole runs at 
 
 Open items, besides the top's rebuild with the root gate:
 
-- The tile's func SDC still switches on `TEST_PINS_FREE`, and the tile's ECO stage reads the SDC before the parasitics. The tile is left as released, so that release 1.2 reuses its build.
+- The tile's ECO stage reads the SDC before the parasitics (the top's reads them first).
+- Routing moves the top's FF clock arrivals against global route's estimate (the trunk's nets read 13 to 15 ps more each at FF routed), so the routed top needs hundreds of hold buffers at FF in its ECO stage.
 - The top testbench cannot see the root gate (sign-off's design check keeps a bench out of the design), so a root gate held open is caught only by the idle-power check. The top's surviving mutants are listed in *Cloudbank-CS design review*.
 
 ## Repository
