@@ -14,7 +14,7 @@ The head of the repository changes the top to close that. A root clock gate at t
 
 The tile's func SDC is now one text, with the flow's test-pin overlay in `flow/cs_tile/flow.sdc`. Release run 4's tile had scan enable and test mode held at 0 from synthesis through global route (the SDC that its synthesis stage wrote holds the case analysis, and each later stage reads the SDC of the stage before it), so the flow's switch did not act there; the tile of release run 5 is therefore a new build, with scan enable buffered from placement on (628 repair buffers at placement against 526).
 
-`make ci` passed from a clean clone with an empty HOME at 402f7c9 (19.8 min); later code changes touch only the top's ECO stage and its settings, which CI does not run.
+`make ci` passed from a clean clone with an empty HOME at b92a74f (17.4 min), with the RTL and flow of the head; later commits are records and documents.
 
 Figures below are from release run 4 ("Release runs"), sign-off's whole runs at each level and the project's own checks of that build. Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
