@@ -56,3 +56,19 @@ At global route: setup +3.7 ps at SS (``m_axis0_tready`` into ``u_tx0/m_tdata[44
 Routed (the flow's final report, before the ECO stage): setup -10.4 ps at SS (TNS -15.6 ps) with the stage SDC, +9.8 ps in the ECO session's sign-off view; hold +14.0 ps at SS and -33.7 ps at FF (TNS -951.4 ps), 18 slew misses. The worst hold is ``u_rx1/buffer_wdata[58]`` into ``u_ibuf1``'s write data: the SRAM's clock arrives at 400 ps at FF through the row-1 region's six balance buffers and its own driver, the launching register at 306 ps from the south tap, and the SRAM asks 50 ps of hold. At global route the same trunk nets read 13 to 15 ps less each at FF than routed (``clkbuf_trunk_entry_1`` 29.1 against 42.2 ps, ``clkbuf_trunk_row0_row1`` 40.1 against 55.3 ps), while the south tap hangs ahead of them. The crossing group read +111.2 ps of setup and +6.9 ps of hold (331) and +362.6 and +98.9 ps (3).
 
 ECO round 1 read setup +9.8 ps, hold -33.7 ps and 18 slew misses, added 83 slew buffers, mended 454 endpoints under the 10 ps hold margin at FF with 780 buffers on inputs whose paths have setup to spare, and 43 hold buffers of repair, and ended at setup +9.8 ps and hold +10.0 ps before routing; 1,400 nets to route again. The router stopped about 9 minutes in with DRT-1231 on the scan-enable pins of ``u_rx0/buffer_wdata[59]`` and ``u_rx2/buffer_wdata[4]``, whose nets the round had not touched. The stage now destroys those nets' wires too and routes again (commits 17eaef9 and 402f7c9; the first of them looked the cell up by a name without the escapes and stopped).
+
+The ECO stage of b92a74f on R4's routed top (``make top-eco``, 6 threads, from 01:06):
+
+=====  ===============================  ===================================  ==============================================
+Round  Before (setup SS / hold FF, ps)  Repair                               Route
+=====  ===============================  ===================================  ==============================================
+1      +9.8 / -33.7, 18 slew misses     83 slew buffers; 780 mend buffers    1,400 changed nets, over the 1,000 of
+                                        on 454 endpoints; 43 hold buffers;   ``ECO_ROUTE_ALL_NETS``: every signal net
+                                        +9.8 / +10.0 before routing          routed again along its guides, 0 violations
+                                                                             in 32 min (7,143 after the first iteration)
+2      +12.4 / -15.0, 3 slew misses     101 mend buffers on 100 endpoints,   235 nets, incremental
+                                        15 hold buffers; +13.8 / +10.0
+                                        before routing
+=====  ===============================  ===================================  ==============================================
+
+Routing every net again cost round 1's hold at FF 25 ps (from +10.0 before routing to -15.0 ps), which round 2 mended again with about a seventh of round 1's cells.
