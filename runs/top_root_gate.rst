@@ -66,9 +66,13 @@ Round  Before (setup SS / hold FF, ps)  Repair                               Rou
                                         on 454 endpoints; 43 hold buffers;   ``ECO_ROUTE_ALL_NETS``: every signal net
                                         +9.8 / +10.0 before routing          routed again along its guides, 0 violations
                                                                              in 32 min (7,143 after the first iteration)
-2      +12.4 / -15.0, 3 slew misses     101 mend buffers on 100 endpoints,   235 nets, incremental
+2      +12.4 / -15.0, 3 slew misses     101 mend buffers on 100 endpoints,   235 nets, incremental, 0 violations
                                         15 hold buffers; +13.8 / +10.0
                                         before routing
+3      +12.1 / +2.5                     setup at the 17 ps margin of the     12 nets, incremental, 0 violations
+                                        later rounds, 1 mend buffer;
+                                        +18.0 / +10.1 before routing
+4      +18.0 / +10.1, 0 slew misses     nothing to repair; the stage ends    --
 =====  ===============================  ===================================  ==============================================
 
-Routing every net again cost round 1's hold at FF 25 ps (from +10.0 before routing to -15.0 ps), which round 2 mended again with about a seventh of round 1's cells.
+Routing every net again cost round 1's hold at FF 25 ps (from +10.0 before routing to -15.0 ps), which round 2 mended again with about a seventh of round 1's cells. The stage ended after round 4 at 03:00 with setup +18.0 ps at SS and hold +10.1 ps at FF in its sign-off view. ``signoff run --only slack,clocks`` on this database was started at 03:00 (below, where it finished before this record was written).
