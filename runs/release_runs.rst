@@ -303,4 +303,4 @@ The first build of the top with the root clock gate (issue of release 1.2; "Top 
 
 Four earlier starts of the run were stopped during the tile's build, each when trial R4 showed a fault of the top's ECO stage that the run would have met later with no way to change its scripts: at d2cdfea (22:15, stopped at 23:40 in the tile's first ECO round) for DRT-1231 in R4's first round; at 17eaef9 (23:40 to 23:55) because the retry of that commit looked the cell up by an unescaped name; at 402f7c9 (23:55 to 00:41) because R4's retry met DRT-1231 again on another pin; at 39bb5af (00:41 to 01:06) because R4's round, once past DRT-1231, ended at 1,650 routing violations after 64 iterations. None of them reached the top; their build folders were emptied before the next start.
 
-The tile's func SDC is now one text and the flow reads ``flow/cs_tile/flow.sdc``, which frees scan enable and test mode as the ``TEST_PINS_FREE`` switch did. The synthesis to placement files of release run 4's tile build folder were overwritten on the day of this run by a make command started there by mistake (2 threads, with the func SDC, case analysis included, as the flow's SDC); a comparison against them first suggested that the tile had changed (526 against 628 repair buffers at placement), which was wrong. That folder's routed database and views, which the trials use, date from release run 4 and are unchanged. The tile of this run signed off at 02:54 with release run 4's recorded figures exactly: **SIGNOFF PASS**, 27 checks passed (setup +19.5 ps at SS, hold +8.4 ps at FF, cell area 4,297.5 um2, wire length 167,175 um, power 1.998 mW, ``record`` 15 of 15), so the tile is release run 4's. Its views were written at 02:45, and the top was in placement at 02:53.
+The tile's func SDC is now one text and the flow reads ``flow/cs_tile/flow.sdc``, which frees scan enable and test mode as the ``TEST_PINS_FREE`` switch did. The synthesis to placement files of release run 4's tile build folder were overwritten on the day of this run by a make command started there by mistake (2 threads, with the func SDC, case analysis included, as the flow's SDC); a comparison against them first suggested that the tile had changed (526 against 628 repair buffers at placement), which was wrong. That folder's routed database and views, which the trials use, date from release run 4 and are unchanged. The tile of this run signed off at 02:54 with release run 4's recorded figures exactly: **SIGNOFF PASS**, 27 checks passed (setup +19.5 ps at SS, hold +8.4 ps at FF, cell area 4,297.5 um2, wire length 167,175 um, power 1.998 mW, ``record`` 15 of 15), so the tile is release run 4's. Its views were written at 02:45; the top was placed at 02:53 and was in its clock tree stage at 03:08, when the session's end was near. The run stops with the session; the next session continues it in the same clone and build folder at the same thread counts, from the last stage it saved, and this record will name that stage.

@@ -75,4 +75,4 @@ Round  Before (setup SS / hold FF, ps)  Repair                               Rou
 4      +18.0 / +10.1, 0 slew misses     nothing to repair; the stage ends    --
 =====  ===============================  ===================================  ==============================================
 
-Routing every net again cost round 1's hold at FF 25 ps (from +10.0 before routing to -15.0 ps), which round 2 mended again with about a seventh of round 1's cells. The stage ended after round 4 at 03:00 with setup +18.0 ps at SS and hold +10.1 ps at FF in its sign-off view. ``signoff run --only slack,clocks`` on this database was started at 03:00 (below, where it finished before this record was written).
+Routing every net again cost round 1's hold at FF 25 ps (from +10.0 before routing to -15.0 ps), which round 2 mended again with about a seventh of round 1's cells. The stage ended after round 4 at 02:55 with setup +18.0 ps at SS and hold +10.1 ps at FF in its sign-off view; the flow's final report, with the stage SDC, read setup +8.8 ps at SS, hold +20.8 ps at SS and +10.1 ps at FF, and the input check passed on all 260 stream inputs. The top has 28,245 standard cells (5,092 buffers at its own level, 3,051 in the rows, 2,132 in the receivers) and 20 macros, under the 30,000 ceiling. ``signoff run signoff/cloudbank_cs.toml --only slack,clocks`` on this database (a clone of the head with ``build/`` linked to R4's folder and release run 4's tile views, 4 jobs, 03:00 to 03:08): ``slack`` **PASS**, 36 of 36 items, and ``clocks`` **PASS**, 16 of 16 items; setup slack +1.3 ps at SS and hold slack +10.1 ps, SIGNOFF PARTIAL (the other checks were not run). Sign-off reads the setup 16.7 ps below the ECO session's view; that gap is not yet traced.

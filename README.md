@@ -10,7 +10,7 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 Release 1.1 (release run 4, with the tile's hand-built clock root; "Release runs" and *Cloudbank-CS release notes* give its commits) is signed off by the sign-off command at both levels, and `signoff run --release` passes at both. It is not signed off against its specification: the top's idle power, the project's own check, reads 50.6% of full load against 15%.
 
-The head of the repository changes the top to close that. A root clock gate at the clock entry stops the whole core tree, tiles and SRAMs included, whenever the top is idle; the link inputs are gated with TVALID ahead of their beat registers, and each link's TVALID reaches its 65 gates through a fan-out of its own. Trial R4 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT, setup +3.7 ps at SS and hold +10.1 ps at SS and +4.4 ps at FF at global route, and routed with no violations; routed, its FF hold read -33.7 ps (SRAM write data), which its first ECO round mended with about 900 buffers. That round's incremental route stopped on a pin without access (DRT-1231) and then did not converge (1,650 shorts), so the ECO stage now routes a round of more than 1,000 changed nets whole along its guides and falls back to that on any unrouted round. So built, R4's ECO stage ended after four rounds at setup +18.0 ps at SS and hold +10.1 ps at FF in its own sign-off view, with no routing violations. No top with the root gate has been signed off. Release run 5, `make signoff` from a clean clone of b92a74f, was started at 01:06; the tile was built and its views written by 02:50, and the top was in placement when this session ended, which stops the run. It continues in the next session from the last stage it saved; release 1.2 waits on it. `signoff/pending` holds the idle-power row.
+The head of the repository changes the top to close that. A root clock gate at the clock entry stops the whole core tree, tiles and SRAMs included, whenever the top is idle; the link inputs are gated with TVALID ahead of their beat registers, and each link's TVALID reaches its 65 gates through a fan-out of its own. Trial R4 ("Top idle power: root clock gate"), built against release run 4's tile views, read 6.2% idle at TT, setup +3.7 ps at SS and hold +10.1 ps at SS and +4.4 ps at FF at global route, and routed with no violations; routed, its FF hold read -33.7 ps (SRAM write data), which its first ECO round mended with about 900 buffers. That round's incremental route stopped on a pin without access (DRT-1231) and then did not converge (1,650 shorts), so the ECO stage now routes a round of more than 1,000 changed nets whole along its guides and falls back to that on any unrouted round. So built, R4's ECO stage ended after four rounds at setup +18.0 ps at SS and hold +10.1 ps at FF in its own sign-off view, with no routing violations and 28,245 cells, and the sign-off command's `slack` and `clocks` checks passed on it (setup +1.3 ps, hold +10.1 ps; the other checks were not run). No whole sign-off run of a top with the root gate has been made. Release run 5, `make signoff` from a clean clone of b92a74f, was started at 01:06; its tile signed off at 02:54 with release run 4's figures exactly, and the top was in its clock tree stage when this session ended, which stops the run. It continues in the next session from the last stage it saved; release 1.2 waits on it. `signoff/pending` holds the idle-power row.
 
 The tile's func SDC is now one text, with the flow's test-pin overlay in `flow/cs_tile/flow.sdc`. The tile that release run 5 built with it signs off with release run 4's figures exactly (SIGNOFF PASS, 27 checks; setup +19.5 ps, hold +8.4 ps, cell area 4,297.5 um2, wire length 167,175 um), so the tile is unchanged.
 
