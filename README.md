@@ -40,6 +40,7 @@ Open items, besides the top's rebuild with the root gate:
 
 - The tile's ECO stage reads the SDC before the parasitics (the top's reads them first).
 - Routing moves the top's FF clock arrivals against global route's estimate (the trunk's nets read 13 to 15 ps more each at FF routed), so the routed top needs hundreds of hold buffers at FF in its ECO stage.
+- On trial R4's top, sign-off read setup 16.7 ps below the ECO session's own view (+1.3 against +18.0 ps); the gap is not traced, so the top's setup margin at sign-off is thin.
 - The top testbench cannot see the root gate (sign-off's design check keeps a bench out of the design), so a root gate held open is caught only by the idle-power check. The top's surviving mutants are listed in *Cloudbank-CS design review*.
 
 ## Repository
