@@ -3,18 +3,18 @@ Cloudbank-CS integration notes
 
 Cloudbank-CS is delivered as one hard block, ``cloudbank_cs``, with the eight ``cs_tile`` partitions placed and routed inside it. The chip sees only the top's ports, clocks, resets, scan chains and supply pins. The tile's budgets and clock figures are given as well, because they set the timing between the two levels and the top's own tree is built around them.
 
-Both levels are signed off by the sign-off command; the project's own idle-power check still fails at the top. Figures below name the run that gave them, and what is still failing is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
+Both levels are signed off by the sign-off command, and every own check passes on the same build. Figures below name the run that gave them, and what is still open is listed under "Open items". Port behaviour, framing and the register map are specified in *Cloudbank-CS interface*.
 
 Clocks and modes
 ----------------
 
-==========  ========  ===============  ===========================================================
-Clock       Period    Pin              Notes
-==========  ========  ===============  ===========================================================
-``clk``     888 ps    ``clk``, south   core clock, 1.125 GHz
-``hclk``    5 ns      ``hclk``, south  AHB-Lite clock, asynchronous to ``clk``
-shift       10 ns     both pins        scan shift at 100 MHz on ``clk`` and ``hclk``
-==========  ========  ===============  ===========================================================
+==========  ===============  ===============  ===========================================================
+Clock       Period           Pin              Notes
+==========  ===============  ===============  ===========================================================
+``clk``     888 ps           ``clk``, south   core clock, 1.125 GHz
+``hclk``    5 ns or slower   ``hclk``, south  AHB-Lite clock, asynchronous to ``clk``
+shift       10 ns            both pins        scan shift at 100 MHz on ``clk`` and ``hclk``
+==========  ===============  ===============  ===========================================================
 
 The uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% derates early and late, and 10% on the SRAM arcs. Every path between ``clk`` and ``hclk`` passes the request and acknowledge handshake of the bridge and is bounded to 888 ps with the clock latency ignored (10 ns in shift), with no hold check.
 
@@ -102,7 +102,7 @@ Reset         Minimum length  Clears
 ``hresetn``   20 ns           the AHB-Lite slave and the hclk end of the bridge
 ============  ==============  ==========================================================================
 
-Both resets are asserted asynchronously, synchronized by two flops in each domain that uses them, and used synchronously. The 20 ns covers the synchronizer in the 5 ns ``hclk`` domain and, in the tiles, the reset register, the clock-gate enable register and the gate's latch. During a core reset the output TVALID signals are low and input beats are discarded. ``ahb_hreadyout`` is low from the assertion of ``hresetn`` until two ``hclk`` edges after its release. The tile's ``rst_n`` comes from the top's synchronizer, and the tile leaves reset at the second ``clk`` edge after it rises.
+Both resets are asserted asynchronously, synchronized by two flops in each domain that uses them, and used synchronously. With ``hclk`` slower than 5 ns, each reset lasts at least four ``hclk`` periods. The 20 ns covers the synchronizer in the 5 ns ``hclk`` domain and, in the tiles, the reset register, the clock-gate enable register and the gate's latch. During a core reset the output TVALID signals are low and input beats are discarded. ``ahb_hreadyout`` is low from the assertion of ``hresetn`` until two ``hclk`` edges after its release. The tile's ``rst_n`` comes from the top's synchronizer, and the tile leaves reset at the second ``clk`` edge after it rises.
 
 Scan
 ----
@@ -131,7 +131,7 @@ Level               Supply pins   Grid                                          
 
 The 3% static drop per rail is split evenly between the levels, because their drops add. That is 10.5 mV at each level at 0.7 V. The top joins the tiles' M6 straps from its M7 straps, with a 1.08 um halo around each tile and the M6 to M7 cuts at a 0.078 um pitch to keep the V6 spacing rule. The analysis takes 5 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_64x21``.
 
-Sign-off's IR check passed at both levels (release run 4: tile 0.33%, 2.3 mV), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.00 mW and read a drop of 1.19% (8.4 mV) on VDD. Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
+Sign-off's IR check passed at both levels (release run 5: tile 0.33%, 2.3 mV), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.00 mW and read a drop of 1.02% (7.1 mV). Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
 
 Macro views
 -----------
@@ -172,7 +172,8 @@ The channels between the tiles of a column are 5.364 to 5.412 um wide (release r
 Open items
 ----------
 
-Release 1.1 ("Cloudbank-CS release notes") is release run 4 (the tile's hand-built clock root): SIGNOFF PASS at both levels, ``cs_tile`` with setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` with setup +17.3 ps and hold +9.8 ps, port skew 33.1 ps and clock-pin slew 41.4 ps at TT. ``signoff/pending`` holds only a row of the project's own for the top's idle power. Open against the specification, from the project's own checks ("Own sign-off checks"):
+Release 1.2 ("Cloudbank-CS release notes") is release run 5: SIGNOFF PASS at both levels, and ``signoff run --release`` passes at both. ``cs_tile`` has setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` setup +1.3 ps and hold +10.1 ps, port skew 34.0 ps, clock-pin slew 30.9 ps at TT and a static drop of 1.02%. Every own check passes on that build ("Own sign-off checks"), the top's idle power at 6.2% of full load and the tile's at 12.4%. ``signoff/pending`` is empty. Open:
 
-* Idle power misses its 15% at the top: 50.6% (2.769 of 5.468 mW at TT, release run 4); the tile meets it at 12.4%. The top's idle power is its clock trunk, taps and gate-root trees, the region trees of its ungated registers and SRAM clock pins, and the link inputs' port and hold buffers, which toggle with the link's data while TVALID is low. Three changes measured at global route moved it by one to three points ("Top idle power: clock trials"); those parts alone are about 27% of the top's load at this RTL.
+* The top's setup margin at sign-off is thin (+1.3 ps).
+* The routed top's clock at FF comes later than global route's estimate, because the extraction puts the coupling of the long M5 trunk runs on their far node; the ECO stage then adds several hundred hold buffers.
 * Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

@@ -39,7 +39,7 @@ Clocks, resets and test
 Port             Dir    Width  Description
 ===============  =====  =====  ==================================================================
 clk              in     1      core clock, 888 ps
-hclk             in     1      AHB-Lite clock, 5 ns, asynchronous to clk
+hclk             in     1      AHB-Lite clock, 5 ns or slower, asynchronous to clk
 rst_n            in     1      core reset, asynchronous assertion at the pin, active low
 hresetn          in     1      AHB-Lite reset, asynchronous assertion at the pin, active low
 scan_en          in     1      scan shift enable, 0 in functional mode
@@ -127,7 +127,7 @@ Each tile then computes, for ghosts g below ``NUM_GHOSTS`` and candidates c belo
 
 Every ghost and candidate is live at the start of an event, including one of pT zero. The result is the candidates' pT after the last iteration.
 
-Latency, from an event's first input beat on any link to its last output beat on any link, is at most 360 cycles with TREADY held high.
+Latency, from an event's first input beat on any link to its last output beat on any link, counting both the cycle of the first input beat and that of the last output beat, is at most 360 cycles with TREADY held high.
 
 AHB-Lite register map
 ---------------------
@@ -152,7 +152,7 @@ Offset       Name            Access  Reset value  Contents
 0x400-0x7FC  GRID            RW      not reset    ghost grid words
 ===========  ==============  ======  ===========  =====================================================
 
-Unused register bits read as zero and ignore writes. The counters are 32 bits wide and wrap. A grid word sits at byte offset 0x400 + 4 x (64 r + 32 t + 16 grid + g), for row r, tile side t (0 west, 1 east), grid 0 or 1 and ghost g. Bits 20:0 hold the ghost word and bits 31:21 read as zero. Words for ghosts at or above ``NUM_GHOSTS`` are stored but never used.
+Unused register bits read as zero and ignore writes. The counters are 32 bits wide and wrap. Each counter counts an event within 8 ``clk`` cycles of its cause: ``ACCEPTED`` and an overflow's ``DROPPED`` of its last input beat, an error's ``DROPPED`` and ``FRAME_ERRORS`` of the error, ``SENTk`` of its last beat on output k. A grid word sits at byte offset 0x400 + 4 x (64 r + 32 t + 16 grid + g), for row r, tile side t (0 west, 1 east), grid 0 or 1 and ghost g. Bits 20:0 hold the ghost word and bits 31:21 read as zero. Words for ghosts at or above ``NUM_GHOSTS`` are stored but never used.
 
 Where requests meet
 -------------------
@@ -161,7 +161,7 @@ Where requests meet
 Case                                                      Outcome
 ========================================================  ==================================================================================================
 Write to CTRL, SCALE or SHIFT, and an event's first beat  A write that completes on the bus before the event opens is used by it. A write whose address phase comes after the event opens is not. In between, either value may be used.
-Grid word write and an event's ghost reads                A write that completes before the event opens is used by it. In a row that is idle when the event opens, a write whose address phase comes later is not. In a row that still has earlier events, the event uses the word as it is when its ghost reads start, so the order is free. Writes to the grid that is not selected never affect the event; software loads that grid and then changes ``GRID_SEL``.
+Grid word write and an event's ghost reads                A write that completes before the event opens is used by it. In a row that is idle when the event opens, a write whose address phase comes later is not. A row is idle when every earlier accepted event has begun its output burst on that row. In a row that still has earlier events, the event uses the word as it is when its ghost reads start, so the order is free. Writes to the grid that is not selected never affect the event; software loads that grid and then changes ``GRID_SEL``. A grid that was selected may be reloaded once every event that opened while it was selected has begun its output bursts, for example once each ``SENTk`` has reached ``ACCEPTED``.
 Grid word read and ghost reads                            The bus read waits for the ghost reads and returns the stored word.
 Input buffer: link write and tile read                    The link write takes the cycle. The row controller reads in free cycles.
 Output buffer: transmitter read and tile result write     The transmitter read takes the cycle. The tile holds its result word until a free cycle.
@@ -182,9 +182,9 @@ rst_n       20 ns           every ``clk``-domain register: configuration, counte
 hresetn     20 ns           the AHB-Lite slave and the hclk end of the bridge. Event processing goes on
 ==========  ==============  ============================================================================================
 
-The 20 ns minimum covers the two-stage synchronizer in the slower ``hclk`` domain (three hclk edges with the phase offset). In ``clk`` it covers nine edges: the phase offset, the synchronizer, the root clock gate's enable register, the reset registers of the row and of the tile, and the clock-gate enable register with the gate's latch, so that every gated register sees the reset while it is asserted.
+The 20 ns minimum covers the two-stage synchronizer in the slower ``hclk`` domain (three hclk edges with the phase offset). With ``hclk`` slower than 5 ns, each reset lasts at least four ``hclk`` periods. In ``clk`` it covers nine edges: the phase offset, the synchronizer, the root clock gate's enable register, the reset registers of the row and of the tile, and the clock-gate enable register with the gate's latch, so that every gated register sees the reset while it is asserted.
 
-During a core reset the output TVALID signals are low, beats on the input links are discarded, and the grid SRAM contents are kept. An access that starts in the first ``hclk`` cycle after the status clears is served normally.
+During a core reset the output TVALID signals are low, beats on the input links are discarded, and the grid SRAM contents are kept. After ``rst_n`` rises, an access whose address phase comes at the fourth ``hclk`` edge or later is served normally, and an event whose first beat comes at the fourth ``clk`` edge or later is received. An earlier access may get ERROR, and an earlier event may be discarded whole and counted nowhere.
 
 A reset of ``hresetn`` alone abandons any access in flight. A write in flight may or may not take effect. The core end of the bridge finishes its handshake against the idle hclk end, so the first access after the reset is served normally.
 
@@ -217,13 +217,15 @@ res_data         out    64     two result words
 res_ready        in     1      result word taken
 ===============  =====  =====  ==============================================================================
 
-The tile registers ``rst_n`` before fanning it out, so it stays in reset until the second ``clk`` edge after ``rst_n`` rises. ``evt_idle`` is low during that time, and ``evt_open``, ``evt_start`` and ghost words are taken from the first cycle in which ``evt_idle`` is high, which is the second cycle after ``rst_n`` rises. A reset clears the ghost flags.
+The tile's scan outputs are driven low in the RTL as well.
+
+The tile registers ``rst_n`` before fanning it out, so it stays in reset until the second ``clk`` edge after ``rst_n`` rises. ``evt_idle`` and ``res_valid`` are low once three ``clk`` edges have sampled ``rst_n`` low. ``evt_idle`` is low during that time, and ``evt_open``, ``evt_start`` and ghost words are taken from the first cycle in which ``evt_idle`` is high, which is the second cycle after ``rst_n`` rises. A reset clears the ghost flags.
 
 A tile event runs as follows:
 
-1. While ``evt_idle`` is high, ``evt_open`` clears the ghost flags. Ghost words may then arrive in any cycle after it, in any order, until the loop starts, each setting its ghost's flag. A word for a ghost at or above ``NUM_GHOSTS`` is ignored. Ghost words are taken from the cycle after an accepted ``evt_open`` or ``evt_start`` until the loop starts, and ignored at all other times: after a reset, and from the start of the loop until the next accepted ``evt_open`` or ``evt_start``. An ``evt_start`` with no ``evt_open`` before it keeps the flags that the reset or the last event left; the top always sends ``evt_open`` first.
-2. ``evt_start`` (only while ``evt_idle`` is high) takes ``nom_pt`` and ``cfg_shift`` and lowers ``evt_idle``. Eight candidate words follow on ``cand_valid`` from the next cycle on, one a cycle at most, word w holding candidates 2w and 2w+1.
+1. While ``evt_idle`` is high, ``evt_open`` clears the ghost flags. Ghost words may then arrive in any cycle after it, in any order, until the loop starts, each setting its ghost's flag. A word for a ghost at or above ``NUM_GHOSTS`` is ignored. Each ghost takes at most one word per event. Ghost words are taken from the cycle after an accepted ``evt_open`` or ``evt_start`` until the loop starts, and ignored at all other times: after a reset, and from the start of the loop until the next accepted ``evt_open`` or ``evt_start``. An ``evt_start`` with no ``evt_open`` before it keeps the flags that the reset or the last event left; the top always sends ``evt_open`` first.
+2. ``evt_start`` (only while ``evt_idle`` is high) takes ``nom_pt`` and ``cfg_shift`` and lowers ``evt_idle``. ``evt_open`` and ``evt_start`` may come in the same cycle; both then act. Eight candidate words follow on ``cand_valid`` from the next cycle on, one a cycle at most, word w holding candidates 2w and 2w+1.
 3. The tile fills distance row g once all candidates are in and ghost g's flag is set, in ghost order, then runs the loop.
 4. The tile offers its eight result words in order on ``res_valid`` and ``res_data`` and moves on when ``res_ready`` is high. ``evt_idle`` rises in the cycle after the eighth word is taken.
 
-The tile's occupancy is the number of cycles from ``evt_start`` to the cycle in which its eighth result word is taken, with candidate words on consecutive cycles, every ghost flag set before ``evt_start`` and ``res_ready`` high. For N iterations it is exactly 20 + G + 6N cycles when the loop ends with one side empty, and 24 + G + 6N cycles when it ends on code 63, where G is ``NUM_GHOSTS``. The worst case, N = G + 15, gives 110 + 7G cycles (222 at G = 16), within the specified 274 - 10 (16 - G).
+The tile's occupancy is the number of ``clk`` edges from the edge that samples ``evt_start`` to the edge that takes the eighth result word, counting the second and not the first, with candidate words on consecutive cycles, every ghost flag set before ``evt_start`` and ``res_ready`` high. For N iterations it is exactly 20 + G + 6N cycles when the loop ends with one side empty, and 24 + G + 6N cycles when it ends on code 63, where G is ``NUM_GHOSTS``. The worst case, N = G + 15, gives 110 + 7G cycles (222 at G = 16), within the specified 274 - 10 (16 - G).

@@ -95,7 +95,7 @@ Instances                      Macro                 Size (um)         Use
 
 Each SRAM sits behind a wrapper (``cs_sram_256x64``, ``cs_sram_64x21``), and simulation uses our write-correct models of the macros. The macros are single-port and have typical timing views only. Their paths carry a 10% derate, and their timing and power figures are estimates.
 
-An input slot is taken when an event is accepted and freed once both tiles of the row have read their words. While an output is held off, the buffers of its row hold the backlog, 16 events in each. An event that finds no free input slot is dropped on all four links and counted.
+An input slot is taken when an event is accepted and freed once both tiles of the row have read their words. While an output is held off, the buffers of its row hold the backlog, 16 events in each, and the 33rd waiting event is dropped. An event that finds no free input slot is dropped on all four links and counted.
 
 A buffer sees 32 accesses per event. An input buffer takes the 16 link writes and 8 reads by each tile, and an output buffer takes 16 result writes and 16 transmitter reads. That is 32 of 337 cycles, under 10%. Link writes have priority on an input buffer, since the links cannot be stalled, and transmitter reads have priority on an output buffer. The other side takes the free cycles. A grid SRAM sees the 32 ghost reads of its row per event, and AHB-Lite accesses take the cycles outside those reads.
 
@@ -137,7 +137,7 @@ After an output has been held off, the row works through the waiting events. The
 Event latency
 ~~~~~~~~~~~~~
 
-Latency runs from the first input beat of an event on any link to its last output beat on any link, with the four links starting within 4 cycles of each other and TREADY held high.
+Latency runs from the first input beat of an event on any link to its last output beat on any link, counting both the cycle of the first input beat and that of the last output beat, with the four links starting within 4 cycles of each other and TREADY held high. A latency of 265 cycles so counted puts the last output beat 264 cycles after the first input beat.
 
 ===========================================================================  ======
 Step                                                                         Cycles
