@@ -1301,6 +1301,160 @@ module cloudbank_cs_tb;
   endtask
 
   // TEST: FRAMING
+  // ACCEPTED, DROPPED, FRAME_ERRORS and SENT0 to SENT3
+  task automatic read_counts(output logic [31:0] values [7]);
+    for (int i = 0; i < 7; i++) begin
+      set_request(i, 1'b0, REG_ACCEPTED + 12'(4 * i), 32'b0);
+    end
+    ahb_run(7);
+    for (int i = 0; i < 7; i++) begin
+      if (res_resp[i] != RESP_OKAY) begin
+        bench::fail($sformatf("read of %03h answered %0d", req_addr[i], res_resp[i]));
+      end
+      values[i] = res_rdata[i];
+    end
+  endtask
+
+  // Counter steps over one case: the owed event out on every output, or none if owed_id is -1, and
+  // one drop with a framing error if dropped is 1. ACCEPTED may count a frame-errored event too.
+  task automatic check_case_counts(input string label, input logic [31:0] counts_before [7], input int owed_id,
+                                   input int dropped);
+    logic [31:0] counts_after [7];
+    int steps [7];
+    int seen;
+    int sent;
+    logic wrong;
+    seen = owed_id >= 0 ? bench::ev_seen_count[owed_id] : 0;
+    sent = owed_id >= 0 ? 1 : 0;
+    read_counts(counts_after);
+    for (int i = 0; i < 7; i++) begin
+      steps[i] = int'(counts_after[i] - counts_before[i]);
+    end
+    wrong = seen != 4 * sent || steps[0] < sent || steps[0] > sent + dropped || steps[1] != dropped ||
+            steps[2] != dropped;
+    for (int k = 0; k < 4; k++) begin
+      wrong |= steps[3 + k] != sent;
+    end
+    if (wrong) begin
+      bench::fail({$sformatf("%s: event out on %0d of 4 outputs, ACCEPTED +%0d, DROPPED +%0d, FRAME_ERRORS +%0d, ",
+                             label, seen, steps[0], steps[1], steps[2]),
+                   $sformatf("SENT +%0d +%0d +%0d +%0d; expected %0d of 4, ACCEPTED +%0d to +%0d, ", steps[3],
+                             steps[4], steps[5], steps[6], 4 * sent, sent, sent + dropped),
+                   $sformatf("DROPPED and FRAME_ERRORS +%0d, SENT +%0d", dropped, sent)});
+    end
+
+    // reported above, so no longer owed
+    if (seen != 4 * sent) begin
+      bench::ev_kind[owed_id] = KIND_MAYBE;
+      bench::settle_events();
+    end
+  endtask
+
+  // until the event is out on every output or can no longer be
+  task automatic wait_delivered(input int id, input longint deadline);
+    while (bench::ev_seen_count[id] < 4 && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_quiet(40);
+  endtask
+
+  // The last link's 16th beat exactly 32 cycles after the opening is in time, and 33 cycles after
+  // it is a framing error. The late link either runs back to back and holds its 16th beat, or
+  // sends every other cycle.
+  task automatic framing_last_beat_deadline();
+    int id;
+    int link;
+    int late;
+    logic spaced;
+    longint base;
+    longint due;
+    int offsets [4];
+    string label;
+    logic [31:0] counts_before [7];
+    for (int step = 0; step < 4; step++) begin
+      late = 32 + step % 2;
+      spaced = step >= 2;
+      link = (step + 2) % 4;
+      wait_quiet(40);
+      read_counts(counts_before);
+      base = cycle + 20;
+      id = bench::new_event(late == 32 ? KIND_ACCEPT : KIND_DROP);
+      if (late != 32) begin
+        bench::mark_frame_error(id);
+      end
+      bench::make_random_event(id);
+      bench::random_offsets(4, offsets);
+      offsets[(link + 1) % 4] = 0;
+      offsets[link] = spaced ? late - 30 : bench::random_range(0, 4);
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 16; b++) begin
+          due = base + longint'(offsets[k] + b);
+          if (k == link && spaced) begin
+            due = base + longint'(offsets[k] + 2 * b);
+          end
+          else if (k == link && b == 15) begin
+            due = base + longint'(late);
+          end
+          bench::push_beat(k, due, bench::ev_input[id][16 * k + b], b == 15, id, b == 0);
+        end
+      end
+      wait_delivered(id, base + LATENCY_LIMIT + 100);
+      label = $sformatf("framing: link %0d gives its 16th beat %0d cycles after the opening", link, late);
+      if (spaced) begin
+        label = {label, ", beats every other cycle"};
+      end
+      check_case_counts(label, counts_before, late == 32 ? id : -1, late == 32 ? 0 : 1);
+    end
+  endtask
+
+  // One link stops short without TLAST while the other three complete. The event is dropped 32
+  // cycles after it opened, the receivers arm again in the silence, and the next event is accepted.
+  task automatic framing_short_links();
+    int id;
+    int next_id;
+    int link;
+    int beats;
+    longint base;
+    int offsets [4];
+    logic [31:0] status;
+    logic [31:0] counts_before [7];
+    for (int step = 0; step < 17; step++) begin
+      link = step % 4;
+      beats = step < 15 ? step + 1 : (step == 15 ? 15 : 1);
+      wait_quiet(40);
+      read_counts(counts_before);
+      base = cycle + 20;
+      id = bench::new_event(KIND_DROP);
+      bench::mark_frame_error(id);
+      bench::make_random_event(id);
+      bench::random_offsets(4, offsets);
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (k != link || b < beats) begin
+            bench::push_beat(k, base + longint'(offsets[k] + b), bench::ev_input[id][16 * k + b], b == 15, id,
+                             b == 0);
+          end
+        end
+      end
+
+      // silence
+      wait_edge(base + 120);
+      read_ok(REG_STATUS, status);
+      if (status != 32'd1) begin
+        bench::fail($sformatf("framing: STATUS %08h in the silence after link %0d stopped after %0d of 16 beats",
+                              status, link, beats));
+      end
+
+      // next event
+      next_id = bench::send_event(KIND_ACCEPT, base + EVENT_PERIOD, 4, 1'b0, 0);
+      bench::ev_timed[next_id] = 1'b1;
+      wait_delivered(next_id, base + EVENT_PERIOD + LATENCY_LIMIT + 100);
+      check_case_counts($sformatf("framing: link %0d stopped after %0d of 16 beats without TLAST, then the next event",
+                                  link, beats), counts_before, next_id, 1);
+    end
+    check_counters("framing, late and short links");
+  endtask
+
   task automatic test_framing();
     int id;
     longint base;
@@ -1401,6 +1555,9 @@ module cloudbank_cs_tb;
       bench::fail($sformatf("STATUS %08h after the links went idle", status));
     end
     check_counters("framing");
+
+    framing_last_beat_deadline();
+    framing_short_links();
   endtask
 
   // TEST: AHB-LITE AND ITS RESETS
@@ -1606,6 +1763,85 @@ module cloudbank_cs_tb;
     bench::shadow_config.shift = value[3:0];
   endtask
 
+  // hresetn falls a given time after the address phase (E0) of a write, while the master, being in
+  // reset itself, drives IDLE and other write data. The write may land or not, but never with the
+  // data seen during the reset.
+  task automatic bus_reset_in_write(input string name, input logic [11:0] addr, input logic [31:0] mask,
+                                    input logic [31:0] previous, input logic [31:0] data,
+                                    input logic [31:0] reset_data, input real fall_ns, input real low_ns);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic taken;
+    real first_ns;
+    read_ok(addr, original);
+    write_ok(addr, previous);
+
+    // address phase
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+
+    // data phase until hresetn falls
+    first_ns = fall_ns < DRIVE_DELAY_NS ? fall_ns : DRIVE_DELAY_NS;
+    #(first_ns);
+    taken = sampled_hready;
+    if (fall_ns > first_ns) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = data;
+      #(fall_ns - first_ns);
+    end
+
+    // master in reset
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = reset_data;
+    #(low_ns);
+    hresetn = 1'b1;
+    do begin
+      @(posedge hclk);
+      #(DRIVE_DELAY_NS);
+    end while (!sampled_hreadyout);
+
+    read_ok(addr, value);
+    if (!taken) begin
+      bench::fail($sformatf("%s: address phase of the write not taken", name));
+    end
+    if ((value & mask) !== (previous & mask) && (value & mask) !== (data & mask)) begin
+      bench::fail({$sformatf("%s reads %08h after hresetn fell %0.3f ns after the address phase of a write of ",
+                             name, value, fall_ns),
+                   $sformatf("%08h (was %08h, HWDATA %08h during the reset)", data & mask, previous & mask,
+                             reset_data)});
+    end
+    write_ok(addr, original);
+  endtask
+
+  // SCALE, SHIFT and a grid word, with hresetn falling in the data phase or after it
+  task automatic bus_resets_in_writes();
+    real falls [12];
+    logic [31:0] reset_data;
+    falls = '{0.001, 0.07, 0.45, 1.3, 2.2, 3.1, 4.2, 4.99, 5.2, 6.6, 9.1, 12.4};
+    for (int i = 0; i < 12; i++) begin
+      for (int target = 0; target < 3; target++) begin
+        reset_data = (i + target) % 2 == 0 ? 32'h0 : 32'h3c3c_f0f3;
+        case (target)
+          0: bus_reset_in_write("SCALE", REG_SCALE, 32'h0000_ffff, 32'h1234, 32'h9e37, reset_data, falls[i],
+                                RESET_MIN_NS + real'(i % 4));
+          1: bus_reset_in_write("SHIFT", REG_SHIFT, 32'h0000_000f, 32'h5, 32'h9, reset_data, falls[i],
+                                RESET_MIN_NS + real'((i + 1) % 4));
+          default: bus_reset_in_write("grid word 6cc", REG_GRID + 12'h2cc, 32'h001f_ffff, 32'h000a_5c3e,
+                                      32'h001f_1961, reset_data, falls[i], RESET_MIN_NS + real'((i + 2) % 4));
+        endcase
+      end
+    end
+  endtask
+
   // ACCEPTED and SENT read while they count
   task automatic counters_while_counting();
     longint base;
@@ -1692,6 +1928,9 @@ module cloudbank_cs_tb;
     for (int step = 0; step < 10; step++) begin
       bus_reset_during_access(step % 2 == 1, 0.9 + 2.9 * real'(step));
     end
+
+    // hresetn in the data phase of a write, with other data on the bus
+    bus_resets_in_writes();
 
     // counters while counting
     bench::measure_grid(bench::file_grid);
