@@ -92,6 +92,13 @@ set_input_delay -clock hclk 0 $bus_reset
 set reset_ports [get_ports {rst_n hresetn}]
 # rst_n and hresetn are asynchronous at the pins and reach the first stages
 # of two-flop synchronizers. Each path is bounded to one core period.
+# hresetn also clears the AHB-Lite slave's states and stops its loads from
+# the bus and the bridge's request from its assertion, ahead of the
+# synchronized reset, since a master in reset need not drive a write's data.
+# Those paths end at hclk registers under the same bound. An assertion near
+# an edge may stop some loads there and not others; the request rises only at
+# the next edge with the pin high, which a reset of four hclk periods or more
+# allows only where every data register took the bus.
 set_max_delay 888 -ignore_clock_latency -from $reset_ports
 # hresetn also holds ahb_hreadyout low from its assertion, through one gate:
 # that path has the same bound on chip besides the 2.5 ns output budget.

@@ -75,6 +75,15 @@ from = ["hresetn"]
 to = ["u_ahb_reset_sync.u_sync.meta_q"]
 reason = "the bus reset is asynchronous at the pin and synchronized into the hclk domain"
 
+# From its assertion, ahead of the synchronized reset, the pin also clears the
+# AHB-Lite slave's states and stops its loads from the bus and the bridge's
+# request (see the func SDC's bound on these paths).
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.ready_q", "u_ahb.resp_q", "u_ahb.wait_q", "u_ahb.first_q", "u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata", "u_bridge.req_q"]
+reason = "a master in reset need not drive a write's data, so no register takes the bus from the assertion; the request rises only at the edge after the data are taken with the pin high, which a reset of four hclk periods or more allows only where every data register took the bus"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

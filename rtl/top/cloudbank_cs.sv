@@ -410,6 +410,7 @@ module cloudbank_cs #(
   cs_cdc_bridge u_bridge (
     .hclk         (hclk),
     .hrst_n       (ahb_rst_n),
+    .hresetn      (hresetn),
     .host_request (host_request),
     .host_addr    (host_addr),
     .host_write   (host_write),

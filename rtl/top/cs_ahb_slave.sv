@@ -2,7 +2,7 @@
 module cs_ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,          // synchronized hresetn
-  input  logic        hresetn,         // the pin, to hold the bus from the assertion
+  input  logic        hresetn,         // the pin, to hold the bus and the loads from the assertion
   input  logic        core_rst_n,      // core reset as seen in hclk
 
   // BUS
@@ -40,13 +40,15 @@ module cs_ahb_slave (
 
   // DATA PHASE
   // States by output: ready_q and resp_q drive the bus, wait_q marks a transfer in the bridge.
+  // From the assertion of hresetn at the pin, ahead of the synchronized reset, the states are
+  // cleared and no register takes the bus: a master in reset need not drive a write's data.
   logic ready_q;
   logic resp_q;
   logic wait_q;
   logic first_q;                        // first data-phase cycle, with write data on the bus
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!hrst_n || !hresetn) begin
       ready_q <= 1'b1;
       resp_q <= 1'b0;
       wait_q <= 1'b0;
@@ -78,11 +80,11 @@ module cs_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (address_phase && ready_q) begin
+    if (address_phase && ready_q && hresetn) begin
       host_addr <= ahb_haddr[11:2];
       host_write <= ahb_hwrite;
     end
-    if (first_q) begin
+    if (first_q && hresetn) begin
       host_wdata <= ahb_hwdata;
     end
     if (wait_q && host_done) begin
@@ -90,8 +92,10 @@ module cs_ahb_slave (
     end
   end
 
-  // the bridge raises its request at the same edge as the write data is taken
-  assign host_request = wait_q;
+  // The bridge raises its request at the edge after the write data are taken, and only while
+  // hresetn is high at the pin. A reset lasts four hclk periods or more, so a pin that is high at
+  // that edge was high at the edge before, and every data register took the bus there.
+  assign host_request = wait_q && !first_q;
 
   // low from the assertion of hresetn until the synchronized reset is released
   assign ahb_hreadyout = ready_q && hrst_n && hresetn;

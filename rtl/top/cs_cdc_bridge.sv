@@ -3,6 +3,7 @@ module cs_cdc_bridge (
   // HCLK SIDE
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hresetn,         // the pin: no request is raised from its assertion
   input  logic        host_request,    // level; dropped to abandon
   input  logic [9:0]  host_addr,       // held while the request is raised
   input  logic        host_write,
@@ -40,7 +41,8 @@ module cs_cdc_bridge (
 
   // HCLK END
   // A new request waits for the acknowledge of the last one to fall, so a reset on either side
-  // leaves the four phases in step.
+  // leaves the four phases in step. None rises while hresetn is low at the pin, ahead of the
+  // synchronized reset, since the slave then takes no write data.
 
   cs_sync u_sync_ack (
     .clk (hclk),
@@ -53,7 +55,7 @@ module cs_cdc_bridge (
       req_q <= 1'b0;
     end else if (req_q && (ack_sync || !host_request)) begin
       req_q <= 1'b0;
-    end else if (!req_q && !ack_sync && host_request) begin
+    end else if (!req_q && !ack_sync && host_request && hresetn) begin
       req_q <= 1'b1;
     end
   end

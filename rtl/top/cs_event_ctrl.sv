@@ -62,10 +62,14 @@ module cs_event_ctrl (
   logic       open_q;
   logic       accepted_q;
   logic       space_q;
-  logic [2:0] window_q;             // cycles since the event opened
+  logic [5:0] count_q;              // cycles since the event opened, held at 33
+  logic [5:0] count_next;
+  logic       window_end_q;         // the event's fourth cycle after the opening
+  logic       time_limit_q;         // the event's 32nd cycle after the opening
   logic       open_now;
   logic       any_error;
   logic       window_error;
+  logic       time_error;
   logic       drop;
   logic [3:0] link_ended;
   logic       close;
@@ -75,13 +79,17 @@ module cs_event_ctrl (
   assign open_now = armed_q && !open_q && (first_beat != 4'd0);
   assign take = armed_q && (open_q || open_now);
   assign any_error = take && (frame_error != 4'd0);
-  assign window_error = open_q && window_q == 3'd4 && !(&(started | first_beat));
-  assign drop = any_error || window_error;
+  // A link that has not started by the fourth cycle after the opening, or not ended by the 32nd,
+  // is a framing error; a first beat in the fourth cycle and a last beat in the 32nd are in time.
+  // The cycle flags are registered, so that the drop only adds a gate to the link terms.
+  assign window_error = open_q && window_end_q && !(&(started | first_beat));
+  assign time_error = open_q && time_limit_q && !(&link_ended);
+  assign drop = any_error || window_error || time_error;
 
   // The close is formed from the per-link end terms alone, beside the drop rather than behind it,
   // to keep the accept and clear paths short. It equals take, all links done and no drop: a link
   // that ends cleanly has no framing error, the window check is over long before the 16th beat,
-  // and no link can end outside an open event.
+  // the time-out acts only while a link has not ended, and no link can end outside an open event.
   assign link_ended = (finished & ~beat) | last_beat;
   assign close = open_q && (&link_ended);
   assign commit = close && accepted_q;
@@ -94,7 +102,9 @@ module cs_event_ctrl (
       armed_q <= 1'b0;
       open_q <= 1'b0;
       accepted_q <= 1'b0;
-      window_q <= 3'd0;
+      count_q <= 6'd0;
+      window_end_q <= 1'b0;
+      time_limit_q <= 1'b0;
     end else begin
       if (drop) begin
         armed_q <= 1'b0;
@@ -109,11 +119,18 @@ module cs_event_ctrl (
       if (open_now) begin
         accepted_q <= space_q;
       end
-      if (open_now) begin
-        window_q <= 3'd1;
-      end else if (open_q && window_q != 3'd5) begin
-        window_q <= window_q + 3'd1;
-      end
+      count_q <= count_next;
+      window_end_q <= count_next == 6'd4;
+      time_limit_q <= count_next == 6'd32;
+    end
+  end
+
+  always_comb begin
+    count_next = count_q;
+    if (open_now) begin
+      count_next = 6'd1;
+    end else if (open_q && count_q != 6'd33) begin
+      count_next = count_q + 6'd1;
     end
   end
 
