@@ -71,7 +71,7 @@ The plan was reviewed twice before design work by working concrete cases through
      - serious
      - A framing error on one link could pair the next event of that link with the current event of the others, and the regions stayed mixed until reset.
      - A framing error, or a link that misses the 4-cycle start window, drops the event on all four links and counts it in ``DROPPED`` and ``FRAME_ERRORS``. A link that stops short without TLAST is caught by a 32-cycle time-out from the opening of the event. The receivers disarm and arm again together once all four links are idle.
-     - Top testbench run ``framing``.
+     - Top testbench run ``framing``: each error on each link, a link that stops after 1 to 15 beats without TLAST on each link in turn followed by a good event, and a 16th beat 32 and 33 cycles after the opening.
      - Run ``framing`` passes.
    * - S3
      - serious

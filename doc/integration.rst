@@ -47,7 +47,7 @@ scan, ``shift``    ``scan_in``, ``scan_out``, ``scan_en``               both    
 
 The stream inputs have no TREADY, so every beat must be taken. The 400 ps input budget assumes the deserializers sit next to the south edge.
 
-Resets are asynchronous at the pins and are timed from the clock's edge at its source, not from the mean arrival. The path from ``rst_n`` or ``hresetn`` to the first synchronizer stage is bounded to 888 ps (10 ns in shift), and the path from ``hresetn`` through one gate to ``ahb_hreadyout`` to 3,388 ps (12.5 ns in shift). Neither reset has a hold check.
+Resets are asynchronous at the pins and are timed from the clock's edge at its source, not from the mean arrival. The path from ``rst_n`` or ``hresetn`` to the first synchronizer stage, and from ``hresetn`` to the AHB-Lite slave's registers and the bridge's request register, which it holds from its assertion, is bounded to 888 ps (10 ns in shift), and the path from ``hresetn`` through one gate to ``ahb_hreadyout`` to 3,388 ps (12.5 ns in shift). Neither reset has a hold check.
 
 Tile ports and budgets
 ----------------------

@@ -186,7 +186,7 @@ The 20 ns minimum covers the two-stage synchronizer in the slower ``hclk`` domai
 
 During a core reset the output TVALID signals are low, beats on the input links are discarded, and the grid SRAM contents are kept. After ``rst_n`` rises, an access whose address phase comes at the fourth ``hclk`` edge or later is served normally, and an event whose first beat comes at the fourth ``clk`` edge or later is received. An earlier access may get ERROR, and an earlier event may be discarded whole and counted nowhere.
 
-A reset of ``hresetn`` alone abandons any access in flight. A write in flight may or may not take effect. The core end of the bridge finishes its handshake against the idle hclk end, so the first access after the reset is served normally.
+A reset of ``hresetn`` alone abandons any access in flight. A write in flight may or may not take effect; if it does, it writes the data of its data phase. The core end of the bridge finishes its handshake against the idle hclk end, so the first access after the reset is served normally.
 
 Tile ports
 ----------

@@ -397,6 +397,7 @@ AHB-Lite reset alone
 
 * ``hresetn`` resets the AHB-Lite slave and the hclk end of the bridge. Event processing goes on untouched.
 * ``ahb_hreadyout`` is held low from the assertion of ``hresetn`` until two ``hclk`` edges after its release, which covers the synchronized reset of the slave. No address phase is taken while the slave is still in reset.
+* From the assertion at the pin, ahead of the synchronized reset, the slave's states are cleared, it loads no address or write data from the bus, and the bridge raises no request, since a master in reset need not drive a write's data. The request rises at the ``hclk`` edge after the write data are taken, and only with the pin high there; a reset of four ``hclk`` periods or more then allows a request only where the data registers took the bus.
 * An access in flight is abandoned. A write whose request had already crossed may still take effect. The core end finishes its handshake against the idle hclk end, so the first access after the reset is served normally.
 
 Scan and test modes
@@ -453,9 +454,12 @@ reset_skew    core reset released in each cycle of an event, the 4-cycle link sk
               followed by a quiet gap and then events checked against the model
 overflow      one output held off until events are dropped, with the configuration switched between two waiting events
 grid          grid-select and grid-word writes in each phase of an event, and the first event after reset
-framing       window and framing errors on each link, a link that stops short without TLAST (caught by the
-              32-cycle time-out), the drop on all four links, the counters and the re-arming
-ahb_reset     ``hresetn`` in mid-access, ``ahb_hreadyout`` held low, an access in the first cycle after release
+framing       window and framing errors on each link, a link that stops after 1 to 15 beats without TLAST on each
+              link in turn (caught by the 32-cycle time-out) followed by a good event, a 16th beat 32 and 33 cycles
+              after the opening, the drop on all four links, the counters and the re-arming
+ahb_reset     ``hresetn`` in mid-access, ``ahb_hreadyout`` held low, an access in the first cycle after release, and
+              ``hresetn`` asserted before a write's data-phase edge with other data on HWDATA during the reset, read
+              back as the old or the written value
 resets        each reset alone and both together at 20 ns, in mid-traffic, from a random start and in each cycle of a
               transfer across the bridge, and an access in the first cycle after each reset ends
 idle          events after quiet gaps of 3 to 2,000 cycles, outputs held off until all else is quiet, register, counter
