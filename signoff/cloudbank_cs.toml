@@ -81,7 +81,7 @@ reason = "the bus reset is asynchronous at the pin and synchronized into the hcl
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb.ready_q", "u_ahb.resp_q", "u_ahb.wait_q", "u_ahb.first_q", "u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata", "u_bridge.req_q"]
+to = ["u_ahb.ready_q", "u_ahb.ahb_hresp", "u_ahb.wait_q", "u_ahb.first_q", "u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata", "u_bridge.req_q"]
 reason = "a master in reset need not drive a write's data, so no register takes the bus from the assertion; the request rises only at the edge after the data are taken with the pin high, which a reset of four hclk periods or more allows only where every data register took the bus"
 
 [power]

@@ -1906,6 +1906,93 @@ module cloudbank_cs_tb;
     end
   endtask
 
+  // hresetn while a grid write is held, with the next access 0 to 3 hclk cycles after the slave is
+  // ready again, so that it waits in the bridge until the core end has finished the abandoned write.
+  // The core end then takes the access's address and data many hclk edges after its address phase,
+  // which checks that the slave holds them across the crossing (the sign-off crossing check judges
+  // structure, not the data's stability). The core clock runs at 6 ns here: at 888 ps the row's
+  // ghost reads end before the slave is ready again after a 20 ns reset, the next access never
+  // waits, and its fields are always taken within one hclk period of the request.
+  localparam real HELD_PERIOD_NS = 6.0;
+
+  task automatic bus_reset_access_behind_held_write();
+    longint base;
+    int id;
+    int offset;
+    int index;
+    int word;
+    logic read_first;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] neighbour;
+    period_ns = HELD_PERIOD_NS;
+    wait_cycles(2);
+    for (int step = 0; step < 8; step++) begin
+      offset = step % 4;
+      read_first = step < 4;
+      index = 64 * offset + (bench::shadow_config.grid_sel ? 0 : 16) + 7;
+      word = 64 * ((offset + 1) % 4) + (bench::shadow_config.grid_sel ? 0 : 16) + 2 * step;
+      read_ok(REG_GRID + 12'(4 * index), previous);
+      data = previous ^ 32'h0001_0101;
+      read_ok(REG_GRID + 12'(4 * (word ^ 1)), neighbour);
+
+      // held write, with hresetn falling just after its request rises
+      base = cycle + 20;
+      id = bench::send_event(KIND_ACCEPT, base, 0, 1'b0, 0);
+      wait_edge(base + 8);
+      @(posedge hclk);
+      #(DRIVE_DELAY_NS);
+      set_request(0, 1'b1, REG_GRID + 12'(4 * index), data);
+      fork
+        ahb_run(1);
+        begin
+          #(3.0 * 2.0 * HCLK_HALF_NS + 1.0);
+          hresetn = 1'b0;
+          #(RESET_MIN_NS);
+          hresetn = 1'b1;
+        end
+      join
+
+      // next access, address phase at hclk edge 3 + offset after the release
+      repeat (2 + offset) @(posedge hclk);
+      #(DRIVE_DELAY_NS);
+      if (read_first) begin
+        set_request(0, 1'b0, REG_ID, 32'h0);
+        set_request(1, 1'b0, REG_GRID + 12'(4 * (word ^ 1)), 32'h0);
+        ahb_run(2);
+        if (res_resp[0] != RESP_OKAY || res_rdata[0] !== ID_VALUE || res_rdata[1] !== neighbour) begin
+          bench::fail({$sformatf("ID read %0d hclk cycles after hresetn behind a held write: %08h, response %0d, ",
+                                 offset, res_rdata[0], res_resp[0]),
+                       $sformatf("then grid word %03h reads %08h (was %08h)", word ^ 1, res_rdata[1], neighbour)});
+        end
+      end
+      else begin
+        set_request(0, 1'b1, REG_GRID + 12'(4 * word), ~neighbour & 32'h001f_ffff);
+        set_request(1, 1'b0, REG_GRID + 12'(4 * word), 32'h0);
+        set_request(2, 1'b0, REG_GRID + 12'(4 * (word ^ 1)), 32'h0);
+        ahb_run(3);
+        if (res_resp[0] != RESP_OKAY || res_rdata[1] !== (~neighbour & 32'h001f_ffff) ||
+            res_rdata[2] !== neighbour) begin
+          bench::fail({$sformatf("write of %08h to grid word %03h %0d hclk cycles after hresetn behind a held write: ",
+                                 ~neighbour & 32'h001f_ffff, word, offset),
+                       $sformatf("response %0d, word reads %08h, word %03h reads %08h (was %08h)", res_resp[0],
+                                 res_rdata[1], word ^ 1, res_rdata[2], neighbour)});
+        end
+      end
+
+      read_ok(REG_GRID + 12'(4 * index), value);
+      if (value !== previous && value !== data) begin
+        bench::fail($sformatf("grid word %03h reads %08h after hresetn in its held write, was %08h", index, value,
+                              previous));
+      end
+      bench::shadow_grid[index] = value[20:0];
+      drain(2000);
+    end
+    period_ns = clock_period();
+    wait_cycles(2);
+  endtask
+
   task automatic test_ahb_reset();
     watchdog_ns = 150000.0;
     power_up();
@@ -1940,6 +2027,7 @@ module cloudbank_cs_tb;
     set_config(base_config);
     counters_while_counting();
     bus_reset_during_held_write();
+    bus_reset_access_behind_held_write();
     check_counters("ahb_reset");
   endtask
 
