@@ -459,7 +459,9 @@ framing       window and framing errors on each link, a link that stops after 1 
               after the opening, the drop on all four links, the counters and the re-arming
 ahb_reset     ``hresetn`` in mid-access, ``ahb_hreadyout`` held low, an access in the first cycle after release, and
               ``hresetn`` asserted before a write's data-phase edge with other data on HWDATA during the reset, read
-              back as the old or the written value
+              back as the old or the written value, and accesses that wait in the bridge behind a write abandoned by
+              ``hresetn`` (the core clock at 6 ns for those, so that the core end takes the held address and data
+              many ``hclk`` edges after the address phase)
 resets        each reset alone and both together at 20 ns, in mid-traffic, from a random start and in each cycle of a
               transfer across the bridge, and an access in the first cycle after each reset ends
 idle          events after quiet gaps of 3 to 2,000 cycles, outputs held off until all else is quiet, register, counter
