@@ -67,7 +67,7 @@ Ports                                                                     Direct
 Tile insertion delay
 --------------------
 
-The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the hand-off views (``make views-tile``) of release run 4's tile (the hand-built clock root), written from its routed database and SPEF, one corner per session. The registers' mean arrival is from ``make tile-clocks`` on the same database.
+The tile's Liberty views give the clock tree path from the ``clk`` pin to its registers. The figures below are from the hand-off views (``make views-tile``) of release run 4's tile (the hand-built clock root), written from its routed database and SPEF, one corner per session; the tiles of release runs 5 and 6 repeated it with the same sign-off figures. The registers' mean arrival is from ``make tile-clocks`` on the same database.
 
 ======  =================  ========================  ========================  ==============  ===================
 Corner  Conditions         Min path, rise/fall (ps)  Max path, rise/fall (ps)  Mean (ps)       ``clk`` pin (fF)
@@ -88,9 +88,9 @@ Clock tree of the top
 * a ``BUFx12f`` region root for the ungated registers of that row of the spine, whose tree the tree builder makes;
 * a ``BUFx4`` gate root for the clock pins of that row's clock gates, so that balancing delay goes below each gate.
 
-The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The SRAM clock pins are taken off the tree and hung on a register leaf of their own row; where that leaf passes more than 60 ps of slew at SS, the ECO stage gives each SRAM on it a ``BUFx12f`` of its own at its clock pin, fed from the net above the leaf (eleven of the twelve in release run 4). The SRAMs are clocked 527.5 to 576.5 ps after the pin at SS, against a register mean of 525.2 ps. ``hclk`` has its own tree at the south end of the spine.
+The south and north strips have taps of their own on the nearest pair node. After the tree the taps are evened out, and each region root and gated branch is delayed until its registers are clocked with the tile port registers, at the tiles' pin arrival plus the tile's mid insertion delay at SS. The trunk starts behind the root clock gate, and the twelve SRAM clock pins get drivers of their own in the tree stage. On release run 6's top the SRAMs are clocked 566.5 to 615.1 ps after the pin at SS, against a register mean of 576.2 ps. ``hclk`` has its own tree at the south end of the spine.
 
-On release run 4's top with its extracted SPEF, the tiles' clock pins see the clock 327.7 to 338.2 ps after the ``clk`` pin at SS (253.1 to 263.6 ps at TT), and the top's registers 525.2 ps on average at SS, 400.2 ps at TT and 328.5 ps at FF, with its port registers within 20.0 ps of that mean (``make top-clocks``); sign-off's ``port_skew_ns`` for the same run is 33.1 ps. The mean arrival is the top's insertion delay for balancing at the chip.
+On release run 6's top with its extracted SPEF, the tiles' clock pins see the clock 353.2 to 385.5 ps after the ``clk`` pin at SS (273.4 to 296.1 ps at TT), and the top's registers 576.2 ps on average at SS, 426.0 ps at TT and 340.2 ps at FF, with its port registers within 33.4 ps of that mean at SS (``make top-clocks``); sign-off's ``port_skew_ns`` for the same run is 33.4 ps. The mean arrival is the top's insertion delay for balancing at the chip.
 
 Resets
 ------
@@ -112,12 +112,12 @@ All flops are ``SDFH`` scan flops, stitched by location after placement with one
 ===================  ======  ========================================  =================================
 Chains               Count   Ports                                     Flops per chain
 ===================  ======  ========================================  =================================
-tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (release run 4)
-top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 422 (release run 4)
-top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (release run 4)
+tile chains          80      ``scan_in[79:0]``, ``scan_out[79:0]``     369 to 373 (release run 6)
+top ``clk`` chains   11      ``scan_in[90:80]``, ``scan_out[90:80]``   up to 448 (release run 6)
+top ``hclk`` chain   1       ``scan_in[91]``, ``scan_out[91]``         75 (release run 6)
 ===================  ======  ========================================  =================================
 
-Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of release run 4's routed top, 34,515 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
+Chain k below 80 is chain k mod 10 of tile ``u_tile{k/10}``. The scan shift check shifted a pattern through all 92 chains of release run 6's routed top, 34,809 flops in all, with the tile's final netlist under its instances ("Own sign-off checks"). No chain may hold more than 500 flops. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are 1, and ``test_mode`` forces the clock gates on through the SE pin of the ICG and holds the synchronized resets off.
 
 Power grid and IR drop
 ----------------------
@@ -131,7 +131,7 @@ Level               Supply pins   Grid                                          
 
 The 3% static drop per rail is split evenly between the levels, because their drops add. That is 10.5 mV at each level at 0.7 V. The top joins the tiles' M6 straps from its M7 straps, with a 1.08 um halo around each tile and the M6 to M7 cuts at a 0.078 um pitch to keep the V6 spacing rule. The analysis takes 5 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_64x21``.
 
-Sign-off's IR check passed at both levels (release run 5: tile 0.33%, 2.3 mV), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.00 mW and read a drop of 1.02% (7.1 mV). Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
+Sign-off's IR check passed at both levels (release run 6: tile 0.33%, 2.3 mV), with ideal supplies at each level's pins. The top's analysis counts each tile with its own run's 2.00 mW and read a drop of 1.02% (7.1 mV). Each level's drop is computed at its own pins, so the sum of the two levels stays within the 3% split by construction of the budgets, not by one analysis of both. The SRAMs' power comes from their typical views, so the top's figure is an estimate.
 
 Macro views
 -----------
@@ -167,13 +167,12 @@ Instances                       Orientation  Place
 ``u_obuf{r}``, ``u_grid{r}``    R0           spine row r, pins toward the row controller
 ==============================  ===========  ==========================================================
 
-The channels between the tiles of a column are 5.364 to 5.412 um wide (release run 4), against at most 12 um.
+The channels between the tiles of a column are 5.364 to 5.412 um wide (release run 6), against at most 12 um.
 
 Open items
 ----------
 
-Release 1.2 ("Cloudbank-CS release notes") is release run 5: SIGNOFF PASS at both levels, and ``signoff run --release`` passes at both. ``cs_tile`` has setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` setup +1.3 ps and hold +10.1 ps, port skew 34.0 ps, clock-pin slew 30.9 ps at TT and a static drop of 1.02%. Every own check passes on that build ("Own sign-off checks"), the top's idle power at 6.2% of full load and the tile's at 12.4%. ``signoff/pending`` is empty. Open:
+Release 1.3 ("Cloudbank-CS release notes") is release run 6: SIGNOFF PASS at both levels, and ``signoff run --release`` passes at both. ``cs_tile`` has setup +19.5 ps at SS and hold +8.4 ps at FF, ``cloudbank_cs`` setup +17.3 ps and hold +10.0 ps, port skew 33.4 ps, clock-pin slew 39.5 ps at TT and a static drop of 1.02%. Every own check passes on that build ("Own sign-off checks"), the top's idle power at 6.2% of full load and the tile's at 12.2%. ``signoff/pending`` is empty. Open:
 
-* The top's setup margin at sign-off is thin (+1.3 ps).
-* The routed top's clock at FF comes later than global route's estimate, because the extraction puts the coupling of the long M5 trunk runs on their far node; the ECO stage then adds several hundred hold buffers.
+* The routed top's clock at FF comes later than global route's estimate, because the extraction puts the coupling of the long M5 trunk runs on their far node; the ECO stage then adds over a hundred hold buffers.
 * Every figure through or of the twelve SRAMs rests on their typical-only views and is an estimate.

@@ -1,6 +1,49 @@
 Cloudbank-CS release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the build of release run 6 ("Release runs"): ``make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_JOBS=8`` in a clean clone with ``build/`` a link to an empty folder, started at commit 5bb98e9 and fast-forwarded to ac1edc1 before any stage of the top had run (later to 4423780, which changes only the bench and the crossing list). The top's plain sign-off run was replaced by ``make record-top``, since the mended RTL moves its figures against release 1.2's record.
+
+What changed against release 1.2:
+
+* The receivers' event control counts the cycles since an event's opening. A link that has not given its 16th beat by the 32nd cycle after the opening is a framing error: the event is dropped on all four links and counted, and the receivers arm again once all links are idle, so a link that stops short without TLAST no longer takes the next event with it.
+* From the assertion of ``hresetn`` at the pin, ahead of its synchronizer, the AHB-Lite slave's states are cleared, it loads no address or write data from the bus, and the bridge raises no request. A write whose data phase sees the reset therefore writes nothing, where release 1.2 wrote the data on the bus during the reset.
+* The bridge's request rises one ``hclk`` edge after the write data are taken, and only with the pin high there: every access takes one more wait state.
+* The top bench's ``framing`` and ``ahb_reset`` runs check both cases; both fail on release 1.2's RTL.
+* The tile is unchanged: it signs off with release 1.1's figures exactly.
+
+=================  ==========================================  ===========================================
+Level              ``signoff run``                             ``signoff run --release``
+=================  ==========================================  ===========================================
+``cs_tile``        SIGNOFF PASS, 27 checks passed              SIGNOFF PASS, 27 checks passed
+``cloudbank_cs``   SIGNOFF PASS, 28 checks passed (the run     SIGNOFF PASS, 29 checks passed
+                                                               (``record`` 23 of 23)
+                   with ``--record``, whose ``record`` check
+                   is not applicable)
+=================  ==========================================  ===========================================
+
+Main figures (sign-off's whole runs of release run 6):
+
+=====================================  ======================  ======================
+Figure                                 ``cs_tile``             ``cloudbank_cs``
+=====================================  ======================  ======================
+setup slack at SS                      +19.5 ps                +17.3 ps
+hold slack at FF                       +8.4 ps                 +10.0 ps
+port registers from the mean arrival   17.8 ps (at most 44.4)  33.4 ps (at most 44.4)
+clock-pin slew at TT                   29.4 ps                 39.5 ps
+power (sign-off's workload)            2.00 mW                 96.1 mW, of which the
+                                                               SRAMs 91.7 mW
+                                                               (estimate)
+static IR drop                         0.33%                   1.02%
+die area                               7,611.5 um2             104,999 um2
+placed cells                           32,239                  27,748 (tiles apart)
+idle power, own check at TT            12.2% (met)             6.2% (met)
+=====================================  ======================  ======================
+
+Every figure that involves the twelve SRAMs rests on their typical-only views and is an estimate.
+
 Release 1.2
 -----------
 

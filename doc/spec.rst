@@ -326,7 +326,7 @@ full load                                                4.55
 idle as a share of full load                             12%
 =======================================================  ============
 
-The port buffers are the largest line, so each drives only its AND. Release run 5's routed top measured 0.279 of 4.477 mW at TT, 6.2%. By the check's classes, idle: other logic, mostly the link inputs' port buffers, 0.101 mW; the clock roots of the always-on branch and of ``hclk`` 0.091 mW; the 87 registers still clocked (the always-on registers and the ``hclk`` domain) 0.036 mW; the always-on branch's delay cells 0.021 mW; the leakage of the stopped registers 0.014 mW; the rest 0.016 mW. Full load came out close to the plan, and idle about half of it, because the ``hclk`` end and the leakage are smaller than planned. These figures are from release run 5 ("Release runs").
+The port buffers are the largest line, so each drives only its AND. Release run 6's routed top measured 0.276 of 4.413 mW at TT, 6.2%. By the check's classes, idle: other logic, mostly the link inputs' port buffers, 0.101 mW; the clock roots of the always-on branch and of ``hclk`` 0.092 mW; the 87 registers still clocked (the always-on registers and the ``hclk`` domain) 0.036 mW; the always-on branch's delay cells 0.021 mW; the leakage of the stopped registers 0.014 mW; the rest 0.013 mW. Full load came out close to the plan, and idle about half of it, because the ``hclk`` end and the leakage are smaller than planned. These figures are from release run 6 ("Release runs").
 
 Tile port budgets
 -----------------

@@ -44,6 +44,10 @@ cs_tile    RR5    sign-off    +19.5      0         +8.4       0         0      4
 top        RR5    grt         +3.7       0         +4.4       0         --     see record  Release runs
 top        RR5    ECO 4       +18.0      0         +10.1      0         0      see record  Release runs
 top        RR5    sign-off    +1.3       0         +10.1      0         0      4,310.2     Release runs
+cs_tile    RR6    sign-off    +19.5      0         +8.4       0         0      4,297.5     Release runs
+top        RR6    grt         +19.0      0         +10.0      0         --     see record  Release runs
+top        RR6    ECO 4       +17.3      0         +10.0      0         0      see record  Release runs
+top        RR6    sign-off    +17.3      0         +10.0      0         0      4,287.7     Release runs
 =========  =====  ==========  =========  ========  =========  ========  =====  ==========  ====================================
 
 Tile runs 1 and 2 are at G = 16, run 4 at G = 12; run 3 repeated run 2 exactly at 8 threads. Overflow is the global placer's density overflow when it stopped. Top run 1 used an abstract of the tile from an early placed tile at G = 16; top runs 2 and 3 used the G = 12 tile, run 3 with the committed scripts.
@@ -65,3 +69,5 @@ Whole builds from a clean clone (``make signoff``) and the rehearsal of their fi
 R1 to R4 are the top with the root clock gate, built from synthesis against release run 4's tile views ("Top idle power: root clock gate"); their hold is at FF, and R3 read -20.5 ps of hold at SS. R4 adds the TVALID fan-out per link; its routed row is the flow's final report before the ECO stage, its "ECO 4" row the ECO session's own sign-off view at the start of round 4, which found nothing to repair, and its "sign-off" row the sign-off command's ``slack`` and ``clocks`` checks alone on that database.
 
 RR5 is release run 5 (the build of b92a74f, release 1.2): the tile's whole sign-off run, the top's flow report at global route, the ECO session's own sign-off view at the start of its fourth round, which found nothing to repair, and the top's whole sign-off run with ``--record``. Its top repeated trial R4 at every stage that both ran.
+
+RR6 is release run 6 (the build of ac1edc1, the mended top RTL, release 1.3): the tile's whole sign-off run, the top's flow report at global route, the ECO session's own sign-off view at the start of its fourth round, which found nothing to repair, and the top's whole sign-off run with ``--record``.

@@ -46,6 +46,50 @@ Notes on what each reads and leaves out:
 * The breakdown's second sum, the timer's design total less the macros, may differ from the check's own sum by the timer's single-precision rounding: half a unit in the last place of the design total for each instance. That bound is the tolerance where it exceeds 0.1% of the standard-cell power. At the top it is 0.009 mW idle and 0.29 mW under load (release run 5), because the SRAMs' power dominates the design total, so under load this cross-check would miss an error smaller than that; the cell count and the categories' sum are still compared exactly.
 * Utilization ceilings are the project's (the tile's placement check at 70%, the top's floorplan at 60%); the specification gives only the tile's starting 58%.
 
+Results of release run 6 (release 1.3)
+--------------------------------------
+
+Release run 6's build ("Release runs"): the tile as in release 1.1, the top of the mended RTL after its fourth ECO round. The scan, four-state and idle-power checks ran beside the top's sign-off run with ``--record`` (``own-checks-beside``), the layout checks after it (``check-layout``). Flat timing and the func-mode scan proof first stopped because the continuation did not point them at the record run's folder; they were run again on the same build with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF_SS`` and ``FLAT_TOP_SPEF_FF`` naming ``build/signoff_record/cloudbank_cs``.
+
+=========================  ========  ==========================================================================================
+Target                     Verdict   Figures
+=========================  ========  ==========================================================================================
+``check-utilization``      PASS      tile 59.89% (ceiling 70%); top 12.34% of the core outside the macros (ceiling 60%)
+``check-slvt``             PASS      tile 29 of 32,239 cells (0.09%); top 0 of 27,748 (0%); top with its eight tiles 0.08%
+``check-channels``         PASS      six channels between tiles, 5.364 to 5.412 um (at most 12 um)
+``check-bitslice-final``   PASS      3,522 of 3,522 scripted registers and gates on their slots
+``check-scan-tile``        PASS      10 chains, 3,726 flops, lengths 369 to 373, 2 passes of 501 cycles
+``check-scan-top``         PASS      92 chains (12 of the top and 80 through the tiles), 34,809 flops, lengths 75 to 448
+``check-four-state``       PASS      tile 2 and top 10 control outputs known in 200 of 200 cycles after a 20 ns reset
+``check-power-tile``       PASS      idle 0.141 mW against 1.151 mW under load: 12.2% (at most 15%)
+``check-power-top``        PASS      idle 0.276 mW against 4.413 mW under load: 6.2% (at most 15%)
+``check-clock-slew``       n/a       neither SDC sets ``set_max_transition -clock_path``
+``check-flat-timing``      PASS      func SS: setup +17.3 ps, hold +27.5 ps; func FF: hold +9.4 ps;
+                                     shift SS: hold +27.5 ps; shift FF: hold +6.9 ps, on the second run (above)
+``check-scan-func``        PASS      80 ports reach only the SI pins of 80 scan flops whose SE is ``scan_en``, on the
+                                     second run (above)
+=========================  ========  ==========================================================================================
+
+The tile's idle share is 12.2% against release run 5's 12.4% on the same tile: the bench's load window moved with the top's extra AHB-Lite wait state (10,404 to 19,681 ns against 10,370 to 19,647 ns), and the tile's full load with it (1.151 against 1.140 mW).
+
+The top's power by class at TT in each window (mW; cells of each class, counted in each window):
+
+==============================  ===============  =======  =======
+Class                           cells            load     idle
+==============================  ===============  =======  =======
+clock root, ahead of the gates  17               0.092    0.092
+clock gates                     128              0.064    0.002
+balancing on ungated branches   18               0.021    0.021
+balancing below the gates       241              0.234    0.001
+tree below the gates            798              2.088    0.006
+tree dummy loads                428              0.121    0.004
+registers on ungated clocks     87               0.036    0.036
+registers on gated clocks       4,577 load, 0    1.232    0.000
+registers stopped               337 load, 4,914  0.001    0.014
+other logic                                      0.526    0.101
+total                                            4.413    0.276
+==============================  ===============  =======  =======
+
 Results of release run 5 (release 1.2)
 --------------------------------------
 

@@ -4,42 +4,42 @@ Cloudbank-CS is the constituent-subtraction engine of a Level-1 particle-flow tr
 
 <img src="runs/cloudbank_cs_layout.png" alt="cloudbank_cs routed" height="420">
 
-*The routed top of release run 5 (214.38 x 489.78 um), with the eight tiles' GDS merged, the twelve SRAMs on the spine (white outlines) and the port bands north and south (`make top-render`).*
+*The routed top of release run 6 (214.38 x 489.78 um), with the eight tiles' GDS merged, the twelve SRAMs on the spine (white outlines) and the port bands north and south (`make top-render`).*
 
 ## Status
 
-Release 1.2 is the build of release run 5 (commit b92a74f; "Release runs" and *Cloudbank-CS release notes*). The sign-off command gives SIGNOFF PASS at both levels, and `signoff run --release` passes at both (tile 27 checks, top 29, `record` 23 of 23 against the record of release run 5). Every own check passes on that build, the top's idle power among them (6.2% of full load against 15%), after two of them were corrected and run again on it. `signoff/pending` is empty.
+Release 1.3 is the build of release run 6 (commit ac1edc1 for everything the layouts read; "Release runs" and *Cloudbank-CS release notes*). The sign-off command gives SIGNOFF PASS at both levels, and `signoff run --release` passes at both (tile 27 checks, top 29, `record` 23 of 23 against the record of release run 6). Every own check passes on that build, the top's idle power among them (6.2% of full load against 15%). `signoff/pending` is empty.
 
-A root clock gate stops the top's whole core tree, tiles and SRAMs included, while no event is in flight, and the link inputs are gated with TVALID ahead of their beat registers. The tile is release 1.1's and signs off with its figures exactly.
+Release 1.3 mends two faults of the top's RTL. The receivers' event control times out a link that has not given its 16th beat by the 32nd cycle after the event's opening, so a link that stops short without TLAST is dropped as a framing error before the next event. From the assertion of `hresetn` at the pin the AHB-Lite slave takes nothing from the bus and the bridge raises no request, so a write whose data phase sees the reset writes nothing; the request now rises one `hclk` edge after the write data are taken, which adds one wait state to every access. The tile is unchanged and signs off with release 1.1's figures exactly.
 
-`make ci` passed from a clean clone with an empty HOME at 1093838 (16.4 min), with the flow and checks of the head.
+`make ci` passed from a clean clone with an empty HOME at 4423780 (16 min), with the flow, RTL, bench and checks of the head; later commits change documents and the sign-off record only.
 
-Figures are from release run 5's whole sign-off runs and own checks. Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
+Figures are from release run 6's whole sign-off runs and own checks. Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
-| Target | Specified | Release run 5 |
+| Target | Specified | Release run 6 |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 888 ps | met | tile +19.5 ps, top +1.3 ps |
-| Hold at FF | met | tile +8.4 ps, top +10.1 ps |
-| Port registers from the mean clock arrival | at most 44.4 ps | tile 17.8 ps, top 34.0 ps |
-| Clock-pin slew at TT | at most 60 ps | tile 29.4 ps, top 30.9 ps |
+| Setup at SS (0.63 V, 100 C), 888 ps | met | tile +19.5 ps, top +17.3 ps |
+| Hold at FF | met | tile +8.4 ps, top +10.0 ps |
+| Port registers from the mean clock arrival | at most 44.4 ps | tile 17.8 ps, top 33.4 ps |
+| Clock-pin slew at TT | at most 60 ps | tile 29.4 ps, top 39.5 ps |
 | Tile occupancy, worst case, G = 12 | at most 234 cycles | 194 cycles |
 | Event latency | at most 360 cycles | 265 cycles |
 | Event interval, events dropped | 337 cycles, 0 | 337 cycles, 0 |
 | Coverage, lines and branches | 90% | 100% at both levels |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | tile 30 and 20, top 26 and 19 |
-| Idle power | at most 15% of full load | tile 12.4%, top 6.2% |
+| Idle power | at most 15% of full load | tile 12.2%, top 6.2% |
 | Static IR drop | 1.5% per level | tile 0.33%, top 1.02% |
 | SLVT share | at most 25% | tile 0.09%, top 0% |
 | Die area | tile 7,612 um2, top 105,000 um2 | 7,611.5 and 104,999 um2 |
-| Cells | tile 26,000, top 15,000 planned | tile 32,239, top 28,257 placed after routing |
+| Cells | tile 26,000, top 15,000 planned | tile 32,239, top 27,748 placed after routing |
 | DRC, LVS, routing | clean | clean at both levels |
 
 Open items:
 
-- The top's setup slack at sign-off is thin (+1.3 ps). The ECO stage read it 20 ps better, because OpenSTA keeps one reference pin per port delay and its session with both corners counted the stream inputs' budgets from the fast corner's register ("Top idle power: root clock gate"). From commit 6db58ab, after the release, the ECO stage counts every bound from the slow corner's register and shifts the -min bounds, and a session so set reads sign-off's figure on trial R4's top. No build has used it yet, so the head's top ECO stage differs from release 1.2's.
-- On trial R4, the routed top's clock reached row 1's tap 19 ps and an SRAM clock pin 14 ps later at FF than global route's estimate, because the extraction puts the coupling capacitance of each long M5 trunk run on its far node. The ECO stage then adds several hundred hold buffers. A wider spacing on the trunk made it faster but not better predicted, and no fix is in the flow.
+- On the routed top the clock at FF comes later than global route's estimate, because the extraction puts the coupling capacitance of each long M5 trunk run on its far node; the ECO stage then adds over a hundred hold buffers (135 in release run 6). A wider spacing on the trunk made it faster but not better predicted, and no fix is in the flow.
 - The tile's ECO stage reads the SDC before the parasitics (the top's reads them first).
 - The top testbench cannot see the root gate (sign-off's design check keeps a bench out of the design), so a root gate held open is caught only by the idle-power check. The top's surviving mutants are listed in *Cloudbank-CS design review*.
+- The bench catches the mutant that toggles the bridge's held address only with the core clock at 6 ns: at 888 ps the core end always takes an access's fields within one `hclk` period of the request, so no test at the specified clocks can tell the held address from one that toggles every `hclk` edge.
 - Under load at the top, the idle-power check's cross-sum against the timer's design total allows 0.29 mW, the timer's single-precision rounding with the SRAMs in it ("Own sign-off checks").
 
 ## Repository
@@ -72,6 +72,6 @@ make own-checks           # flat timing, scan shift, func-mode scan proof, four-
 make ci                   # the test command
 ```
 
-`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default) and the top's at `TOP_CORES` (6), since detailed routing repeats exactly only at a fixed count, and the sign-off command with `SIGNOFF_JOBS` jobs. A whole build takes five to six hours. `make record-tile` and `make record-top`, one at a time, write a level's figures to `runs/signoff.csv` in a whole run of their own, since the sign-off command refuses `--record` together with `--release`.
+`make signoff` runs the tile's flow at `NUM_CORES` threads (8 by default) and the top's at `TOP_CORES` (6), since detailed routing repeats exactly only at a fixed count, and the sign-off command with `SIGNOFF_JOBS` jobs. A whole build takes four and a half to six hours. `make record-tile` and `make record-top`, one at a time, write a level's figures to `runs/signoff.csv` in a whole run of their own, since the sign-off command refuses `--record` together with `--release`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, `signoff run --only lock,design,bench,mutants,coverage` for both levels, the tile flow through placement with its flow and floorplan checks, and `signoff run --early` on the placed tile and on the synthesized top.
