@@ -36,7 +36,7 @@ Figures are from release run 6's whole sign-off runs and own checks. Every figur
 
 Open items:
 
-- On the routed top the clock at FF comes later than global route's estimate, because the extraction puts the coupling capacitance of each long M5 trunk run on its far node; the ECO stage then adds over a hundred hold buffers (135 in release run 6). A wider spacing on the trunk made it faster but not better predicted, and no fix is in the flow.
+- On the routed top the clock at FF comes later than global route's estimate, because the extraction puts the coupling capacitance of each long M5 trunk run on its far node; the ECO stage then adds over a hundred hold buffers (136 in release run 6). A wider spacing on the trunk made it faster but not better predicted, and no fix is in the flow.
 - The tile's ECO stage reads the SDC before the parasitics (the top's reads them first).
 - The top testbench cannot see the root gate (sign-off's design check keeps a bench out of the design), so a root gate held open is caught only by the idle-power check. The top's surviving mutants are listed in *Cloudbank-CS design review*.
 - The bench catches the mutant that toggles the bridge's held address only with the core clock at 6 ns: at 888 ps the core end always takes an access's fields within one `hclk` period of the request, so no test at the specified clocks can tell the held address from one that toggles every `hclk` edge.
